@@ -1,0 +1,24 @@
+# Watzmann-SIC lane partition: limits from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Clocks by mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 8.68
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
