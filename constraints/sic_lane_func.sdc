@@ -1,0 +1,100 @@
+# sic_lane, functional mode
+
+# Core clock
+create_clock -name core_clk -period 8.68 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Test controls
+# The scan enable is held low in functional mode, so only the functional data
+# pins of the flops are timed.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# Port budgets
+#
+# Both sides of every lane port are registers at the boundary, so a budget
+# holds the top's register, its port buffer and wire, and the clock error
+# between the two levels. The top balances its registers to the lane's, at
+# about 4.4 ns from clk (2.6 ns to the lane's clock pin, 1.8 ns inside), and
+# the times count from the lane's mean register clock arrival. Cell delays are
+# those of the scan flops and sg13g2_buf_1 at the corner named.
+#
+#   clock error between the levels                                 ns
+#     top port register off its level's mean                       0.30
+#     5% OCV on the top's unshared branches, 2.6 and 4.4 ns        0.35
+#                                                                  ----
+#                                                                  0.65
+#   into the lane, late
+#     clock error                                                  0.65
+#     top register clock to output, slow                           0.35
+#     buffer and up to 100 um of wire in the top's band, slow      0.40
+#                                                                  ----
+#                                                                  1.40  -> max 2.0
+#   out of the lane, late
+#     clock error                                                  0.65
+#     buffer and wire to the top's lane queue register, slow       0.40
+#     setup of that register, slow                                 0.38
+#                                                                  ----
+#                                                                  1.43  -> max 2.0
+#   into the lane, early
+#     top register clock to output, fast                           0.13
+#     less the clock error                                        -0.65
+#                                                                  ----
+#                                                                 -0.52  -> min -0.55
+#   out of the lane, early
+#     the top pads its lane queue registers for hold, so the lane
+#     only keeps its outputs until its own clock edge                    -> min 0.0
+#
+# The late delays leave about 0.6 ns for the revision after flat timing. The
+# early input delay is negative on purpose: hold into the lane is fixed inside
+# it, against a top register that may be clocked 0.65 ns early.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Descriptor and LLR writes
+set inputs [get_ports {desc_wvalid desc_wslot[*] desc_wparams[*] llr_wvalid llr_wlen llr_wslot[*] llr_wbuf llr_wword[*] llr_wdata[*]}]
+set_input_delay {*}$outside -max 2.0 $inputs
+set_input_delay {*}$outside -min -0.55 $inputs
+
+# Jobs, commits and code words
+set inputs [get_ports {job_valid job_slot[*] job_buf job_sub job_use job_window[*] commit_valid commit_slot[*] cfg_valid cfg_addr[*] cfg_data[*]}]
+set_input_delay {*}$outside -max 2.0 $inputs
+set_input_delay {*}$outside -min -0.55 $inputs
+
+set outputs [get_ports {pass_end pass_empty}]
+set_output_delay {*}$outside -max 2.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
+
+# Update stream and credit return
+set inputs [get_ports upd_credit]
+set_input_delay {*}$outside -max 2.0 $inputs
+set_input_delay {*}$outside -min -0.55 $inputs
+
+set outputs [get_ports {upd_valid upd_index[*] upd_i[*] upd_q[*] upd_last}]
+set_output_delay {*}$outside -max 2.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
+
+# Reset
+set inputs [get_ports rst_n]
+set_input_delay {*}$outside -max 2.0 $inputs
+set_input_delay {*}$outside -min -0.55 $inputs
+
+# Scan ports
+# Scan data is not shifted in this mode, but the ports keep their budgets so that every port is constrained.
+set inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 2.0 $inputs
+set_input_delay {*}$outside -min -0.55 $inputs
+
+set outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 2.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs

@@ -1,0 +1,98 @@
+# Stage databases, constraints and reports
+#
+# A level's setup.tcl sets design, results, reports, corners, modes and macros
+# before these procs run.
+
+# Constraints of every mode, timed at every corner
+# Each mode's SDC is read into a log of its own, which the end checks search
+# for names that matched nothing.
+proc stage_constraints {} {
+    global reports corners modes macros
+    foreach {mode sdc} $modes {
+        set_mode $mode
+        log_begin $reports/sdc_$mode.log
+        read_sdc -mode $mode $sdc
+        log_end
+    }
+    foreach {mode sdc} $modes {
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [kit_liberty $corner $macros]
+        }
+    }
+    set_mode [lindex $modes 0]
+    kit_wire_rc
+}
+
+# Open the database that an earlier stage saved
+proc stage_open {previous} {
+    global results corners macros
+    read_db $results/$previous.odb
+    kit_read $corners $macros 0
+    stage_constraints
+}
+
+proc stage_save {name} {
+    global results
+    write_db $results/$name.odb
+    write_def $results/$name.def
+}
+
+# Area, utilization and slack of a stage
+proc stage_report {name} {
+    global reports modes corners
+    set file $reports/$name.rpt
+    report_design_area > $file
+    foreach {mode sdc} $modes {
+        set_mode $mode
+        foreach corner $corners {
+            set scene ${mode}_$corner
+            report_checks -path_delay max -scenes $scene -group_path_count 5 -format end >> $file
+            report_checks -path_delay max -scenes $scene -fields {slew capacitance fanout} >> $file
+            report_checks -path_delay min -scenes $scene -group_path_count 5 -format end >> $file
+        }
+    }
+    set_mode [lindex $modes 0]
+    report_tns >> $file
+    report_wns >> $file
+    report_worst_slack -min >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout >> $file
+}
+
+# Figures for the run table, one name and value a line; slack only once placed
+proc stage_figures {name {timed 1}} {
+    global reports modes corners
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set figures [open $reports/$name.figures w]
+    puts $figures [format "core_area_um2 %.0f" $core_area]
+    puts $figures "cells $cells"
+    puts $figures [format "cell_area_um2 %.0f" $cell_area]
+    puts $figures [format "macro_area_um2 %.0f" $macro_area]
+    puts $figures [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    if {$timed} {
+        foreach {mode sdc} $modes {
+            set_mode $mode
+            foreach corner $corners {
+                set scene ${mode}_$corner
+                puts $figures [format "setup_slack_%s_ns %.3f" $scene [worst_slack -max -scene $scene]]
+                puts $figures [format "setup_tns_%s_ns %.3f" $scene [total_negative_slack -max -scene $scene]]
+            }
+        }
+        set_mode [lindex $modes 0]
+    }
+    close $figures
+}
