@@ -1,0 +1,1962 @@
+// Testbench of sic_top: port drivers, monitors, checks and the runs
+`timescale 1ns/1ps
+
+package sic_bench_pkg;
+  import sic_ref_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_CONTROL = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_JOB = 12'h010;
+  localparam logic [11:0] REG_STICKY = 12'h014;
+  localparam logic [11:0] REG_DONE = 12'h040;
+  localparam logic [11:0] REG_BUSY = 12'h060;
+  localparam logic [11:0] REG_READY = 12'h080;
+  localparam logic [11:0] REG_CODE = 12'h100;
+
+  localparam int STATUS_IDLE = 12;
+  localparam int STATUS_READ_OPEN = 13;
+  localparam int STATUS_READ_WAIT = 14;
+  localparam int STATUS_UNLOAD = 15;
+  localparam int STATUS_LOAD = 16;
+
+  localparam int BEATS = 2048;
+
+  class sic_bench;
+    virtual sic_top_if vif;
+
+    // Run options
+    string test_name = "smoke";
+    int seed = 1;
+    real period_ns = 8.68;
+    real apb_period_ns = 20.0;
+    longint timeout_cycles = 400000;
+
+    function new(virtual sic_top_if bus);
+      vif = bus;
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("period_ns=%f", period_ns));
+      void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
+      void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
+      for (int i = 0; i < WINDOW; i++)
+        alternative_valid[i] = 0;
+      model = new(16);
+      rng = new(longint'(seed));
+      handshake_rng = new(longint'(seed) + 64'd1000003);
+    endfunction
+
+    // Bench state
+    sic_model model;
+    random_source rng;
+    random_source handshake_rng;
+    int errors = 0;
+    int checks = 0;
+    longint cycle = 0;
+    int desc_entries = 16;
+    int slot_words = 16;
+    bit expect_order_hazards = 0;
+    string stage = "reset";
+
+    function void fail(string message);
+      errors++;
+      if (errors <= 40)
+        $display("[%0t] ERROR: %s", $time, message);
+    endfunction
+
+    function void check(bit condition, string message);
+      checks++;
+      if (!condition)
+        fail(message);
+    endfunction
+
+    function void figure(string name, real value);
+      $display("FIGURE %s %0.4f", name, value);
+    endfunction
+
+    task finish_bench();
+      int total;
+      total = errors + model.errors;
+      if (model.order_hazards != 0 && !expect_order_hazards) begin
+        $display("ERROR: stimulus reached %0d samples where the update order could saturate", model.order_hazards);
+        total++;
+      end
+      $display("checks %0d, bench errors %0d, model errors %0d, saturated adds %0d",
+               checks, errors, model.errors, model.saturations);
+      if (total == 0 && checks > 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s: %0d errors, %0d checks", test_name, total, checks);
+      $finish;
+    endtask
+
+    // A failed wait ends the run through this one process
+    bit abort_requested = 0;
+
+    task watch_abort();
+      wait (abort_requested);
+      finish_bench();
+    endtask
+
+    // Watchdog
+    task watchdog();
+      wait (cycle >= timeout_cycles);
+      $display("ERROR: watchdog expired after %0d cycles in test %s while %s", cycle, test_name, stage);
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count)
+        @(posedge vif.clk);
+    endtask
+
+    // APB master
+
+    typedef struct {
+      bit write;
+      logic [11:0] addr;
+      logic [31:0] data;
+    } apb_request_t;
+
+    typedef struct {
+      logic [31:0] rdata;
+      bit slverr;
+      bit aborted;
+    } apb_result_t;
+
+    // One process makes every access; callers queue a request and wait for their ticket
+    apb_request_t apb_requests[$];
+    apb_result_t apb_results[int];
+    int apb_issued = 0;
+    int apb_completed = 0;
+    event apb_done;
+
+    task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit slverr, output bit aborted);
+      int ticket;
+      apb_request_t request;
+      request.write = write;
+      request.addr = addr;
+      request.data = data;
+      apb_requests.push_back(request);
+      ticket = ++apb_issued;
+      while (apb_completed < ticket)
+        @(apb_done);
+      {rdata, slverr, aborted} = apb_take_result(ticket);
+    endtask
+
+    function logic [33:0] apb_take_result(int ticket);
+      apb_result_t result;
+      result = apb_results[ticket];
+      apb_results.delete(ticket);
+      return {result.rdata, result.slverr, result.aborted};
+    endfunction
+
+    task apb_master();
+      apb_request_t request;
+      apb_result_t result;
+      int waited;
+      forever begin
+        wait (apb_requests.size() != 0);
+        request = apb_requests.pop_front();
+        result = '{default: 0};
+        @(negedge vif.apb_clk);
+        while (!vif.apb_rst_n)
+          @(negedge vif.apb_clk);
+        vif.apb_sel = 1;
+        vif.apb_enable = 0;
+        vif.apb_write = request.write;
+        vif.apb_addr = request.addr;
+        vif.apb_wdata = request.data;
+        @(negedge vif.apb_clk);
+        vif.apb_enable = 1;
+        waited = 0;
+        forever begin
+          @(posedge vif.apb_clk);
+          if (!vif.apb_rst_n) begin
+            result.aborted = 1;
+            break;
+          end
+          if (vif.apb_ready)
+            break;
+          if (++waited > 5000) begin
+            fail($sformatf("APB access to 0x%03h never completed", request.addr));
+            abort_requested = 1;
+          end
+        end
+        result.rdata = vif.apb_rdata;
+        result.slverr = vif.apb_slverr;
+        @(negedge vif.apb_clk);
+        vif.apb_sel = 0;
+        vif.apb_enable = 0;
+        apb_results[apb_completed + 1] = result;
+        apb_completed++;
+        -> apb_done;
+      end
+    endtask
+
+    task apb_write_checked(input logic [11:0] addr, input logic [31:0] data);
+      logic [31:0] rdata;
+      bit slverr;
+      bit aborted;
+      apb_access(1, addr, data, rdata, slverr, aborted);
+      check(!slverr && !aborted, $sformatf("APB write of 0x%08h to 0x%03h gave slverr", data, addr));
+    endtask
+
+    task apb_read_checked(input logic [11:0] addr, output logic [31:0] rdata);
+      bit slverr;
+      bit aborted;
+      apb_access(0, addr, '0, rdata, slverr, aborted);
+      check(!slverr && !aborted, $sformatf("APB read of 0x%03h gave slverr", addr));
+    endtask
+
+    // Port drivers and monitors
+
+    int gap_percent = 0;
+    int seg_out_ready_percent = 100;
+    int res_rsp_ready_percent = 100;
+
+    logic [63:0] desc_queue[$];
+    logic [32:0] llr_queue[$];
+    logic [64:0] seg_in_queue[$];
+    logic [10:0] res_req_queue[$];
+
+    bit desc_fired = 0;
+    bit llr_fired = 0;
+    bit seg_in_fired = 0;
+    bit res_req_fired = 0;
+
+    int desc_taken = 0;
+    int llr_taken = 0;
+    longint desc_taken_cycle = 0;
+    longint llr_header_cycle = 0;
+    bit llr_expect_header = 1;
+    int desc_dropped = 0;
+
+    // Load engine view
+    int load_beat = 0;
+    bit load_active = 0;
+    bit expect_seg_error = 0;
+    longint load_first_cycle = 0;
+    longint load_last_cycle = 0;
+    bit load_done = 0;
+
+    // Unload view
+    bit unload_requested = 0;
+    int unload_beat = 0;
+    bit unload_done = 0;
+    longint unload_first_cycle = 0;
+    longint unload_last_cycle = 0;
+    bit alternative_valid[WINDOW];
+    int alternative_i[WINDOW];
+    int alternative_q[WINDOW];
+
+    // Residual read view
+    typedef struct {
+      int beat;
+      bit fixed;
+      logic [63:0] expected;
+    } read_expect_t;
+    read_expect_t read_expect[$];
+    bit read_release_pending = 0;
+    int reads_taken = 0;
+    int reads_returned = 0;
+    int reads_checked = 0;
+    longint read_release_cycle = 0;
+
+    // Protocol state
+    bit seg_out_holding = 0;
+    logic [64:0] seg_out_held;
+    bit res_rsp_holding = 0;
+    logic [63:0] res_rsp_held;
+
+    function bit input_gap();
+      return gap_percent != 0 && handshake_rng.chance(gap_percent);
+    endfunction
+
+    task drive_ports();
+      forever begin
+        @(negedge vif.clk);
+        if (desc_fired) begin
+          vif.desc_valid = 0;
+          desc_fired = 0;
+        end
+        if (!vif.desc_valid && desc_queue.size() != 0 && !input_gap()) begin
+          vif.desc_data = desc_queue.pop_front();
+          vif.desc_valid = 1;
+        end
+
+        if (llr_fired) begin
+          vif.llr_valid = 0;
+          llr_fired = 0;
+        end
+        if (!vif.llr_valid && llr_queue.size() != 0 && !input_gap()) begin
+          {vif.llr_last, vif.llr_data} = llr_queue.pop_front();
+          vif.llr_valid = 1;
+        end
+
+        if (seg_in_fired) begin
+          vif.seg_in_valid = 0;
+          seg_in_fired = 0;
+        end
+        if (!vif.seg_in_valid && seg_in_queue.size() != 0 && !input_gap()) begin
+          {vif.seg_in_last, vif.seg_in_data} = seg_in_queue.pop_front();
+          vif.seg_in_valid = 1;
+        end
+
+        if (res_req_fired) begin
+          vif.res_req_valid = 0;
+          res_req_fired = 0;
+        end
+        if (!vif.res_req_valid && res_req_queue.size() != 0 && !input_gap()) begin
+          vif.res_req_addr = res_req_queue.pop_front();
+          vif.res_req_valid = 1;
+        end
+
+        vif.seg_out_ready = (seg_out_ready_percent >= 100) || handshake_rng.chance(seg_out_ready_percent);
+        vif.res_rsp_ready = (res_rsp_ready_percent >= 100) || handshake_rng.chance(res_rsp_ready_percent);
+      end
+    endtask
+
+    function void on_descriptor(logic [63:0] data);
+      desc_taken++;
+      desc_taken_cycle = cycle;
+      if (model.take_descriptor(data))
+        desc_dropped++;
+    endfunction
+
+    function void on_llr(logic [31:0] data, bit last);
+      llr_taken++;
+      if (llr_expect_header)
+        llr_header_cycle = cycle;
+      llr_expect_header = last;
+      model.llr_word(data, last);
+    endfunction
+
+    function void on_seg_in(logic [63:0] data, bit last);
+      if (load_beat == 0 && !load_active)
+        load_first_cycle = cycle;
+      load_active = 1;
+      model.load_sample(2 * load_beat, data[31:0]);
+      model.load_sample(2 * load_beat + 1, data[63:32]);
+      if (last != (load_beat == BEATS - 1))
+        expect_seg_error = 1;
+      load_beat = (load_beat + 1) % BEATS;
+      if (last) begin
+        load_beat = 0;
+        load_active = 0;
+        load_done = 1;
+        load_last_cycle = cycle;
+      end
+    endfunction
+
+    function void compare_sample(int index, logic [31:0] seen, string where);
+      logic [31:0] expected;
+      if (!model.window_defined[index])
+        return;
+      expected = model.sample_word(index);
+      checks++;
+      if (seen == expected)
+        return;
+      if (alternative_valid[index] && seen == pack_sample(alternative_i[index], alternative_q[index]))
+        return;
+      fail($sformatf("%s sample %0d: expected I %0d Q %0d, seen I %0d Q %0d", where, index,
+                     $signed(expected[31:16]), $signed(expected[15:0]), $signed(seen[31:16]), $signed(seen[15:0])));
+    endfunction
+
+    function void on_seg_out(logic [63:0] data, bit last);
+      if (!unload_requested) begin
+        fail("seg_out beat without an unload request");
+        return;
+      end
+      if (unload_beat == 0) begin
+        unload_first_cycle = cycle;
+        foreach (model.jobs[j])
+          if (!model.jobs[j].computed)
+            fail($sformatf("unload started while job %0d of lane %0d slot %0d still waits for LLRs",
+                           model.jobs[j].id, model.jobs[j].lane, model.jobs[j].slot));
+        model.retire_all();
+      end
+      compare_sample(2 * unload_beat, data[31:0], "unload");
+      compare_sample(2 * unload_beat + 1, data[63:32], "unload");
+      check(last == (unload_beat == BEATS - 1), $sformatf("seg_out_last %0d on beat %0d", last, unload_beat));
+      unload_beat++;
+      if (unload_beat == BEATS) begin
+        unload_beat = 0;
+        unload_requested = 0;
+        unload_done = 1;
+        unload_last_cycle = cycle;
+      end
+    endfunction
+
+    function void on_res_req(logic [10:0] beat);
+      read_expect_t item;
+      if (read_release_pending) begin
+        model.retire_marked();
+        read_release_pending = 0;
+        read_release_cycle = cycle;
+      end
+      reads_taken++;
+      item.beat = int'(beat);
+      item.fixed = model.sample_fixed(2 * item.beat) && model.sample_fixed(2 * item.beat + 1);
+      item.expected = {model.sample_word(2 * item.beat + 1), model.sample_word(2 * item.beat)};
+      read_expect.push_back(item);
+    endfunction
+
+    function void on_res_rsp(logic [63:0] data);
+      read_expect_t item;
+      if (read_expect.size() == 0) begin
+        fail("res_rsp beat without a request");
+        return;
+      end
+      item = read_expect.pop_front();
+      reads_returned++;
+      if (!item.fixed)
+        return;
+      reads_checked++;
+      checks++;
+      if (data != item.expected) begin
+          fail($sformatf("residual beat %0d: expected %016h, seen %016h (samples %0d, %0d)", item.beat,
+                       item.expected, data, 2 * item.beat, 2 * item.beat + 1));
+      end
+    endfunction
+
+    task monitor_core();
+      forever begin
+        @(posedge vif.clk);
+        cycle++;
+        if (vif.rst_n) begin
+          if (vif.desc_valid && vif.desc_ready) begin
+            desc_fired = 1;
+            on_descriptor(vif.desc_data);
+          end
+          if (vif.llr_valid && vif.llr_ready) begin
+            llr_fired = 1;
+            on_llr(vif.llr_data, vif.llr_last);
+          end
+          if (vif.seg_in_valid && vif.seg_in_ready) begin
+            seg_in_fired = 1;
+            on_seg_in(vif.seg_in_data, vif.seg_in_last);
+          end
+          if (vif.res_req_valid && vif.res_req_ready) begin
+            res_req_fired = 1;
+            on_res_req(vif.res_req_addr);
+          end
+          if (vif.seg_out_valid && vif.seg_out_ready)
+            on_seg_out(vif.seg_out_data, vif.seg_out_last);
+          if (vif.res_rsp_valid && vif.res_rsp_ready)
+            on_res_rsp(vif.res_rsp_data);
+
+          // Output data held while valid and not ready
+          if (seg_out_holding)
+            check(vif.seg_out_valid && {vif.seg_out_last, vif.seg_out_data} == seg_out_held, "seg_out changed while waiting for ready");
+          seg_out_holding = vif.seg_out_valid && !vif.seg_out_ready;
+          seg_out_held = {vif.seg_out_last, vif.seg_out_data};
+          if (res_rsp_holding)
+            check(vif.res_rsp_valid && vif.res_rsp_data == res_rsp_held, "res_rsp changed while waiting for ready");
+          res_rsp_holding = vif.res_rsp_valid && !vif.res_rsp_ready;
+          res_rsp_held = vif.res_rsp_data;
+
+          if ($isunknown({vif.seg_in_ready, vif.seg_out_valid, vif.desc_ready, vif.llr_ready, vif.res_req_ready, vif.res_rsp_valid}))
+            fail("unknown value on a handshake output after reset");
+        end else begin
+          seg_out_holding = 0;
+          res_rsp_holding = 0;
+          check(!vif.seg_in_ready && !vif.desc_ready && !vif.llr_ready && !vif.res_req_ready && !vif.seg_out_valid && !vif.res_rsp_valid,
+                "a ready or valid output is high while rst_n is asserted");
+        end
+      end
+    endtask
+
+    task monitor_apb();
+      forever begin
+        @(posedge vif.apb_clk);
+        if (!vif.apb_rst_n)
+          check(!vif.apb_ready, "apb_ready high while apb_rst_n is asserted");
+      end
+    endtask
+
+    // Register helpers
+
+    bit read_open_shadow = 0;
+
+    task read_status(output logic [31:0] status);
+      apb_read_checked(REG_STATUS, status);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int count;
+        count = int'(status[3 * lane +: 3]);
+        check(count <= 4 && count <= model.queued(lane),
+              $sformatf("STATUS shows %0d jobs in lane %0d, the bench has %0d unfinished", count, lane, model.queued(lane)));
+      end
+    endtask
+
+    // Poll STATUS until idle; every job written before is then finished
+    task wait_idle();
+      logic [31:0] status;
+      stage = "polling STATUS for idle";
+      do
+        read_status(status);
+      while (!status[STATUS_IDLE]);
+      foreach (model.jobs[j])
+        if (!model.jobs[j].computed)
+          fail($sformatf("STATUS idle while job %0d of lane %0d slot %0d waits for LLRs",
+                         model.jobs[j].id, model.jobs[j].lane, model.jobs[j].slot));
+      model.retire_all();
+    endtask
+
+    task write_control(bit load, bit unload, bit read_open);
+      apb_write_checked(REG_CONTROL, {29'd0, read_open, unload, load});
+    endtask
+
+    task write_codes();
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < 8; k++) begin
+          logic [31:0] word;
+          word = rng.word32();
+          apb_write_checked(REG_CODE + 12'(32 * lane + 4 * k), word);
+          model.write_code(lane, k, word);
+        end
+    endtask
+
+    // Returns the job, or null when the register file refused it
+    task write_job(input int lane, input int slot, input bit subtract, input bit last_window,
+                             input int base, output replica_job job);
+      logic [31:0] rdata;
+      logic [31:0] word;
+      bit slverr;
+      bit aborted;
+      word = pack_job(lane, slot, subtract, last_window, base);
+      apb_access(1, REG_JOB, word, rdata, slverr, aborted);
+      job = null;
+      if (aborted)
+        fail("JOB write aborted");
+      else if (!slverr)
+        job = model.add_job(word);
+      if (slot >= desc_entries)
+        check(slverr, $sformatf("JOB write with slot %0d was accepted", slot));
+    endtask
+
+    task post_job(int lane, int slot, bit subtract, bit last_window, int base);
+      replica_job job;
+      write_job(lane, slot, subtract, last_window, base, job);
+      check(job != null, $sformatf("JOB write to lane %0d slot %0d refused", lane, slot));
+    endtask
+
+    task open_read_pass();
+      write_control(0, 0, 1);
+      read_open_shadow = 1;
+      model.mark_add_backs();
+      read_release_pending = 1;
+    endtask
+
+    task close_read_pass();
+      wait_reads_drained();
+      write_control(0, 0, 0);
+      read_open_shadow = 0;
+    endtask
+
+    task wait_reads_drained();
+      stage = "waiting for residual reads";
+      wait (res_req_queue.size() == 0 && !vif.res_req_valid && read_expect.size() == 0);
+    endtask
+
+    task wait_ports_drained();
+      stage = "waiting for descriptor and LLR words to be taken";
+      wait (desc_queue.size() == 0 && !vif.desc_valid && llr_queue.size() == 0 && !vif.llr_valid);
+    endtask
+
+    // Stream helpers
+
+    int loaded_i[WINDOW];
+    int loaded_q[WINDOW];
+
+    function void make_window(int magnitude);
+      for (int i = 0; i < WINDOW; i++) begin
+        loaded_i[i] = rng.range(-magnitude, magnitude);
+        loaded_q[i] = rng.range(-magnitude, magnitude);
+      end
+    endfunction
+
+    task load_window(int last_beat = BEATS - 1);
+      wait_idle();
+      load_done = 0;
+      write_control(1, 0, read_open_shadow);
+      for (int beat = 0; beat <= last_beat; beat++) begin
+        int k;
+        k = beat % BEATS;
+        seg_in_queue.push_back({beat == last_beat,
+                                pack_sample(loaded_i[2 * k + 1], loaded_q[2 * k + 1]),
+                                pack_sample(loaded_i[2 * k], loaded_q[2 * k])});
+      end
+      stage = "loading the window";
+      wait (load_done);
+    endtask
+
+    task unload_window();
+      logic [31:0] control;
+      unload_done = 0;
+      unload_requested = 1;
+      write_control(0, 1, read_open_shadow);
+      stage = "unloading the window";
+      wait (unload_done);
+      apb_read_checked(REG_CONTROL, control);
+      check(control[1] == 0, "CONTROL.unload still set after the unload");
+    endtask
+
+    // Check the window against what was loaded, independently of the replica arithmetic
+    function void check_restored(string where);
+      int mismatches;
+      mismatches = 0;
+      for (int i = 0; i < WINDOW; i++) begin
+        checks++;
+        if (model.window_defined[i] && (model.window_i[i] != loaded_i[i] || model.window_q[i] != loaded_q[i]))
+          mismatches++;
+      end
+      if (mismatches != 0)
+        fail($sformatf("%s: model window differs from the loaded window at %0d samples", where, mismatches));
+    endfunction
+
+    task read_beats(int first_beat, int count);
+      for (int k = 0; k < count; k++)
+        res_req_queue.push_back(11'((first_beat + k) % BEATS));
+    endtask
+
+    // Packet helpers
+
+    function replica_params_t make_params(int start, int amplitude, int weight);
+      replica_params_t params;
+      params.start = start & 20'hFFFFF;
+      params.freq = rng.range(-2048, 2047);
+      params.phase = rng.range(0, 1023);
+      params.amplitude = amplitude;
+      params.weight = weight;
+      return params;
+    endfunction
+
+    task post_descriptor(int lane, int slot, replica_params_t params);
+      desc_queue.push_back(pack_descriptor(lane, slot, params));
+    endtask
+
+    // LLR transfer of words first to first+words-1
+    task post_llrs(int lane, int slot, int first, int words, bit complete, int spread = 127);
+      llr_queue.push_back({words == 0, pack_llr_header(lane, slot, first, complete)});
+      for (int w = 0; w < words; w++) begin
+        logic [31:0] data;
+        for (int k = 0; k < 4; k++)
+          data[8 * k +: 8] = 8'(rng.range(-spread - 1, spread));
+        llr_queue.push_back({w == words - 1, data});
+      end
+    endtask
+
+    task send_descriptor(int lane, int slot, replica_params_t params);
+      post_descriptor(lane, slot, params);
+      wait_ports_drained();
+    endtask
+
+    task send_llrs(int lane, int slot, int first, int words, bit complete, int spread = 127);
+      post_llrs(lane, slot, first, words, complete, spread);
+      wait_ports_drained();
+    endtask
+
+    // Slot with a packet of the given symbol words, ready for a subtract
+    task prepare_slot(int lane, int slot, replica_params_t params, int words);
+      post_descriptor(lane, slot, params);
+      wait_ports_drained();
+      post_llrs(lane, slot, 0, words, 1);
+      wait_ports_drained();
+    endtask
+
+    task reset_both();
+      #1;
+      vif.rst_n = 0;
+      vif.apb_rst_n = 0;
+      wait_cycles(8);
+      @(negedge vif.clk);
+      vif.rst_n = 1;
+      vif.apb_rst_n = 1;
+      wait_cycles(8);
+      repeat (4)
+        @(posedge vif.apb_clk);
+    endtask
+
+    task start_bench();
+      logic [31:0] value;
+      rng = new(longint'(seed));
+      reset_both();
+      apb_read_checked(REG_ID, value);
+      check(value == 32'h5349_4301, $sformatf("ID reads 0x%08h", value));
+      apb_read_checked(REG_CONFIG, value);
+      desc_entries = int'(value[4:0]);
+      if (desc_entries == 0)
+        desc_entries = 32;
+      slot_words = 256 / desc_entries;
+      check(desc_entries >= 8 && desc_entries <= 24, $sformatf("CONFIG gives %0d descriptor entries", desc_entries));
+      check(int'(value[12:8]) == slot_words % 32, $sformatf("CONFIG gives %0d slot words, expected %0d", value[12:8], slot_words));
+      check(value[17:16] == 2'd3, "CONFIG does not give four lanes");
+      model = new(desc_entries);
+      $display("test %s, seed %0d, %0d entries, %0d words a slot, clock %0.2f ns", test_name, seed, desc_entries,
+               slot_words, period_ns);
+    endtask
+
+    // Tests
+
+    task wait_idle_raw();
+      logic [31:0] status;
+      bit slverr;
+      bit aborted;
+      stage = "polling STATUS for idle";
+      do
+        apb_access(0, REG_STATUS, '0, status, slverr, aborted);
+      while (slverr || aborted || !status[STATUS_IDLE]);
+    endtask
+
+    task clear_done();
+      for (int lane = 0; lane < LANES; lane++)
+        apb_write_checked(REG_DONE + 12'(4 * lane), 32'hFFFF_FFFF);
+    endtask
+
+    task read_register(logic [11:0] addr, output logic [31:0] value);
+      apb_read_checked(addr, value);
+    endtask
+
+    // Poll BUSY until the slot is free; a word posted for the slot must not be taken while it is busy
+    task watch_hold(int lane, int slot, bit is_llr, int taken_before, string what);
+      logic [31:0] busy;
+      longint poll_start;
+      stage = "polling BUSY";
+      forever begin
+        poll_start = cycle;
+        apb_read_checked(REG_BUSY + 12'(4 * lane), busy);
+        if (!busy[slot])
+          break;
+        if (is_llr)
+          check(!(llr_taken > taken_before && llr_header_cycle < poll_start),
+                $sformatf("%s taken while lane %0d slot %0d was busy", what, lane, slot));
+        else
+          check(!(desc_taken > taken_before && desc_taken_cycle < poll_start),
+                $sformatf("%s taken while lane %0d slot %0d was busy", what, lane, slot));
+      end
+    endtask
+
+    // Packet of one word (2,048 samples) whose part in the window ends just before window index stop
+    function int start_ending_at(int base, int stop);
+      return (base + stop - 2048) & 20'hFFFFF;
+    endfunction
+
+    task post_header_only(int lane, int slot, int first);
+      llr_queue.push_back({1'b1, pack_llr_header(lane, slot, first, 1)});
+    endtask
+
+    task wait_llr_taken(int count);
+      stage = "waiting for LLR headers";
+      wait (llr_taken >= count);
+    endtask
+
+    // Smoke run
+
+    task test_smoke();
+      logic [31:0] value;
+      logic [31:0] rdata;
+      bit slverr;
+      bit aborted;
+      replica_params_t params;
+      int base;
+      logic [11:0] unlisted[$];
+
+      // Register map edges
+      unlisted = '{12'h018, 12'h03C, 12'h050, 12'h070, 12'h090, 12'h0FC, 12'h180, 12'hFFC};
+      foreach (unlisted[k]) begin
+        apb_access(0, unlisted[k], '0, rdata, slverr, aborted);
+        check(slverr && rdata == 0, $sformatf("read of unlisted 0x%03h: slverr %0d data 0x%08h", unlisted[k], slverr, rdata));
+        apb_access(1, unlisted[k], 32'hFFFF_FFFF, rdata, slverr, aborted);
+        check(slverr, $sformatf("write of unlisted 0x%03h gave no slverr", unlisted[k]));
+      end
+      read_register(REG_JOB, value);
+      check(value == 0, "JOB reads nonzero");
+      read_register(REG_CODE + 12'h024, value);
+      check(value == 0, "CODE reads nonzero");
+      read_register(REG_STICKY, value);
+      check(value[2:0] == 0, $sformatf("STICKY reads 0x%08h after reset", value));
+      read_register(REG_STATUS, value);
+      check(value[STATUS_IDLE] && value[11:0] == 0 && !value[STATUS_LOAD] && !value[STATUS_UNLOAD],
+            $sformatf("STATUS reads 0x%08h after reset", value));
+
+      // Load, replica, subtract
+      write_codes();
+      base = rng.range(0, 20'hFFFFF);
+      make_window(3000);
+      load_window();
+      params = make_params(base + 1000, 40, 32);
+      prepare_slot(0, 0, params, 2);
+      wait_cycles(40);
+      read_register(REG_READY, value);
+      check(value[0], "READY bit of lane 0 slot 0 not set after its LLRs");
+      post_job(0, 0, 1, 1, base);
+      wait_idle();
+      read_register(REG_DONE, value);
+      check(value[0], "DONE bit of lane 0 slot 0 not set");
+      apb_write_checked(REG_DONE, 32'h1);
+      read_register(REG_DONE, value);
+      check(value[0] == 0, "DONE bit did not clear");
+      read_register(REG_READY, value);
+      check(value[0] == 0, "READY bit still set after the commit");
+      unload_window();
+
+      // A read pass with no add-back pending opens at once
+      open_read_pass();
+      read_register(REG_CONTROL, value);
+      check(value[2:0] == 3'b100, $sformatf("CONTROL reads 0x%08h with a read pass open", value));
+      read_register(REG_STATUS, value);
+      check(value[STATUS_READ_OPEN] && !value[STATUS_READ_WAIT], $sformatf("STATUS reads 0x%08h with a read pass open", value));
+      close_read_pass();
+      read_register(REG_STATUS, value);
+      check(!value[STATUS_READ_OPEN], "STATUS still shows the read pass open after it closed");
+
+      // Add-back restores the loaded window; read it through the residual port
+      post_job(0, 0, 0, 0, base);
+      open_read_pass();
+      read_beats(0, BEATS);
+      close_read_pass();
+      check(reads_checked == BEATS, $sformatf("%0d of %0d residual beats were fixed", reads_checked, BEATS));
+      check_restored("add-back");
+      unload_window();
+    endtask
+
+    // Packet over two windows
+
+    task test_windows();
+      int base0;
+      int base1;
+      int first_i[WINDOW];
+      int first_q[WINDOW];
+      int after_i[WINDOW];
+      int after_q[WINDOW];
+      int second_i[WINDOW];
+      int second_q[WINDOW];
+      replica_params_t near_end;
+      replica_params_t across;
+      replica_job job;
+
+      // The second window wraps past 2^20
+      base0 = 20'hFF000;
+      base1 = (base0 + 4096) & 20'hFFFFF;
+      write_codes();
+      make_window(2500);
+      for (int i = 0; i < WINDOW; i++) begin
+        first_i[i] = loaded_i[i];
+        first_q[i] = loaded_q[i];
+      end
+      load_window();
+
+      // 16-symbol packet from sample 3000 of the first window; another that starts before it
+      near_end = make_params(base0 + 3000, 30, 40);
+      across = make_params(base0 - 1500, 24, 28);
+      prepare_slot(0, 3, near_end, 4);
+      prepare_slot(1, 5, across, 4);
+      write_job(0, 3, 1, 0, base0, job);
+      check(job != null && job.first_index == 3000 && job.count() == 1096, "first pass of the 16-symbol packet");
+      post_job(1, 5, 1, 0, base0);
+      wait_idle();
+      unload_window();
+      for (int i = 0; i < WINDOW; i++) begin
+        after_i[i] = model.window_i[i];
+        after_q[i] = model.window_q[i];
+      end
+
+      // Second window: the pass sweeps all of it from packet sample 1096
+      make_window(2500);
+      for (int i = 0; i < WINDOW; i++) begin
+        second_i[i] = loaded_i[i];
+        second_q[i] = loaded_q[i];
+      end
+      load_window();
+      write_job(0, 3, 1, 1, base1, job);
+      check(job != null && job.first_index == 0 && job.count() == WINDOW, "second pass of the 16-symbol packet");
+      post_job(1, 5, 1, 1, base1);
+      wait_idle();
+      unload_window();
+
+      // Add-back in the second window restores it
+      post_job(0, 3, 0, 0, base1);
+      post_job(1, 5, 0, 0, base1);
+      open_read_pass();
+      read_beats(0, BEATS);
+      close_read_pass();
+      check_restored("second window add-back");
+
+      // Back to the first window as the subtracts left it, then add back there too
+      for (int i = 0; i < WINDOW; i++) begin
+        loaded_i[i] = after_i[i];
+        loaded_q[i] = after_q[i];
+      end
+      load_window();
+      post_job(0, 3, 0, 1, base0);
+      post_job(1, 5, 0, 0, base0);
+      open_read_pass();
+      read_beats(0, BEATS);
+      close_read_pass();
+      for (int i = 0; i < WINDOW; i++) begin
+        loaded_i[i] = first_i[i];
+        loaded_q[i] = first_q[i];
+      end
+      check_restored("first window add-back");
+      unload_window();
+    endtask
+    // Order of jobs, descriptors and LLRs
+
+    task wait_queue_space(int lane);
+      logic [31:0] status;
+      do
+        read_status(status);
+      while (status[3 * lane +: 3] >= 3'd4);
+    endtask
+
+    task test_order();
+      int base;
+      int taken_before;
+      logic [31:0] value;
+      logic [31:0] done_bits;
+      logic [31:0] busy_bits;
+      replica_params_t params;
+      replica_job job;
+      longint start;
+      bit add_back_seen;
+      int before_i[512];
+      int before_q[512];
+
+      write_codes();
+      make_window(2000);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+
+      // Committed replicas used further down
+      prepare_slot(2, 4, make_params(start_ending_at(base, 1536), 10, 30), 1);
+      prepare_slot(2, 5, make_params(start_ending_at(base, 2048), 10, 30), 1);
+      prepare_slot(3, 2, make_params(start_ending_at(base, 3000), 10, 30), 1);
+      post_job(2, 4, 1, 1, base);
+      post_job(2, 5, 1, 1, base);
+      post_job(3, 2, 1, 1, base);
+      wait_idle();
+
+      // Descriptor for a slot with a running job is held; the add-back after it restores
+      // exactly what the subtract took, whatever the new parameters are
+      for (int i = 0; i < 512; i++) begin
+        before_i[i] = model.window_i[i];
+        before_q[i] = model.window_q[i];
+      end
+      prepare_slot(0, 1, make_params(start_ending_at(base, 512), 12, 32), 1);
+      post_job(0, 1, 1, 1, base);
+      taken_before = desc_taken;
+      post_descriptor(0, 1, make_params(base + 700, 9, 20));
+      watch_hold(0, 1, 0, taken_before, "descriptor");
+      wait_ports_drained();
+      post_llrs(0, 1, 0, 1, 1);
+      wait_ports_drained();
+      post_job(0, 1, 0, 0, base);
+      wait_idle();
+      for (int i = 0; i < 512; i++)
+        check(model.window_i[i] == before_i[i] && model.window_q[i] == before_q[i],
+              $sformatf("add-back after a descriptor change did not restore sample %0d", i));
+      post_job(0, 1, 1, 1, base);
+
+      // LLR header for a slot whose new buffer is complete, then in use: held until the commit
+      prepare_slot(1, 2, make_params(start_ending_at(base, 1024), 11, 25), 1);
+      post_job(1, 2, 1, 1, base);
+      taken_before = llr_taken;
+      post_llrs(1, 2, 0, 1, 1);
+      watch_hold(1, 2, 1, taken_before, "LLR header");
+      wait_ports_drained();
+      wait_idle();
+
+      // One slot's add-back and subtract run in the order written, behind a long job of the lane
+      send_descriptor(2, 4, make_params(start_ending_at(base, 1536), 13, 33));
+      send_llrs(2, 4, 0, 1, 1);
+      send_descriptor(2, 5, make_params(start_ending_at(base, 2048), 13, 33));
+      send_llrs(2, 5, 0, 1, 1);
+      prepare_slot(2, 6, make_params(base + 2048, 8, 30), 1);
+      post_job(2, 6, 1, 1, base);
+      post_job(2, 4, 1, 1, base);
+      post_job(2, 4, 0, 0, base);
+      post_job(2, 5, 0, 0, base);
+      wait_queue_space(2);
+      post_job(2, 5, 1, 1, base);
+
+      // A subtract waiting for its LLRs lets other slots and the LLR port pass
+      clear_done();
+      send_descriptor(3, 1, make_params(start_ending_at(base, 2600), 10, 30));
+      post_job(3, 1, 1, 1, base);
+      prepare_slot(3, 3, make_params(start_ending_at(base, 3500), 10, 30), 1);
+      post_job(3, 2, 0, 0, base);
+      post_job(3, 3, 1, 1, base);
+      send_descriptor(0, 3, make_params(base + 100, 10, 30));
+      post_llrs(0, 3, 0, 1, 1);
+      wait_ports_drained();
+      start = cycle;
+      do begin
+        read_register(REG_DONE + 12'hC, done_bits);
+        check(cycle - start < 60000, "jobs behind a waiting subtract did not finish");
+      end while (!(done_bits[2] && done_bits[3]) && cycle - start < 60000);
+      check(!done_bits[1], "subtract of lane 3 slot 1 finished without its LLRs");
+      read_register(REG_BUSY + 12'hC, busy_bits);
+      check(busy_bits[1], "lane 3 slot 1 not busy while its subtract waits");
+      read_register(REG_READY, value);
+      check(value[3], "LLRs for lane 0 slot 3 were not completed while lane 3 waited");
+      send_llrs(3, 1, 0, 1, 1);
+      wait_idle();
+      read_register(REG_DONE + 12'hC, done_bits);
+      check(done_bits[1], "subtract of lane 3 slot 1 did not finish after its LLRs");
+
+      // Passes with no updates still finish
+      clear_done();
+      post_job(0, 4, 0, 0, base);
+      prepare_slot(0, 5, make_params(base + 9000, 30, 30), 1);
+      post_job(0, 5, 1, 1, base);
+      send_descriptor(0, 6, make_params(base, 30, 30));
+      post_llrs(0, 6, 0, 0, 1);
+      wait_ports_drained();
+      post_job(0, 6, 1, 1, base);
+      post_job(0, 6, 0, 0, base);
+      wait_idle();
+      read_register(REG_DONE, done_bits);
+      check(done_bits[6:4] == 3'b111, $sformatf("empty passes left DONE of lane 0 at 0x%08h", done_bits));
+
+      // Eligible add-back ahead of an older subtract of another slot
+      clear_done();
+      prepare_slot(1, 5, make_params(base, 8, 30), 2);
+      prepare_slot(1, 6, make_params(base, 8, 30), 2);
+      post_job(1, 5, 1, 1, base);
+      post_job(1, 6, 1, 1, base);
+      post_job(1, 2, 0, 0, base);
+      add_back_seen = 0;
+      start = cycle;
+      do begin
+        read_register(REG_DONE + 12'h4, done_bits);
+        if (done_bits[6])
+          check(add_back_seen || done_bits[2], "older subtract of lane 1 slot 6 ran before the eligible add-back");
+        add_back_seen |= done_bits[2];
+      end while (!done_bits[6] && cycle - start < 60000);
+      wait_idle();
+
+      // Full queue and slot range give slverr and job_error
+      apb_write_checked(REG_STICKY, 32'h7);
+      for (int slot = 0; slot < 4; slot++)
+        send_descriptor(2, slot, make_params(start_ending_at(base, 600 + 500 * slot), 9, 30));
+      for (int slot = 0; slot < 4; slot++)
+        post_job(2, slot, 1, 1, base);
+      read_status(value);
+      check(value[8:6] == 3'd4, $sformatf("STATUS shows %0d jobs in lane 2, expected 4", value[8:6]));
+      write_job(2, 7, 1, 1, base, job);
+      check(job == null, "JOB write to a full queue was accepted");
+      read_register(REG_STICKY, value);
+      check(value[2], "STICKY.job_error not set by a full queue");
+      apb_write_checked(REG_STICKY, 32'h4);
+      read_register(REG_STICKY, value);
+      check(!value[2], "STICKY.job_error did not clear");
+      if (desc_entries < 32) begin
+        write_job(0, desc_entries, 1, 1, base, job);
+        check(job == null, "JOB write with a slot out of range was accepted");
+        read_register(REG_STICKY, value);
+        check(value[2], "STICKY.job_error not set by a slot out of range");
+        desc_queue.push_back(pack_descriptor(0, desc_entries, make_params(base, 9, 30)));
+        wait_ports_drained();
+        check(desc_dropped == 1, "descriptor with a slot out of range was not dropped");
+        read_register(REG_STICKY, value);
+        check(value[0], "STICKY.desc_error not set");
+      end
+      for (int slot = 0; slot < 4; slot++)
+        post_llrs(2, slot, 0, 1, 1);
+      wait_ports_drained();
+
+      // Several transfers fill one buffer; words past the slot are dropped
+      send_descriptor(3, 4, make_params(base - 1000, 4, 30));
+      send_llrs(3, 4, 0, slot_words - 2, 0);
+      send_llrs(3, 4, slot_words - 2, 4, 1);
+      post_job(3, 4, 1, 1, base);
+      wait_idle();
+      unload_window();
+    endtask
+
+    // Tail of an add-back against the read pass
+
+    task test_tail();
+      int base;
+      int taken;
+      int gap;
+      int gap_start;
+      int victim;
+      int margin;
+      int least;
+      int most;
+      longint victim_header;
+      string margins;
+
+      write_codes();
+      make_window(2000);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+      gap_start = 90;
+      void'($value$plusargs("tail_gap=%d", gap_start));
+
+      // Three aggressors started on consecutive cycles sit on consecutive banks. We sweep their start
+      // across the victim's last updates so that some trial meets them with conflicts just as the
+      // read pass is released.
+      least = 1 << 30;
+      most = 0;
+      for (int trial = 0; trial < 32; trial++) begin
+        victim = trial % 4;
+        gap = gap_start + trial;
+
+        // Victim: a 64-sample subtract waiting for its LLRs, then the add-back of the same replica
+        send_descriptor(victim, 1, make_params(base + WINDOW - 64, 14, 32));
+        send_llrs(victim, 1, 0, 1, 0);
+        post_job(victim, 1, 1, 1, base);
+        post_job(victim, 1, 0, 0, base);
+        for (int lane = 0; lane < LANES; lane++)
+          if (lane != victim) begin
+            send_descriptor(lane, 3, make_params(start_ending_at(base, 64), 10, 30));
+            send_llrs(lane, 3, 0, 1, 0);
+            post_job(lane, 3, 1, 1, base);
+          end
+        open_read_pass();
+        if (trial != 31) begin
+          res_req_queue.push_back(11'(BEATS - 1));
+          for (int k = 2; k <= 32; k++)
+            res_req_queue.push_back(11'(BEATS - k));
+        end
+
+        taken = llr_taken;
+        post_header_only(victim, 1, 1);
+        wait_llr_taken(taken + 1);
+        victim_header = llr_header_cycle;
+        wait_cycles(gap);
+        for (int lane = 0; lane < LANES; lane++)
+          if (lane != victim)
+            post_header_only(lane, 3, 1);
+
+        // Last trial: the unload is requested while the tail is still in flight
+        if (trial == 31) begin
+          unload_window();
+          close_read_pass();
+          break;
+        end
+        wait_reads_drained();
+
+        // Both passes issue one update a cycle, so no release can come sooner than 128 cycles
+        margin = int'(read_release_cycle - victim_header) - 128;
+        check(margin > 0, $sformatf("residual reads released %0d cycles after the victim header", margin + 128));
+        margins = {margins, $sformatf(" %0d", margin)};
+        least = margin < least ? margin : least;
+        most = margin > most ? margin : most;
+        wait_idle();
+        close_read_pass();
+      end
+      $display("tail: reads released %0d to %0d cycles after the victim's passes could have ended", least, most);
+      $display("tail margins by trial:%s", margins);
+      check(reads_checked == 31 * 32, $sformatf("%0d tail reads were fixed, expected %0d", reads_checked, 31 * 32));
+    endtask
+
+    // Update rates
+
+    // Each lane's passes start together from headers that complete their buffers. We allow each
+    // pass 32 cycles to start and the run 160 cycles of latency and STATUS polling, so
+    // rate >= updates / (longest lane's updates + 32 * passes + 160).
+    task measure_passes(input int lanes, input int passes, input int first_slot, input int stagger,
+                                  input int base, output real rate, output real bound);
+      longint start;
+      longint updates_before;
+      longint updates;
+      int taken;
+      int longest;
+      for (int lane = 0; lane < lanes; lane++) begin
+        send_descriptor(lane, first_slot, make_params(base + stagger * lane, 6, 30));
+        send_llrs(lane, first_slot, 0, 4, 0);
+        for (int pass = 0; pass < passes; pass++)
+          post_job(lane, first_slot, 1, pass == passes - 1, base);
+      end
+      updates_before = model.updates_computed;
+      taken = llr_taken;
+      for (int lane = 0; lane < lanes; lane++)
+        post_header_only(lane, first_slot, 4);
+      wait_llr_taken(taken + 1);
+      start = llr_header_cycle;
+      wait_idle();
+      updates = model.updates_computed - updates_before;
+      longest = passes * WINDOW;
+      rate = real'(updates) / real'(cycle - start);
+      bound = real'(updates) / real'(longest + 32 * passes + 160);
+      $display("%0d lanes: %0d updates in %0d cycles", lanes, updates, cycle - start);
+    endtask
+
+    task test_rate();
+      int base;
+      real rate;
+      real bound;
+
+      write_codes();
+      make_window(1500);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+
+      measure_passes(1, 2, 0, 0, base, rate, bound);
+      figure("single_lane_rate", rate);
+      check(rate >= bound && rate <= 1.0, $sformatf("single lane rate %0.4f outside %0.4f to 1.0", rate, bound));
+
+      // Start index 2l against a start one cycle later per lane keeps the lanes on different banks
+      measure_passes(4, 3, 1, 2, base, rate, bound);
+      figure("four_lane_rate", rate);
+      check(rate >= bound && rate <= 4.0, $sformatf("four lane rate %0.4f outside %0.4f to 4.0", rate, bound));
+      unload_window();
+    endtask
+
+    // Gated lanes and banks
+
+    // Headers of one batch, each lane's spaced by its own gaps, merged into one time order
+    task fire_headers(int batch);
+      longint due[LANES];
+      int fired[LANES];
+      int remaining;
+      for (int lane = 0; lane < LANES; lane++) begin
+        due[lane] = cycle + 18 + 4 * (4 * batch) + lane;
+        fired[lane] = 0;
+      end
+      remaining = 4 * LANES;
+      while (remaining > 0) begin
+        @(posedge vif.clk);
+        for (int lane = 0; lane < LANES; lane++)
+          if (fired[lane] < 4 && cycle >= due[lane]) begin
+            post_header_only(lane, fired[lane], 1);
+            fired[lane]++;
+            remaining--;
+            due[lane] = cycle + 18 + 4 * (4 * batch + fired[lane]) + lane;
+          end
+      end
+    endtask
+
+    task test_gate();
+      int base;
+
+      write_codes();
+      make_window(1500);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+
+      // Short passes started after idle gaps swept across the lane and bank gate delays
+      for (int batch = 0; batch < 3; batch++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          for (int j = 0; j < 4; j++) begin
+            send_descriptor(lane, j, make_params(base - 2032 + 32 * lane + 8 * j, 10, 30));
+            send_llrs(lane, j, 0, 1, 0);
+            post_job(lane, j, 1, 1, base);
+          end
+        fire_headers(batch);
+        wait_idle();
+      end
+
+      // All four lanes on the same bank sequence, with residual reads of other rows at full rate
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_descriptor(lane, 5, make_params(base + 2048 + lane, 10, 30));
+        send_llrs(lane, 5, 0, 1, 0);
+        post_job(lane, 5, 1, 1, base);
+      end
+      open_read_pass();
+      read_beats(0, 1024);
+      read_beats(0, 1024);
+      for (int lane = 0; lane < LANES; lane++)
+        post_header_only(lane, 5, 1);
+      wait_reads_drained();
+      wait_idle();
+      close_read_pass();
+      check(reads_checked == 2048, $sformatf("%0d of 2048 reads beside the passes were fixed", reads_checked));
+
+      // A single update after a long idle time
+      wait_cycles(300);
+      send_descriptor(2, 6, make_params(base + 4095, 10, 30));
+      send_llrs(2, 6, 0, 1, 1);
+      post_job(2, 6, 1, 1, base);
+      wait_idle();
+      unload_window();
+    endtask
+
+    // Resets
+
+    task core_reset_assert();
+      vif.rst_n = 0;
+      desc_queue.delete();
+      llr_queue.delete();
+      seg_in_queue.delete();
+      res_req_queue.delete();
+      vif.desc_valid = 0;
+      vif.llr_valid = 0;
+      vif.seg_in_valid = 0;
+      vif.seg_in_last = 0;
+      vif.res_req_valid = 0;
+      desc_fired = 0;
+      llr_fired = 0;
+      seg_in_fired = 0;
+      res_req_fired = 0;
+      read_expect.delete();
+      read_release_pending = 0;
+      read_open_shadow = 0;
+      unload_requested = 0;
+      unload_beat = 0;
+      load_beat = 0;
+      load_active = 0;
+      llr_expect_header = 1;
+      model.core_reset();
+    endtask
+
+    task core_reset_release();
+      @(negedge vif.clk);
+      vif.rst_n = 1;
+    endtask
+
+    // APB reset asserted a given time after an access starts
+    task apb_reset_during(input bit write, input logic [11:0] addr, input logic [31:0] data, input real offset,
+                                    output logic [31:0] rdata, output bit slverr, output bit aborted);
+      fork
+        apb_access(write, addr, data, rdata, slverr, aborted);
+        begin
+          wait (vif.apb_sel);
+          #(offset);
+          vif.apb_rst_n = 0;
+          #(2.5 * apb_period_ns);
+          vif.apb_rst_n = 1;
+        end
+      join
+    endtask
+
+    task check_seg_in_quiet(int cycles);
+      for (int k = 0; k < cycles; k++) begin
+        @(posedge vif.clk);
+        check(!vif.seg_in_ready, "seg_in_ready high after a core reset ended a load");
+      end
+    endtask
+
+    task test_resets();
+      int base;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      logic [31:0] word;
+      bit slverr;
+      bit aborted;
+      realtime t0;
+      real duration;
+      int once;
+      int none;
+      replica_job job;
+
+      write_codes();
+      make_window(2000);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+
+      // APB reset swept across a DONE write: cleared once with its own data, or not at all
+      t0 = $realtime;
+      apb_write_checked(REG_STICKY, 32'h0);
+      duration = $realtime - t0;
+      once = 0;
+      none = 0;
+      for (int step = 0; step < 24; step++) begin
+        clear_done();
+        for (int slot = 0; slot < 4; slot++)
+          post_job(0, slot, 0, 0, base);
+        wait_idle();
+        read_register(REG_DONE, value);
+        check(value[3:0] == 4'hF, "empty add-backs did not set DONE");
+        apb_reset_during(1, REG_DONE, 32'h5, (duration + 40.0) * step / 24.0 + rng.range(0, 999) / 1000.0,
+                         rdata, slverr, aborted);
+        read_register(REG_DONE, value);
+        check(value[3:0] == 4'hF || value[3:0] == 4'hA,
+              $sformatf("DONE of lane 0 reads 0x%08h after a write of 0x5 met an APB reset", value));
+        if (value[3:0] == 4'hA)
+          once++;
+        else
+          none++;
+        for (int lane = 1; lane < LANES; lane++) begin
+          read_register(REG_DONE + 12'(4 * lane), value);
+          check(value == 0, $sformatf("DONE of lane %0d changed by an interrupted write", lane));
+        end
+      end
+      $display("APB reset across a DONE write: %0d writes took effect, %0d did not", once, none);
+
+      // The same across a JOB write: the subtract runs once or not at all
+      prepare_slot(1, 4, make_params(start_ending_at(base, 64), 20, 32), 1);
+      for (int step = 0; step < 6; step++) begin
+        apb_write_checked(REG_DONE + 12'h4, 32'h10);
+        word = pack_job(1, 4, 1, 0, base);
+        apb_reset_during(1, REG_JOB, word, (duration + 20.0) * step / 6.0 + rng.range(0, 999) / 1000.0,
+                         rdata, slverr, aborted);
+        wait_idle_raw();
+        read_register(REG_DONE + 12'h4, value);
+        if (value[4])
+          job = model.add_job(word);
+        wait_idle();
+        open_read_pass();
+        read_beats(0, 32);
+        close_read_pass();
+      end
+
+      // APB reset alone while the lanes run; the first access after it is a normal read
+      for (int lane = 0; lane < LANES; lane++) begin
+        prepare_slot(lane, 5, make_params(base + 16 * lane, 8, 30), 2);
+        post_job(lane, 5, 1, 1, base);
+      end
+      wait_cycles(200);
+      apb_reset_during(0, REG_STATUS, '0, 7.0, rdata, slverr, aborted);
+      read_register(REG_ID, value);
+      check(value == 32'h5349_4301, "first read after an APB reset");
+      wait_idle();
+      unload_window();
+
+      // Core reset in mid-traffic: passes, residual reads, a held descriptor and a transfer in flight
+      for (int lane = 0; lane < LANES; lane++) begin
+        prepare_slot(lane, 6, make_params(base + 16 * lane, 8, 30), 2);
+        post_job(lane, 6, 1, 1, base);
+      end
+      open_read_pass();
+      read_beats(0, BEATS);
+      post_descriptor(0, 6, make_params(base, 8, 30));
+      llr_queue.push_back({1'b0, pack_llr_header(1, 7, 0, 1)});
+      llr_queue.push_back({1'b0, rng.word32()});
+      llr_queue.push_back({1'b0, rng.word32()});
+      wait_cycles(rng.range(300, 900));
+      #(rng.range(0, 8000) / 1000.0);
+      core_reset_assert();
+
+      // Accesses during the core reset give slverr and change nothing
+      repeat (3)
+        @(posedge vif.apb_clk);
+      apb_access(1, REG_CONTROL, 32'h1, rdata, slverr, aborted);
+      check(slverr, "CONTROL write during core reset gave no slverr");
+      apb_access(1, REG_JOB, pack_job(2, 3, 0, 0, base), rdata, slverr, aborted);
+      check(slverr, "JOB write during core reset gave no slverr");
+      apb_access(0, REG_STATUS, '0, rdata, slverr, aborted);
+      check(slverr, "STATUS read during core reset gave no slverr");
+
+      // Words offered during reset are taken when the ports first come ready
+      post_descriptor(2, 6, make_params(start_ending_at(base, 1500), 12, 36));
+      post_llrs(3, 5, 0, 1, 1);
+      wait_cycles(20);
+      fork
+        core_reset_release();
+        begin
+          @(posedge vif.rst_n);
+          word = rng.word32();
+          apb_write_checked(REG_CODE, word);
+          model.write_code(0, 0, word);
+        end
+      join
+      check_seg_in_quiet(32);
+      wait_ports_drained();
+      read_register(REG_CONTROL, value);
+      check(value[2:0] == 0, $sformatf("CONTROL reads 0x%08h after the core reset", value));
+      read_status(value);
+      check(value[STATUS_IDLE] && value[11:0] == 0 && !value[STATUS_LOAD], $sformatf("STATUS reads 0x%08h after the core reset", value));
+      read_register(REG_READY + 12'hC, value);
+      check(value[5], "LLRs taken in the first cycle after the core reset did not complete the buffer");
+
+      // Rebuild: codes, window, then replicas through the descriptor taken at the release
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = (lane == 0 ? 1 : 0); k < 8; k++) begin
+          word = rng.word32();
+          apb_write_checked(REG_CODE + 12'(32 * lane + 4 * k), word);
+          model.write_code(lane, k, word);
+        end
+      make_window(2000);
+      load_window();
+      send_llrs(2, 6, 0, 1, 1);
+      post_job(2, 6, 1, 1, base);
+      post_job(0, 6, 0, 0, base);
+      post_job(3, 5, 1, 1, base);
+      wait_idle();
+      unload_window();
+
+      // Core reset during a load, then during an unload
+      make_window(2000);
+      write_control(1, 0, 0);
+      for (int beat = 0; beat < BEATS; beat++)
+        seg_in_queue.push_back({beat == BEATS - 1, pack_sample(loaded_i[2 * beat + 1], loaded_q[2 * beat + 1]),
+                                pack_sample(loaded_i[2 * beat], loaded_q[2 * beat])});
+      wait (load_beat >= 700);
+      #(rng.range(0, 8000) / 1000.0);
+      core_reset_assert();
+      wait_cycles(10);
+      core_reset_release();
+      check_seg_in_quiet(64);
+      make_window(2000);
+      load_window();
+      unload_requested = 1;
+      write_control(0, 1, 0);
+      wait (unload_beat >= 600);
+      #(rng.range(0, 8000) / 1000.0);
+      core_reset_assert();
+      wait_cycles(10);
+      core_reset_release();
+      for (int k = 0; k < 200; k++) begin
+        @(posedge vif.clk);
+        check(!vif.seg_out_valid, "seg_out_valid after a core reset ended the unload");
+      end
+
+      // Core reset while an APB access is in flight
+      fork
+        apb_access(0, REG_STATUS, '0, rdata, slverr, aborted);
+        begin
+          wait (vif.apb_sel);
+          #5.0;
+          core_reset_assert();
+        end
+      join
+      check(slverr, "access interrupted by a core reset completed without slverr");
+      wait_cycles(10);
+      core_reset_release();
+      write_codes();
+      make_window(2000);
+      load_window();
+      prepare_slot(1, 1, make_params(base + 100, 10, 30), 1);
+      post_job(1, 1, 1, 1, base);
+      wait_idle();
+      unload_window();
+    endtask
+    // Saturation
+
+    // Two lanes meet on one sample in either order: accept the second order where it differs
+    task allow_either_order(replica_job first, replica_job second);
+      for (int k = 0; k < second.count(); k++) begin
+        int index;
+        int offset;
+        int one_i;
+        int one_q;
+        int other_i;
+        int other_q;
+        index = second.first_index + k;
+        offset = index - first.first_index;
+        if (offset < 0 || offset >= first.count())
+          continue;
+        one_i = saturate_sample(saturate_sample(model.window_i[index] + first.update_i[offset]) + second.update_i[k]);
+        one_q = saturate_sample(saturate_sample(model.window_q[index] + first.update_q[offset]) + second.update_q[k]);
+        other_i = saturate_sample(saturate_sample(model.window_i[index] + second.update_i[k]) + first.update_i[offset]);
+        other_q = saturate_sample(saturate_sample(model.window_q[index] + second.update_q[k]) + first.update_q[offset]);
+        if (one_i != other_i || one_q != other_q) begin
+          alternative_valid[index] = 1;
+          alternative_i[index] = other_i;
+          alternative_q[index] = other_q;
+        end
+      end
+    endtask
+
+    task test_saturate();
+      int base;
+      int either;
+      replica_job slow;
+      replica_job older;
+      replica_job newer;
+      replica_job first;
+      replica_job second;
+
+      expect_order_hazards = 1;
+      write_codes();
+      for (int i = 0; i < WINDOW; i++) begin
+        loaded_i[i] = rng.chance(50) ? rng.range(31000, 32767) : -rng.range(31000, 32768);
+        loaded_q[i] = rng.chance(50) ? rng.range(31000, 32767) : -rng.range(31000, 32768);
+      end
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+
+      // One slot: subtract, then add-back, in the order written
+      prepare_slot(0, 0, make_params(start_ending_at(base, 2048), 255, 63), 1);
+      post_job(0, 0, 1, 1, base);
+      post_job(0, 0, 0, 0, base);
+      wait_idle();
+
+      // One lane: when the long pass ends, the add-back starts ahead of the older subtract
+      prepare_slot(1, 4, make_params(base + 2048, 255, 63), 1);
+      post_job(1, 4, 1, 1, base);
+      wait_idle();
+      prepare_slot(1, 2, make_params(base + 2048, 20, 30), 1);
+      prepare_slot(1, 3, make_params(base + 2560, 255, 63), 1);
+      write_job(1, 2, 1, 1, base, slow);
+      write_job(1, 3, 1, 1, base, older);
+      write_job(1, 4, 0, 0, base, newer);
+      wait_idle_raw();
+      model.retire(slow);
+      model.retire(newer);
+      model.retire(older);
+      wait_idle();
+      unload_window();
+
+      // Two lanes on the same samples, an add-back against a subtract
+      prepare_slot(2, 5, make_params(start_ending_at(base, 2048), 255, 63), 1);
+      post_job(2, 5, 1, 1, base);
+      wait_idle();
+      prepare_slot(3, 6, make_params(start_ending_at(base, 2048) + 3, 230, 55), 1);
+      write_job(2, 5, 0, 0, base, first);
+      write_job(3, 6, 1, 1, base, second);
+      wait_idle_raw();
+      allow_either_order(first, second);
+      either = 0;
+      for (int i = 0; i < WINDOW; i++)
+        either += alternative_valid[i];
+      $display("two-lane saturation: %0d samples depend on the arrival order", either);
+      check(either > 0, "stimulus gave no sample whose value depends on the order");
+      model.retire(first);
+      model.retire(second);
+      wait_idle();
+      unload_window();
+      for (int i = 0; i < WINDOW; i++)
+        alternative_valid[i] = 0;
+    endtask
+
+    // Backpressure and gaps
+
+    task test_backpressure();
+      int base;
+      logic [31:0] value;
+      real rate;
+      real bound;
+      longint start;
+      int reads_before;
+      int taken;
+
+      gap_percent = 30;
+      seg_out_ready_percent = 60;
+      res_rsp_ready_percent = 50;
+      write_codes();
+      make_window(2000);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+
+      // Early last: the load ends there and flags the error
+      apb_write_checked(REG_STICKY, 32'h7);
+      expect_seg_error = 0;
+      make_window(2000);
+      load_window(99);
+      check(expect_seg_error, "bench did not see the early last");
+      read_register(REG_STICKY, value);
+      check(value[1], "STICKY.seg_error not set by an early last");
+      read_register(REG_STATUS, value);
+      check(!value[STATUS_LOAD], "load still enabled after its last beat");
+      apb_write_checked(REG_STICKY, 32'h2);
+      read_register(REG_STICKY, value);
+      check(!value[1], "STICKY.seg_error did not clear");
+
+      // Late last: the count wraps and beats 2,048 and 2,049 land on samples 0 to 3
+      make_window(2000);
+      load_done = 0;
+      write_control(1, 0, 0);
+      for (int beat = 0; beat < BEATS + 2; beat++) begin
+        int k;
+        k = beat % BEATS;
+        if (beat >= BEATS) begin
+          loaded_i[2 * k] = rng.range(-2000, 2000);
+          loaded_i[2 * k + 1] = rng.range(-2000, 2000);
+        end
+        seg_in_queue.push_back({beat == BEATS + 1, pack_sample(loaded_i[2 * k + 1], loaded_q[2 * k + 1]),
+                                pack_sample(loaded_i[2 * k], loaded_q[2 * k])});
+      end
+      stage = "loading the window";
+      wait (load_done);
+      read_register(REG_STICKY, value);
+      check(value[1], "STICKY.seg_error not set by a late last");
+      apb_write_checked(REG_STICKY, 32'h2);
+
+      // Lanes on all even or all odd banks leave no free pair, so the first read beats must force their way
+      gap_percent = 0;
+      res_rsp_ready_percent = 100;
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_descriptor(lane, 0, make_params(base + 2048 + 3 * lane, 8, 30));
+        send_llrs(lane, 0, 0, 1, 0);
+        post_job(lane, 0, 1, 1, base);
+      end
+      open_read_pass();
+      read_beats(0, 1024);
+      read_beats(0, 1024);
+      wait (reads_taken > 0);
+      reads_before = reads_returned;
+      taken = llr_taken;
+      for (int lane = 0; lane < LANES; lane++)
+        post_header_only(lane, 0, 1);
+      wait_llr_taken(taken + 1);
+      start = llr_header_cycle;
+      wait_idle();
+      rate = real'(reads_returned - reads_before) / real'(cycle - start);
+      figure("forced_read_rate", rate);
+      check(rate >= 1.0 / 12.0, $sformatf("read beats came at %0.4f a cycle against lanes on every pair", rate));
+      wait_reads_drained();
+
+      // Lanes on distinct banks with residual reads every cycle: the lanes keep their rate
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_descriptor(lane, 1, make_params(base + 2 * lane, 6, 30));
+        send_llrs(lane, 1, 0, 4, 0);
+        post_job(lane, 1, 1, 0, base);
+        post_job(lane, 1, 1, 1, base);
+      end
+      for (int round = 0; round < 8; round++)
+        read_beats(0, 1024);
+      begin
+        longint updates_before;
+        updates_before = model.updates_computed;
+        taken = llr_taken;
+        for (int lane = 0; lane < LANES; lane++)
+          post_header_only(lane, 1, 4);
+        wait_llr_taken(taken + 1);
+        start = llr_header_cycle;
+        wait_idle();
+        rate = real'(model.updates_computed - updates_before) / real'(cycle - start);
+        bound = 3.5;
+        figure("four_lane_rate_with_reads", rate);
+        check(rate >= bound, $sformatf("four lanes reached %0.4f updates a cycle under full-rate reads", rate));
+      end
+      res_req_queue.delete();
+      wait_reads_drained();
+      close_read_pass();
+
+      // Add-backs and fresh subtracts with gaps and backpressure everywhere
+      gap_percent = 30;
+      res_rsp_ready_percent = 40;
+      for (int lane = 0; lane < LANES; lane++) begin
+        post_job(lane, 0, 0, 0, base);
+        prepare_slot(lane, 2, make_params(base + rng.range(-3000, 3000), 9, 30), 2);
+        post_job(lane, 2, 1, 1, base);
+      end
+      open_read_pass();
+      read_beats(rng.range(0, 2047), 600);
+      wait_reads_drained();
+      wait_idle();
+      read_beats(0, 300);
+      close_read_pass();
+      unload_window();
+    endtask
+    // Sustained workload
+
+    bit reading = 0;
+
+    task despreader_reads();
+      int beat;
+      beat = 0;
+      while (reading) begin
+        wait_cycles(30);
+        res_req_queue.push_back(11'(beat));
+        beat = (beat + 1) % BEATS;
+      end
+    endtask
+
+    // Packet of one or two words placed so that length samples fall in the window
+    function replica_params_t workload_params(int base, int length, output int words);
+      int samples;
+      int first;
+      words = length > 2048 ? 2 : rng.range(1, 2);
+      samples = 2048 * words;
+      if (length == samples && rng.chance(50))
+        first = rng.range(0, WINDOW - samples);
+      else if (rng.chance(50))
+        first = WINDOW - length;
+      else
+        first = length - samples;
+      return make_params(base + first, rng.range(4, 8), rng.range(16, 48));
+    endfunction
+
+    // Every lane gets the same pass lengths in its own order, so no lane runs alone at the end
+    function void shuffle_lengths(ref int lengths[$], output int order[$]);
+      order = lengths;
+      for (int k = order.size() - 1; k > 0; k--) begin
+        int other;
+        int held;
+        other = rng.range(0, k);
+        held = order[k];
+        order[k] = order[other];
+        order[other] = held;
+      end
+    endfunction
+
+    task test_workload();
+      int base;
+      int rounds;
+      int slots;
+      int words;
+      int taken;
+      int next_slot[LANES];
+      int round_of[LANES];
+      int first_words[LANES][4];
+      int lengths[$];
+      int order[$];
+      int lane_lengths[LANES][$];
+      int pending_jobs[LANES][$];
+      longint start;
+      longint finish;
+      longint updates_before;
+      longint last_reopen;
+      int reads_before;
+      int reads_in_interval;
+      logic [31:0] status;
+      logic [31:0] busy;
+      bit all_written;
+      real interval;
+
+      rounds = 2;
+      void'($value$plusargs("rounds=%d", rounds));
+      slots = 4;
+      for (int k = 0; k < slots * rounds; k++)
+        lengths.push_back(rng.range(512, WINDOW));
+      for (int lane = 0; lane < LANES; lane++) begin
+        shuffle_lengths(lengths, order);
+        lane_lengths[lane] = order;
+      end
+      write_codes();
+      make_window(1500);
+      load_window();
+      figure("load_cycles", real'(load_last_cycle - load_first_cycle + 1));
+      base = rng.range(0, 20'hFFFFF);
+      open_read_pass();
+
+      // First round: every queue filled with subtracts that wait for a header to complete them
+      for (int lane = 0; lane < LANES; lane++)
+        for (int slot = 0; slot < slots; slot++) begin
+          send_descriptor(lane, slot, workload_params(base, lane_lengths[lane].pop_front(), words));
+          send_llrs(lane, slot, 0, words, 0);
+          post_job(lane, slot, 1, 1, base);
+          first_words[lane][slot] = words;
+        end
+      updates_before = model.updates_computed;
+      taken = llr_taken;
+      for (int slot = 0; slot < slots; slot++)
+        for (int lane = 0; lane < LANES; lane++)
+          post_header_only(lane, slot, first_words[lane][slot]);
+      wait_llr_taken(taken + 1);
+      start = llr_header_cycle;
+      $display("FIGURE workload_start_ns %0.1f", real'($realtime));
+      reads_before = reads_returned;
+      reading = 1;
+      fork
+        despreader_reads();
+      join_none
+
+      // Later rounds: add back the slot's replica and subtract a fresh one, keeping every queue full
+      for (int lane = 0; lane < LANES; lane++) begin
+        next_slot[lane] = 0;
+        round_of[lane] = 1;
+      end
+      last_reopen = cycle;
+      do begin
+        all_written = 1;
+        read_status(status);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int free;
+          free = 4 - int'(status[3 * lane +: 3]);
+          while (free > 0 && pending_jobs[lane].size() != 0) begin
+            int code;
+            code = pending_jobs[lane].pop_front();
+            post_job(lane, code >> 1, code & 1, code & 1, base);
+            free--;
+          end
+          if (round_of[lane] < rounds) begin
+            all_written = 0;
+            if (pending_jobs[lane].size() == 0) begin
+              apb_read_checked(REG_BUSY + 12'(4 * lane), busy);
+              if (!busy[next_slot[lane]]) begin
+                int slot;
+                slot = next_slot[lane];
+                send_descriptor(lane, slot, workload_params(base, lane_lengths[lane].pop_front(), words));
+                send_llrs(lane, slot, 0, words, 1);
+                pending_jobs[lane].push_back(2 * slot);
+                pending_jobs[lane].push_back(2 * slot + 1);
+                next_slot[lane] = (slot + 1) % slots;
+                if (next_slot[lane] == 0)
+                  round_of[lane]++;
+              end
+            end
+          end
+          if (pending_jobs[lane].size() != 0)
+            all_written = 0;
+        end
+
+        // Reopen the read pass now and then, so the despreader waits for marked add-backs
+        if (!all_written && cycle - last_reopen > 8000) begin
+          wait_reads_drained();
+          write_control(0, 0, 0);
+          open_read_pass();
+          last_reopen = cycle;
+        end
+      end while (!all_written);
+      wait_idle();
+      finish = cycle;
+      $display("FIGURE workload_end_ns %0.1f", real'($realtime));
+      reads_in_interval = reads_returned - reads_before;
+      reading = 0;
+      interval = real'(finish - start);
+      figure("updates_per_cycle", real'(model.updates_computed - updates_before) / interval);
+      figure("cycles", interval);
+      figure("read_beats_per_cycle", real'(reads_in_interval) / interval);
+      check(reads_in_interval >= int'(interval / 30.0) - 4,
+            $sformatf("%0d residual beats in %0.0f cycles is less than one in 30", reads_in_interval, interval));
+      $display("workload: %0d updates in %0.0f cycles, %0d residual beats, %0d of them checked",
+               model.updates_computed - updates_before, interval, reads_in_interval, reads_checked);
+      wait_cycles(40);
+      wait_reads_drained();
+      close_read_pass();
+      unload_window();
+      figure("unload_cycles", real'(unload_last_cycle - unload_first_cycle + 1));
+    endtask
+
+    // Idle window
+
+    task test_idle();
+      int idle_cycles;
+      int posted;
+
+      idle_cycles = 26500;
+      void'($value$plusargs("idle_cycles=%d", idle_cycles));
+      write_codes();
+      make_window(1500);
+      load_window();
+      open_read_pass();
+      $display("FIGURE idle_start_ns %0.1f", real'($realtime));
+      posted = 0;
+      for (int k = 0; k < idle_cycles / 30; k++) begin
+        wait_cycles(30);
+        res_req_queue.push_back(11'(k % BEATS));
+        posted++;
+      end
+      $display("FIGURE idle_end_ns %0.1f", real'($realtime));
+      figure("idle_cycles", real'(idle_cycles));
+      wait_reads_drained();
+      close_read_pass();
+      check(reads_checked == posted, $sformatf("%0d of %0d idle reads checked", reads_checked, posted));
+    endtask
+
+    task run();
+      fork
+        drive_ports();
+        monitor_core();
+        monitor_apb();
+        apb_master();
+        watchdog();
+        watch_abort();
+      join_none
+
+      // Both resets fall shortly after time zero, so they act before the first clock edge
+      #0.5;
+      vif.rst_n = 0;
+      vif.apb_rst_n = 0;
+      start_bench();
+      case (test_name)
+        "smoke": test_smoke();
+        "windows": test_windows();
+        "order": test_order();
+        "tail": test_tail();
+        "rate": test_rate();
+        "gate": test_gate();
+        "resets": test_resets();
+        "saturate": test_saturate();
+        "backpressure": test_backpressure();
+        "workload": test_workload();
+        "idle": test_idle();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_bench();
+    endtask
+  endclass
+
+endpackage

@@ -1,0 +1,38 @@
+// Pins of sic_top as the testbench drives and watches them
+interface sic_top_if (input logic clk, input logic apb_clk);
+  logic rst_n = 1;
+  logic apb_rst_n = 1;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+  logic seg_in_valid = 0;
+  logic seg_in_ready;
+  logic [63:0] seg_in_data = '0;
+  logic seg_in_last = 0;
+  logic seg_out_valid;
+  logic seg_out_ready = 1;
+  logic [63:0] seg_out_data;
+  logic seg_out_last;
+  logic desc_valid = 0;
+  logic desc_ready;
+  logic [63:0] desc_data = '0;
+  logic llr_valid = 0;
+  logic llr_ready;
+  logic [31:0] llr_data = '0;
+  logic llr_last = 0;
+  logic res_req_valid = 0;
+  logic res_req_ready;
+  logic [10:0] res_req_addr = '0;
+  logic res_rsp_valid;
+  logic res_rsp_ready = 1;
+  logic [63:0] res_rsp_data;
+  logic apb_sel = 0;
+  logic apb_enable = 0;
+  logic apb_write = 0;
+  logic [11:0] apb_addr = '0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+endinterface
