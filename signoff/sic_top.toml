@@ -1,0 +1,53 @@
+# Top level: banks, crossbar, scheduler and four hardened lanes
+include = "signoff/sic_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sic_top/synth.v"
+def = "build/sic_top/final.def"
+gds = "build/sic_top/final.gds"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "sic_lane"
+lef = "build/sic_lane/views/sic_lane.lef"
+gds = "build/sic_lane/final.gds"
+lib = { slow = "build/sic_lane/views/sic_lane_slow.lib", typical = "build/sic_lane/views/sic_lane_typ.lib", fast = "build/sic_lane/views/sic_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_top_shift.sdc"]
+
+# Scan data ports in functional mode: held by scan_en, so half a period
+# each way is enough for the tester's pins
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 4.34]
+output_ns = [0.0, 4.34]
+
+[[inserted]]
+ports = ["scan_en", "scan_in", "scan_out"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Clock-domain crossings of the APB slave
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through their own synchronizer"
