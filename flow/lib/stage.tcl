@@ -16,11 +16,21 @@ proc stage_constraints {} {
     }
     foreach {mode sdc} $modes {
         foreach corner $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [kit_liberty $corner $macros]
+            define_scene ${mode}_$corner -mode $mode -liberty [stage_liberty $corner]
         }
     }
     set_mode [lindex $modes 0]
     kit_wire_rc
+}
+
+# Liberty of one corner: the kit's, then any hardened blocks' of this level
+proc stage_liberty {corner} {
+    global macros
+    set files [kit_liberty $corner $macros]
+    if {[info exists ::block_liberty]} {
+        lappend files {*}[dict get $::block_liberty $corner]
+    }
+    return $files
 }
 
 # Open the database that an earlier stage saved
@@ -28,6 +38,11 @@ proc stage_open {previous} {
     global results corners macros
     read_db $results/$previous.odb
     kit_read $corners $macros 0
+    if {[info exists ::block_liberty]} {
+        foreach corner $corners {
+            foreach file [dict get $::block_liberty $corner] { read_liberty $file }
+        }
+    }
     stage_constraints
 }
 
