@@ -1,7 +1,7 @@
 # Synthesis of one level with gatesyn.
 # Run as: gatesyn tools/synth.tcl top=NAME out=DIR sdc=FILE threads=N [clock_gate=CELL] RTL_FILES...
 
-set settings [dict create clock_gate "" threads 8]
+set settings [dict create clock_gate "" threads 8 extra_lib {} extra_lef {}]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -28,6 +28,8 @@ read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $pdk/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+foreach f [dict get $settings extra_lib] { read_liberty $f }
+foreach f [dict get $settings extra_lef] { read_lef $f }
 
 # Cells left to layout
 # Scan flops come in by swap after the floorplan, and delay cells with hold repair.
