@@ -32,8 +32,9 @@ they are written again. While the core domain is in reset, ``seg_in_ready``,
 ``desc_ready``, ``llr_ready`` and ``res_req_ready`` are low and
 ``seg_out_valid`` and ``res_rsp_valid`` are low. An APB access that starts
 while the core domain is in reset completes with ``apb_slverr`` and has no
-effect. An access that a core reset interrupts completes with ``apb_slverr``,
-and a write may or may not have taken effect.
+effect, also when the core domain leaves reset before the access
+completes. An access that a core reset interrupts completes with
+``apb_slverr``, and a write may or may not have taken effect.
 
 Reset of the APB domain alone leaves the core domain running. ``apb_ready``
 is low while ``apb_rst_n`` is asserted and for the two ``apb_clk`` cycles of
@@ -140,13 +141,21 @@ bits     field        meaning
 
 Data word ``j`` of the transfer holds the LLRs of symbols ``4(first+j)`` to
 ``4(first+j)+3``, the lowest symbol in bits 7:0. Each LLR is two's complement.
-A slot owns ``SLOT_WORDS = floor(256 / DESC_ENTRIES)`` words per buffer (16
-words, 64 symbols, at ``DESC_ENTRIES`` = 16). Words beyond that are dropped.
+A slot owns ``SLOT_WORDS = floor(256 / DESC_ENTRIES)`` words per buffer (18
+words, 72 symbols, at ``DESC_ENTRIES`` = 14). Words beyond that are dropped.
+A transfer whose header names a slot of ``DESC_ENTRIES`` or more is taken
+and dropped whole.
 
 When a completing transfer ends, the buffer's length becomes the word number
 after its last data word (``first`` for a transfer with no data), limited to
 ``SLOT_WORDS``. A packet whose symbol count is not a multiple of four is
 padded with zero LLRs, which give zero symbols.
+
+The port takes data words at one a cycle. A header takes three cycles, since
+its slot is checked before ``llr_ready`` rises. The port is shared by every
+lane and slot, so a held header holds every transfer behind it. The
+controller must therefore not send LLRs for a slot whose new buffer is
+complete or in use until it has written the jobs that commit that buffer.
 
 Soft symbol mapping
 -------------------
@@ -181,7 +190,13 @@ in use      a subtract pass of the buffer has started, not yet committed
 
 A descriptor is held (``desc_ready`` low while it is offered) while its slot
 has a job queued, running or unfinished, or its new buffer is in use. Once
-taken, it writes the slot's new parameter set and empties the new buffer.
+taken, it writes the slot's new parameter set and empties the new buffer. The
+port takes at most one descriptor in five cycles.
+
+A descriptor taken during an LLR transfer of its slot falls between the
+transfer's words as they came at the pins. Words taken after it are written
+into the emptied buffer with the new weight, and a completing transfer still
+completes the buffer.
 
 An LLR header is held while its slot's new buffer is complete or in use. A
 transfer is taken whatever jobs are queued for the slot, so a subtract job can
@@ -278,13 +293,20 @@ it, ``STATUS.seg_error`` is set and the load still ends on the beat that has
 Unload. Writing 1 to ``CONTROL.unload`` requests an unload. It starts once no
 job is queued, running or unfinished, and sends beats 0 to 2,047 on
 ``seg_out`` with ``seg_out_last`` on beat 2,047, then clears
-``CONTROL.unload``.
+``CONTROL.unload``. Writing 0 cancels an unload that has not started. A write
+while it runs is ignored.
+
+Jobs run against whatever the window holds. The controller writes a
+window's jobs after its load has ended and requests the unload after the
+last of them. The outcome of a job that runs during a load or an unload is
+free.
 
 Read pass. Writing 1 to ``CONTROL.read_open`` opens a read pass: every
 add-back job queued, running or unfinished at that write is marked, and
 residual requests are held until every marked job has finished. Then
 requests are taken until ``CONTROL.read_open`` is written 0. Requests of an
-open pass are taken at up to one a cycle.
+open pass are taken at up to one a cycle. Writing 1 to an open pass changes
+nothing, so it marks no further jobs.
 
 Stream beats use the banks only when no lane wants them, so they slow the
 lanes only in the cycle after a beat has waited 8 cycles.
@@ -311,8 +333,8 @@ address          name    acc  fields
 0x100 + 32l + 4k CODE    WO   chips ``32k`` to ``32k+31`` of lane ``l``'s code, chip ``32k`` in bit 0
 ===============  ======  ===  ==============================================================
 
-STATUS fields: [2:0], [5:3], [8:6], [11:9] number of queued jobs of lanes 0
-to 3 (0 to 4); [12] idle (no job queued, running or unfinished in any lane);
+STATUS fields: [2:0], [5:3], [8:6], [11:9] number of jobs of lanes 0 to 3
+waiting to start (0 to 4); [12] idle (no job queued, running or unfinished in any lane);
 [13] read pass open and taking requests; [14] read pass waiting for marked
 add-backs; [15] unload in progress; [16] load enabled.
 

@@ -1,0 +1,162 @@
+Watzmann-SIC design review
+==========================
+
+Before design work the plan was reviewed against the requirements by
+engineers who had no part in it, and every fault they could show with a
+concrete case is listed below. Rows R1 to R10 come from the first review of
+the plan. Rows S1 to S6 come from a second review, and their fixes are now
+part of *Watzmann-SIC interface*. The fixes are described in
+*Watzmann-SIC specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - R1
+     - A packet covers samples 2,048 to 4,095 of one window and all of the
+       next. The subtract in the first window swapped the buffers, so the
+       pass in the second window subtracted the old replica and the residual
+       stayed wrong.
+     - high
+     - Only the subtract flagged as the packet's last window commits the
+       slot. Each buffer has a valid bit.
+     - bench run windows
+   * - R2
+     - An add-back ending at sample 1,001 reported done while its last three
+       updates still waited in the lane queue behind conflicts. The released
+       residual read took sample 1,001 without them, and an unload could
+       overtake a tail in the same way.
+     - high
+     - A job finishes only when its last-flagged update is written at E6.
+       Read passes and the unload wait for that.
+     - bench run tail
+   * - R3
+     - With a subtract for slot 5 queued, a later add-back for slot 5 ran
+       first by add-back priority and left +r(k-1) - r(k). A descriptor or
+       LLR header for a slot with a running pass also rewrote its
+       parameters or symbols halfway through.
+     - high
+     - Jobs of one slot run in the order written, and add-back goes first
+       only between slots. Descriptors and LLR headers for a busy slot are
+       held. A pass latches its parameters when it starts.
+     - bench run order
+   * - R4
+     - A credit loop of four cycles against two or three queue entries in the
+       top held four conflict-free lanes to 2.67 or 3.0 updates per cycle.
+     - high
+     - Six lane queue entries and six credits at reset, with the loop
+       written out cycle by cycle.
+     - bench run rate
+   * - R5
+     - Residual reads always won their two banks. With the despreader at one
+       beat per cycle four lanes fell to 3.43 updates per cycle, and a
+       stride of four beats stopped the lanes.
+     - medium
+     - Lanes win. Stream beats take bank pairs that no lane wants and win
+       after waiting 8 cycles. The sustained workload states its residual
+       read rate.
+     - bench runs backpressure and workload
+   * - R6
+     - A lane that waited more than 16 cycles for grants closed its clock
+       gate, and the credits returned afterwards reached a stopped clock.
+       After three such losses its next job never finished and residual
+       reads stalled.
+     - medium
+     - The lane's gate stays open while it has queue entries or is owed
+       credits.
+     - bench run gate
+   * - R7
+     - ``apb_rst_n`` asserted 3 ns after an APB write raised its request.
+       The core sampled the cleared address and data and wrote 0 to
+       register 0x000.
+     - medium
+     - The held address and data have no reset. An access in flight takes
+       effect once with its own address and data, or not at all.
+     - bench run resets
+   * - R8
+     - A window value of I = 32,000 with +1,500 from lane 0 and -1,500 from
+       lane 1 ends at 31,267 or 32,000 depending on order, which a
+       transaction model cannot predict. Negating -32,768 gave -32,768.
+     - medium
+     - The order of arrival at the bank request register is the stated
+       outcome. The random workload stays out of saturation. The lane clamps
+       its output to plus or minus 32,767.
+     - bench run saturate
+   * - R9
+     - 5% OCV on about 4 ns of unshared clock branch took 0.42 ns. A lane to
+       top flop pair with ideal skew then missed hold by 0.04 ns at the fast
+       corner, an insertion of 4.8 ns derated to 5.04 ns, 60 ps from the
+       limit, and the bank read path kept 0.76 ns, less than the planned
+       skew.
+     - medium
+     - 4.4 ns nominal insertion (2.6 ns to the lane pin, 1.8 ns inside).
+       Lane budgets carry minimum delays and each side has its own hold
+       fix. Bank macros are clocked about 0.5 ns early. The top's cell count
+       keeps about 1,700 hold cells.
+     - flat timing at both corners and the skew and insertion script, not
+       yet run
+   * - R10
+     - The plan took 52% of the area left after the SRAMs, but the tools
+       count cells and macros over the core area. By their measure the
+       1,170 x 585 um lane came out at 56%.
+     - medium
+     - Utilization is counted as the tools count it. The lane is about
+       1,215 x 608 um and the die about 2,970 x 1,900 um, both recomputed
+       from the first synthesis.
+     - floorplan check in CI
+   * - S1
+     - The arbiter copies at the banks stopped with the bank clock gates, so
+       their pointers fell behind the copies at the lanes and the two sides
+       granted different lanes. A forced stream beat was also missing from
+       the broadcast, so lane-side copies took banks that the beat had won.
+     - high
+     - Every pointer copy runs on the ungated core clock. The broadcast
+       carries the stream beat's bank pair and forced flag.
+     - bench runs gate and backpressure
+   * - S2
+     - A job held no window position, so a pass of a packet spanning several
+       windows placed its replica at the wrong samples.
+     - high
+     - Every job carries its window base (``JOB`` register).
+     - bench run windows
+   * - S3
+     - A descriptor for the packet's next decode, taken between its subtract
+       and the following add-back, overwrote the only parameter set. The
+       add-back then restored a different replica from the one subtracted.
+     - high
+     - Each slot has a new and a current parameter set. The new set is
+       copied into the current one at commit, and add-backs use the current
+       set.
+     - bench run order
+   * - S4
+     - A subtract written before its LLRs held the LLRs, because the slot
+       had a job queued, while the subtract waited for them, so both
+       deadlocked. Run without them, it committed an empty buffer.
+     - high
+     - LLRs are taken while jobs are queued, until the new buffer is
+       complete. The subtract waits for them, and other slots' jobs pass it.
+     - bench run order
+   * - S5
+     - An add-back of a slot with nothing subtracted issued no update, so no
+       last write ever came and the job never finished. Its slot and any
+       read pass waiting on it hung.
+     - high
+     - The lane reports an empty pass with ``pass_empty``, and the scheduler
+       finishes the job at once.
+     - bench run order
+   * - S6
+     - Under a busy queue an add-back was always pending, so residual reads,
+       which waited for every pending add-back, starved.
+     - medium
+     - Reads run in read passes, which wait only for the add-backs already
+       queued when the pass opens. The workload checks the read rate.
+     - bench run workload
+
+The covering runs are planned, and none of them is reported here as passed.
+Which of them have run, and with what result, is recorded in the run
+records.

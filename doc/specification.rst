@@ -1,0 +1,483 @@
+Watzmann-SIC specification
+==========================
+
+Watzmann-SIC cancels the interference of packets that have not yet converged
+in the E-SSA decoder. It holds a residual window of 4,096 complex samples,
+subtracts a weighted soft replica of each such packet from it, and adds a
+packet's previous replica back before the packet is decoded again. It is
+built on IHP SG13G2 at 115.2 MHz as a shared top, ``sic_top``, around four
+placements of one hardened lane partition, ``sic_lane`` (``u_lane0`` to
+``u_lane3``). The gateway chip carries two of them, one per 5 MHz return
+carrier.
+
+A lane turns a packet's LLRs into soft symbols, spreads them at 256 chips
+per symbol, shapes them at two samples per chip, scales and rotates them, and
+issues one complex replica sample per cycle. The top keeps the window in
+eight two-port banks, steers the lanes' samples to the banks through a 4x8
+crossbar and applies each sample with a one-cycle read-add-write loop. Its
+scheduler decides which pass each lane runs next. Ports, registers, formats,
+slot states, replica arithmetic and ordering are specified in *Watzmann-SIC
+interface*. This document describes the implementation behind them and
+derives its sizes and margins.
+
+Figures marked *(est.)* are estimates that the first synthesis, placement
+or bench run will replace. Timing figures come from the kit's slow-corner
+Liberty.
+
+Data flow and pipeline
+----------------------
+
+Lane datapath
+~~~~~~~~~~~~~
+
+A pass sweeps the window samples that its packet covers, one per cycle, as
+given in *Watzmann-SIC interface*, section "Replica samples". Each step
+below takes one or more pipeline stages, and no stage holds more than one
+multiplier in series. The depth is free, because only the lane's output
+register counts toward the latency limit.
+
+=====  ==================================================================
+step   work
+=====  ==================================================================
+S1     sample counter (window index, packet sample, chip, code bit)
+S2     symbol window, prefetched from the symbol store
+S3     chips ``d(c-1)`` to ``d(c+2)`` from symbols and code bits
+S4     shaping filter, coefficients 64, 41 and 9 as shifts and adds
+S5     amplitude multiply, giving ``q``
+S6     rotation, ``q`` times cosine and sine in two parallel multipliers
+S7     scale, clamp to plus or minus 32,767, negate for a subtract
+E0     lane output register (``upd_*``)
+=====  ==================================================================
+
+The carrier phase accumulator runs beside S1 to S5. One multiply at pass
+start sets it to the first covered sample, and then it adds ``freq`` once
+per sample. A symbol word lasts 2,048 samples, so the prefetch easily hides
+the cycle that a pass read waits behind a symbol write.
+
+From lane to bank
+~~~~~~~~~~~~~~~~~
+
+====  ==========================  =======================  ===============================
+edge  register or event           placed                   path ending at this edge
+====  ==========================  =======================  ===============================
+E0    lane output register        lane, port edge          clamp and negate
+E1    lane queue, 6 entries       band, at the lane pins   lane pin to queue
+E2    bank request register       band, at the bank pins   arbitration, select, transport
+E3    macro samples the read row  bank, port A             register to macro pins
+E4    read data register          band, at the bank pins   macro read, 6.56 ns
+E5    sum register                band, at the bank pins   forward select, saturating add
+E6    macro writes the sum        bank, port B             register to macro pins
+====  ==========================  =======================  ===============================
+
+That is six cycles from E0 to the bank write, against the limit of seven.
+The spare cycle is kept for one transport register on every E1 to E2 path,
+if placed timing needs it. The longest of these paths runs about 2,900 um
+along a band and 460 um through a channel. Of its 8.68 ns, uncertainty takes
+0.26 ns, clock to output 0.45 ns, setup 0.2 ns and OCV 0.4 ns, which leaves
+about 7.4 ns for arbitration, the 5:1 select and the buffered wire *(est.)*.
+
+Credit loop
+~~~~~~~~~~~
+
+The lane issues only against credits, so no ready crosses the partition
+boundary combinationally. For an update issued at edge t:
+
+====  ===============================================================
+edge  event
+====  ===============================================================
+t     update loaded into E0, credit count decremented
+t+1   update written into the lane queue (E1)
+t+2   update granted into E2, credit pulse registered in the top
+t+3   credit pulse registered at the lane's ``upd_credit`` input
+t+4   next update loaded into E0 on this credit (the lane adds the
+      registered pulse to its count in the cycle it decides)
+====  ===============================================================
+
+Four credits therefore keep a lane at one update per cycle. The lane starts
+with six and the queue has six entries, which leaves two for a boundary
+register that placement may add. A transport register after the queue is
+outside the loop.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Every bank operation passes through E2 to E6: a lane update (saturating
+add), a segment write (overwrite) or a stream read (the forwarded value
+after E5, not written). A bank takes one operation per cycle, so its read
+port and write port never serve two clients at once.
+
+A read at E3 misses the three older operations whose writes land at its E5,
+its E4 and its own E3, where the macro's read data is not defined. The
+pipeline keeps the results and rows of those three (the sum register and two
+history registers) and forwards the youngest match. The row compares are
+made in the E3 to E4 cycle and registered, so the one-cycle loop from the
+sum register back into itself holds only a 4:1 select and the saturating add
+on I and Q.
+
+For example, take two updates of sample 1,001 (bank 1, row 125) from lanes 0
+and 2 that reach E2 in consecutive cycles. The second reads row 125 while
+the first is one stage ahead, so the macro returns the value from before
+both. Its registered compare has found the match, so the select takes the
+sum register, which holds the first update's result, and the second update
+adds to that. With one idle cycle between them the first result comes from
+the first history register, and with two from the second, whose write lands
+at the same edge as the read.
+
+Crossbar and stream beats
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter gives rotating priority from a free-running 2-bit pointer. It
+is replicated at each lane queue head, at each bank and at the stream beat
+register, so the lane side pops its queue and the bank side selects its
+input in the same cycle. All copies see one registered broadcast of 20 bits:
+each lane head's valid bit and bank index, and the pending stream beat's
+valid bit, bank pair and forced flag. Every pointer copy runs on the ungated core clock, so the
+copies agree whether or not the bank clocks run.
+
+A segment or residual beat holds two samples of one row and needs a bank
+pair (0 and 1, 2 and 3, 4 and 5, or 6 and 7). It takes its pair in a cycle
+in which no lane wants either bank. A beat that has waited 8 cycles is
+forced and wins its pair in the next cycle, and the forced flag tells the
+lane-side copies that the lanes wanting those banks lose. A stream read is
+taken only when its engine's response buffer has room for the beat, so a
+low ``seg_out_ready`` or ``res_rsp_ready`` stops requests, never the banks.
+
+Throughput
+~~~~~~~~~~
+
+Without bank conflicts four lanes write 4.0 updates per cycle and one lane
+1.0. Two lanes collide only while their indices agree modulo 8, and one
+stall separates them for the rest of the pass. On the sustained workload a
+lane idles about 16 cycles between passes (``pass_end`` to the top, the
+scheduler, ``job_valid``, start-up and pipeline fill). Passes average 2,304
+samples, so this costs 0.7%. A residual beat every 30 cycles, forced at
+worst, takes two banks for a cycle and costs at most 2 / 30 = 0.07 updates
+per cycle. We expect 4 x 0.993 - 0.07 = 3.9 updates per cycle, less a few
+collisions at pass starts, against the required 3.5 *(est.)*.
+
+Scheduler and slot states
+-------------------------
+
+The rules are given in *Watzmann-SIC interface*, sections "Slot state and
+parameter sets", "Jobs and the scheduler" and "Stream engines". Here we
+explain why they are so. The scheduler keeps four jobs per lane in arrival
+order, and each is queued, running (``job_valid`` sent) or unfinished
+(``pass_end`` seen, last write pending).
+
+A job finishes when the datapath reports its last update written at E6, or
+on ``pass_end`` with ``pass_empty``. The ``pass_end`` alone is too early.
+An add-back that ends at sample 1,001 can still have its last updates in
+the lane queue behind conflicts, and a residual read or the unload would
+then miss them. A pass with no updates must still finish, or its slot and
+any read pass waiting on it would hang.
+
+A packet longer than one window needs a pass in each window it touches, so
+every job carries its window base, and only the subtract flagged as the
+last window commits the slot. If the first window's subtract committed, the
+second window's pass would subtract the old replica and the residual would
+stay wrong. At commit the new parameter set is copied into the current set,
+which add-backs use, so a descriptor that arrives between the subtract and
+the next add-back does not change the replica that is restored. The
+scheduler sends ``commit_valid`` at least one cycle before any later
+``job_valid`` of that slot.
+
+Jobs of one slot run in the order written, and add-back goes ahead of
+subtract only between slots. Otherwise an add-back of slot 5 written after
+its subtract would run first and leave +r(k-1) - r(k) in the window. A
+subtract may be written before its LLRs arrive. LLRs are taken while jobs
+are queued, until the new buffer is complete, and the subtract waits while
+other slots' jobs pass it. Holding the LLRs instead would deadlock, and
+running the subtract would commit an empty buffer.
+
+Residual reads run in read passes. Opening a pass fences the add-backs
+already written, and requests are taken once those have finished, while
+later add-backs run on. Holding reads while any add-back was pending would
+starve the despreader under a busy queue. Note that a held descriptor or LLR
+header stops its whole port, which serves all four lanes.
+
+Memories
+--------
+
+===================================  ============  ===============  ==================  ==============
+macro                                count         size (um)        wrapper             use
+===================================  ============  ===============  ==================  ==============
+``RM_IHPSG13_2P_512x32_c2_bm_bist``  8 in the top  685.49 x 219.77  ``sram_2p_512x32``  residual banks
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  2 per lane    416.64 x 118.78  ``sram_sp_256x32``  symbol store
+===================================  ============  ===============  ==================  ==============
+
+The wrappers tie the BIST inputs off, tie ``A_DLY`` and ``B_DLY`` to 1 and
+set the bit mask to all ones. At the slow corner the two-port read takes
+6.56 ns from clock and the single-port read 5.13 ns. Both macros have their
+signal pins on the lower edge in R0 and their power pins on Metal4.
+
+Clocks, resets, scan and idle power
+-----------------------------------
+
+``clk`` enters at the middle of the north edge and runs down the channel
+between lanes 0 and 1 to a root in the north band on the die's centre line.
+Beside the root sit the four lane clock gates and the eight bank clock
+gates, ``clock_gate`` wrappers on ``sg13g2_slgcp_1`` with the test enable
+on ``scan_mode``. Synthesis infers further gates on the top's enable
+registers. The lane has no gates of its own.
+
+Insertion delay to any register of either level is limited to 5.1 ns and
+skew to 0.8 ns. About 4 ns of each branch is shared with no other, and 5%
+OCV on it opens 0.4 ns between two registers. We aim at 4.4 ns nominal,
+which the late derate takes to 4.4 x 1.05 = 4.62 ns, 0.48 ns inside the
+limit, and at 0.3 ns nominal skew, which OCV leaves under 0.8 ns. The 4.4 ns
+are 2.6 ns from ``clk`` to a lane's ``clk`` pin, gate included, and 1.8 ns
+inside the lane *(est.)*. The top's registers are balanced to the lanes'.
+
+Each bank's macro clock pins hang on the leaf nets of its own pipeline
+registers, about 0.5 ns early on purpose. The read path from E3 to E4 has
+8.68 - 0.26 - 6.56 = 1.86 ns beside the macro's access. The 5% late derate
+on the access takes 0.33 ns, the read data register's setup about 0.2 ns
+and OCV on the last clock stages about 0.1 ns, which leaves about 1.2 ns for
+wire and skew *(est.)*. The early macro clock adds 0.5 ns to that, and costs
+the same on E2 to E3 and E5 to E6, which have over 7 ns to spare. Macro
+clock pins are not registers and do not count toward the skew figure.
+
+Clock gates and hold
+~~~~~~~~~~~~~~~~~~~~
+
+A lane's gate is open while the lane has a job, a descriptor or LLR words in
+flight, a register write or a commit, entries in its lane queue or credits
+owed to it, and closes 16 cycles after all of these end. Its enable is a
+register set on the edge that loads the first command for the lane, so the
+lane's next edge captures that command. A bank's gate opens in the cycle in
+which its arbiter copy sees a request for the bank, so the request register
+catches the grant, and stays open until the pipeline has drained.
+
+Hold at every lane boundary is between a gated and an ungated branch, where
+the 0.4 ns of OCV can eat a flop's hold margin. The lane port budgets
+therefore carry minimum delays. Hold into the lane is fixed inside the lane
+and hold out of it at the top's lane queue, about one delay cell on each of
+a lane's 182 inputs and 50 outputs *(est.)*.
+
+The bank macros need up to 1.04 ns of hold at the slow corner (``B_DIN``,
+0.85 ns on the addresses). Clocked with their registers, the 416 input nets
+of the eight banks would need 1.04 + 0.05 + 0.1 (OCV) - 0.28 (clock to
+output) = about 0.9 ns of padding, four of the smallest delay cells at 0.28
+ns each, 1,664 cells. The top's cell budget keeps 1,700 for this. The early
+macro clock should cut the need to about 0.4 ns *(est.)*, and the flat run
+at both corners gives the real figure.
+
+Resets, APB crossing and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both resets are released through ``reset_sync`` wrappers in the top, and
+the synchronized core reset drives the lanes' ``rst_n``. What a reset of one
+domain alone does is given in *Watzmann-SIC interface*, section "Clocks and
+resets". The readies are forced low by the synchronized reset itself.
+
+The APB slave is the only logic on ``apb_clk``. Each access crosses to the
+core domain by one request and acknowledge handshake through ``sync_bit``
+wrappers, so every register lives in the core domain. The held address and
+data have no reset, and a new request is raised only after the previous
+acknowledge has fallen, so an ``apb_rst_n`` in mid-access cannot issue a
+second copy. The core reset is synchronized into the APB domain, so that an
+access during it completes with ``apb_slverr``.
+
+Scan uses mux-D flops in twelve chains, two per lane and four in the top,
+all at the top's ports. A lane has about 3,000 flops and the top about
+5,000 *(est.)*, so the lane chains are the longest at about 1,500 flops, 60
+us per load at 25 MHz. In ``scan_mode`` the clock gates are open and the
+reset synchronizers pass the port's reset. A chain never ends on a
+synchronizer's first stage, and ``scan_en`` gets its own buffer tree.
+
+Idle power
+~~~~~~~~~~
+
+With no packet scheduled every lane and bank gate is closed. The ungated
+registers are then the scheduler, the register file, the port registers, the
+APB slave and the arbiter pointer copies, about 1,500 of the 17,000
+registers, 9% of the clock load. At full load the data switching in the
+multipliers and adders is about as large again as the clock power, so these
+registers come to about 5% of full-load power. The clock trunk to the
+twelve gates adds about 1% and leakage under 1%, about 7% in all *(est.)*.
+
+Floorplan
+---------
+
+Utilization is counted as the tools count it, standard cells and macros over
+the core area at the floorplan. A lane holds 15,000 cells at about 19 um\ :sup:`2` each, 285,000
+um\ :sup:`2` *(est.)*, and two SRAMs of 416.64 x 118.78 = 49,488
+um\ :sup:`2`, 98,977 um\ :sup:`2` together. At 52% the lane needs
+383,977 / 0.52 = 738,417 um\ :sup:`2`, and a 2:1 rectangle of that area is
+1,215 x 608 um (51.98%). The SRAMs sit side by side along its north edge in
+R0, 833 um of the 1,215, with their pins facing south into the logic. Every
+lane port is on the south edge, 234 pins on Metal2 and Metal4. A descriptor
+slot costs about 180 cells (two 56-bit parameter sets, two lengths and its
+share of the read select), so ``DESC_ENTRIES`` from 8 to 24 moves the lane
+by about 1,400 cells either way, or 43 um in width at 2:1 *(est.)*.
+
+The eight banks form a block of two rows of four in the middle of the die.
+Columns are 60 um apart, so the block is 4 x 685.49 + 3 x 60 = 2,922 um wide.
+The rows stand back to back with a 20 um gap for the grid, 2 x 219.77 + 20
+= 460 um high. Banks 0 to 3 form the north row, mirrored (MX) so that their
+pins face north, and banks 4 to 7 the south row in R0, pins facing south.
+The banks block Metal1 to Metal4, so the crossbar's north-south wires run
+in the three channels on Metal2 and Metal4, 250 tracks each, with TopMetal1
+over the banks where needed. About 350 wires cross *(est.)*.
+
+A 90 um band runs along each row's pin edge. It holds that row's four bank
+pipelines, the crossbar selects, two lanes' queues and the top's lane port
+registers, about 5,500 cells *(est.)*, 40% of its 2,922 x 90 um. The band is
+sized by its east-west wiring rather than its cells. Four lane buses of 46
+bits, broadcast included, and two stream buses come to about 320 wires
+against about 430 tracks on Metal3 and Metal5 *(est.)*. Metal5 over the
+bank row is the reserve, and the first global route of the top shows
+whether the band must grow.
+
+Lanes 0 and 1 sit north of the north band in R0, and lanes 2 and 3 south of
+the south band, mirrored (MX) so that the same pin edge faces the banks. The
+two lanes of a side stand 40 um apart, 2 x 1,215 + 40 = 2,470 um, which
+leaves (2,922 - 2,470) / 2 = 226 um at each side for the segment stream
+logic (west) and the descriptor, LLR and residual logic (east). The core is
+2,922 x (2 x 608 + 2 x 90 + 460) = 2,922 x 1,856 um. With 22 to 24 um at
+each edge for the pins and the core boundary, the die is 2,970 x 1,900 um.
+Lanes and banks take 4,160,081 um\ :sup:`2` of the core and the 13,000 top
+cells 247,000 um\ :sup:`2`, 81% as the tools count it, while the top's cells
+fill only 20% of the area left to them. Both outlines are recomputed from
+the first synthesis, and the die grows with the lane.
+
+The segment streams have 134 pins on the west edge and the descriptor, LLR
+and residual ports 180 on the east edge. APB, clocks, resets and scan, 111
+pins, sit at the middle of the north edge and run down the 40 um channel
+between lanes 0 and 1, which has 166 tracks on Metal2 and Metal4.
+
+Lanes 0 and 2 see mirror images of the same surroundings, and so do lanes 1
+and 3. Lanes 0 and 1 do not, because their far banks lie on opposite sides
+of the same pin order, and only the north pair has the APB and clock channel
+between them. The lane port budgets are therefore written once from the
+first placement, closed in all four placed contexts, and revised once from
+flat timing with extracted parasitics across both levels, with a record of
+which ports moved and by how much.
+
+Power grid and layers
+---------------------
+
+=====  ===================  ==================================================  ==========
+level  signal layers        grid                                                IR share
+=====  ===================  ==================================================  ==========
+lane   Metal1 to Metal5     Metal1 rails, Metal5 and TopMetal1 straps, Metal5   1%
+                            straps across its SRAMs' Metal4 pins, power pins
+                            on TopMetal1
+top    Metal1 to TopMetal1  Metal1 rails, Metal5 and TopMetal1 straps, Metal5   2%
+                            grid across each bank's Metal4 pins, TopMetal2
+                            straps with the chip's power, joined to each
+                            lane's TopMetal1 pins
+=====  ===================  ==================================================  ==========
+
+The drops of the two levels add, so the static limit of 3% per rail is
+shared as 1% inside a lane and 2% in the top, 12 mV and 24 mV at 1.2 V. The
+top takes the larger share because its grid carries the current of all four
+lanes from the TopMetal2 straps, while a lane's current reaches its cells
+from pins directly above them.
+
+Budgets
+-------
+
+=======================  ==================================================================
+item                     budget
+=======================  ==================================================================
+cells                    15,000 per lane, 13,000 in the top with 1,700 hold cells, 73,000
+                         in all *(est.)*, against sign-off settings of 30,000 and 26,000
+``DESC_ENTRIES``         16 until the first synthesis, which sets it once within 8 to 24
+setup                    8.68 ns less 0.26 ns at the slow corner, 5% OCV on cells and nets
+hold                     0.05 ns uncertainty at the slow and fast corners
+insertion, skew          at most 5.1 ns and 0.8 ns across both levels (4.4 ns and 0.3 ns
+                         nominal planned)
+latency                  at most 7 cycles from lane output register to bank write (6 planned)
+throughput               4.0 updates per cycle without conflicts, 1.0 for one lane, at
+                         least 3.5 on the sustained workload (3.9 *(est.)*)
+idle power               standard-cell power with no packet scheduled at most 15% of the
+                         sustained workload's (7% *(est.)*)
+=======================  ==================================================================
+
+The timing limits hold at the slow corner (1.08 V, 125 C), and hold also at
+the fast corner. The modes are ``func`` and ``shift``. In ``shift`` both
+clocks run at 40 ns (25 MHz) and every port has 10 ns. Every port is driven
+by ``sg13g2_buf_2`` and loads 15 fF. The port delays in ``func`` are:
+
+==========================  ===============================  =====================  =====
+interface                   ports                            delay                  edge
+==========================  ===============================  =====================  =====
+segment streams             ``seg_in_*``, ``seg_out_*``      4.7 ns                 west
+descriptors, LLRs           ``desc_*``, ``llr_*``            3.9 ns                 east
+residual read               ``res_*``                        3.5 ns                 east
+APB                         ``apb_*``                        8 ns on ``apb_clk``    north
+==========================  ===============================  =====================  =====
+
+Verification plan
+-----------------
+
+A SystemVerilog reference model is written from *Watzmann-SIC interface*
+at transaction level. The self-checking top-level testbench
+is written from this specification by a different author than the RTL, and
+compares the window with the model after every pass, and every residual and
+unload beat. The lanes are tested where they stand, by the top's bench.
+
+============  ======================================================================
+run           what it drives and checks
+============  ======================================================================
+smoke         load, one packet through descriptor, LLRs, subtract, read pass, unload
+windows       packets over two and more windows, commit only on the last window
+order         jobs and words for a busy slot in both orders, a descriptor between
+              subtract and add-back, subtracts before their LLRs, empty passes
+tail          collisions forced at the end of a pass, then a read pass and an
+              unload that must wait for the tail
+rate          conflict-free rate of four lanes, and of one lane
+gate          a lane held off the banks for over 16 cycles, gated banks while the
+              arbiter copies run
+resets        each reset alone, in mid-traffic, ``apb_rst_n`` swept across a write,
+              an access in the first cycle after each reset ends
+saturate      directed updates into saturation from one and two lanes, full-scale
+              negation
+backpressure  full-rate residual reads, ``seg_out_ready`` and ``res_rsp_ready``
+              held low, forced stream beats
+workload      the sustained workload, which prints ``FIGURE updates_per_cycle``,
+              checks the residual read rate and gives the activity for power
+idle          a loaded window with no packet scheduled, activity for idle power
+============  ======================================================================
+
+The sustained workload keeps every lane's queue full on a loaded window,
+with passes of 512 to 4,096 samples at random starts and residual reads at
+one beat in 30 cycles. Its throughput is the updates written divided by the
+cycles from the first job start to the last job's finish. Window load and
+unload, 2,048 beats each, are reported beside it. The workload stays out of
+saturation, where the order between lanes decides the result.
+
+The scheduler's messages and the bank pipeline are model-checked in Murphi,
+and ``make model`` runs both outside CI. The message model
+has one lane, two slots, a queue of three and two windows, and a message that
+a state does not expect is an error. It checks per-slot order, commit on the
+last window only, the parameter set each add-back uses, the read fence and
+deadlock, and leaves out sample values and the crossbar. The pipeline model
+follows one bank of two rows cycle by cycle from E2 to E6, with the forward
+as stated above and values kept to a small saturating range. A macro read at
+the edge of a write to the same row returns any value. It checks every read
+and the final rows against the updates applied in E2 order. What the models
+find and what their writer had to decide is added here, and each
+counterexample becomes a bench case.
+
+Our own scripts cover what the sign-off command does not measure.
+
+=================  =====================================================================
+script             checks
+=================  =====================================================================
+scan shift         a simulation that shifts through every chain
+four-state reset   no control output is unknown after reset
+flat timing        both levels with extracted parasitics, slow and fast corners
+skew, insertion    clock skew and insertion over the registers of both levels
+utilization        the floorplan targets (utilization, keep-outs, pin sides, macro
+                   orientation, chains, routing layers), in CI
+idle ratio         idle against workload standard-cell power
+latency            cycles from E0 to the bank write without contention
+lane budgets       the lane port budgets in all four placed contexts
+=================  =====================================================================
+
+CI runs the sign-off command's lock, design and bench checks, the flow
+through global placement, the equivalence check of its netlist, the early
+sign-off of each level and the floorplan check. The full build to GDS and
+the complete sign-off run outside CI.
