@@ -12,6 +12,12 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # Simulation: $(SIM) -f FILES.f --top BENCH --seed N
 SIM = poppy sim
 
+# A short bench of the project's own checks, which exits 1 on a failed check
+# $(call SIMULATE,FILE_LIST,BENCH,LOG,PLUSARGS)
+# Path delays and timing checks are off. The kit's SRAM models then run at
+# zero delay like the RTL, and a netlist runs from unknown register values.
+SIMULATE = $(SIM) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 $(4) > $(3) 2>&1
+
 # Equivalence of a layout netlist with the RTL
 # $(call EQUIV,WORK_DIR,TOP,NETLIST,SYNTH_STAGES,LIBERTY_FILES,CLOCKS,CONSTANTS,RTL_FILES)
 # The scan outputs come off the reference, as they come off the netlist, and
