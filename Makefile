@@ -70,3 +70,167 @@ test-floorplan-check:
 		grep FAIL $(LANE_DIR)/tests/floorplan_bad_$$stage.log; \
 		grep "^check_floorplan $$stage: [1-9][0-9]* faults" $(LANE_DIR)/tests/floorplan_bad_$$stage.log || exit 1; \
 	done
+
+# Lane back end: clock tree, routing, GDS and the views that the top reads
+.PHONY: cts-lane route-lane gds-lane views-lane
+
+LANE_VIEWS := $(LANE_DIR)/views
+LANE_BACK_STAGES := cts route
+
+cts-lane: $(LANE_DIR)/cts.odb
+route-lane: $(LANE_DIR)/route.odb
+gds-lane: $(LANE_DIR)/final.gds
+views-lane: $(LANE_VIEWS)/sic_lane.lef $(foreach corner,slow typ fast,$(LANE_VIEWS)/sic_lane_$(corner).lib)
+
+$(LANE_BACK_STAGES:%=$(LANE_DIR)/%.odb): $(LANE_DIR)/%.odb: flow/sic_lane/%.tcl $(LANE_FLOW)
+	$(call layout,$(LANE_DIR),$<,$*)
+
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/place.odb
+$(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb
+
+$(LANE_DIR)/final.gds: flow/sic_lane/finish.tcl $(LANE_DIR)/route.odb $(LANE_FLOW)
+	$(call layout,$(LANE_DIR),$<,finish)
+
+$(LANE_VIEWS)/sic_lane_slow.lib $(LANE_VIEWS)/sic_lane_fast.lib: $(LANE_VIEWS)/sic_lane_%.lib: flow/sic_lane/views.tcl $(LANE_DIR)/final.gds $(LANE_FLOW)
+	export VIEW_CORNER=$*; $(call layout,$(LANE_DIR),$<,views_$*)
+
+# The abstract is the same at every corner and comes with the typical view
+$(LANE_VIEWS)/sic_lane_typ.lib $(LANE_VIEWS)/sic_lane.lef &: flow/sic_lane/views.tcl $(LANE_DIR)/final.gds $(LANE_FLOW)
+	export VIEW_CORNER=typ; $(call layout,$(LANE_DIR),$<,views_typ)
+
+# Top level
+TOP_DIR := $(BUILD_DIR)/sic_top
+TOP_DESIGN ?= design.json
+TOP_RTL = $(filter-out $(filter-out rtl/sic_pkg.sv,$(LANE_RTL)),$(call design_files,$(TOP_DESIGN)))
+TOP_SDC := constraints/sic_top_func.sdc constraints/sic_top_shift.sdc
+TOP_FLOW := flow/sic_top/setup.tcl $(wildcard flow/lib/*.tcl) $(TOP_SDC)
+TOP_STAGES := floorplan pdn place
+
+# Lane views that the top reads: the lane back end's once it has written them,
+# and until then early views from the placed lane. TOP_LANE_VIEWS on the
+# command line picks either folder.
+LANE_EARLY_VIEWS := $(LANE_DIR)/early_views
+TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/sic_lane.lef),$(LANE_VIEWS),$(LANE_EARLY_VIEWS))
+TOP_LANE_LEF = $(TOP_LANE_VIEWS)/sic_lane.lef
+TOP_LANE_LIB = $(TOP_LANE_VIEWS)/sic_lane_slow.lib $(TOP_LANE_VIEWS)/sic_lane_fast.lib
+
+.PHONY: early-views-lane synth-top floorplan-top pdn-top place-top early-top
+
+early-views-lane: $(LANE_EARLY_VIEWS)/sic_lane.lef $(foreach corner,slow typ fast,$(LANE_EARLY_VIEWS)/sic_lane_$(corner).lib)
+
+$(LANE_EARLY_VIEWS)/sic_lane_slow.lib $(LANE_EARLY_VIEWS)/sic_lane_fast.lib: $(LANE_EARLY_VIEWS)/sic_lane_%.lib: flow/sic_top/lane_views.tcl $(LANE_DIR)/place.odb $(LANE_FLOW)
+	export VIEW_CORNER=$* LANE_PLACED=$(LANE_DIR)/place.odb; $(call layout,$(LANE_EARLY_VIEWS),$<,views_$*)
+
+# The abstract is the same at every corner and comes with the typical view
+$(LANE_EARLY_VIEWS)/sic_lane_typ.lib $(LANE_EARLY_VIEWS)/sic_lane.lef &: flow/sic_top/lane_views.tcl $(LANE_DIR)/place.odb $(LANE_FLOW)
+	export VIEW_CORNER=typ LANE_PLACED=$(LANE_DIR)/place.odb; $(call layout,$(LANE_EARLY_VIEWS),$<,views_typ)
+
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/floorplan.odb
+pdn-top: $(TOP_DIR)/pdn.odb
+place-top: $(TOP_DIR)/place.odb
+
+# The lanes are cells of their slow view, so synthesis keeps them as black boxes.
+$(TOP_DIR)/synth.v: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_LANE_LEF) $(TOP_LANE_VIEWS)/sic_lane_slow.lib
+	mkdir -p $(TOP_DIR)/logs
+	$(SYNTH) top=sic_top out=$(TOP_DIR) sdc=constraints/sic_top_func.sdc clock_gate=sg13g2_slgcp_1 \
+		extra_lib=$(TOP_LANE_VIEWS)/sic_lane_slow.lib extra_lef=$(TOP_LANE_LEF) $(TOP_RTL) \
+		> $(TOP_DIR)/logs/synth.log 2>&1 || { tail -40 $(TOP_DIR)/logs/synth.log; exit 1; }
+
+$(TOP_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: flow/sic_top/%.tcl $(TOP_FLOW) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
+	export LANE_VIEWS=$(TOP_LANE_VIEWS); $(call layout,$(TOP_DIR),$<,$*)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb
+$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb
+
+# Constraints of every mode on the placed top, with ideal clocks
+early-top: $(TOP_DIR)/place.odb
+	signoff run signoff/sic_top.toml --early $(TOP_DIR)/place.def
+
+# Function checks of both levels: lock, design description, bench and mutants
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+
+.PHONY: ci function-lane function-top early-lane
+
+function-lane:
+	$(SIGNOFF) run signoff/sic_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function_lane
+
+function-top:
+	$(SIGNOFF) run signoff/sic_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function_top
+
+# Constraints and taps of the placed lane, before routing
+early-lane: $(LANE_DIR)/place.def
+	$(SIGNOFF) run signoff/sic_lane.toml --early $(LANE_DIR)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early_lane
+
+$(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
+
+# What CI runs on every landing
+ci: function-lane function-top ci-lane early-lane
+
+# Own checks
+#
+# Short simulations of what sign-off does not measure: control outputs known
+# after reset, the update latency, and scan shift through the lane's chains.
+# Each test-* target gives its check a bad input from tests/cases, which must
+# fail it with the expected message.
+.PHONY: checks test-checks reset-x test-reset-x latency test-latency scan-lane test-scan-lane
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+SIM_MODELS := $(addprefix $(KIT_REFS)/,sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+TOP_SIM_FILES = $(call design_files,$(TOP_DESIGN)) $(SIM_MODELS)
+
+checks: reset-x latency scan-lane
+test-checks: test-reset-x test-latency test-scan-lane
+
+# $(call own_check,NAME,BENCH,FILES,PLUSARGS) passes when the bench ends with PASS
+own_check = mkdir -p $(CHECKS_DIR) && printf '%s\n' $(3) > $(CHECKS_DIR)/$(1).f && \
+	{ $(call SIMULATE,$(CHECKS_DIR)/$(1).f,$(2),$(CHECKS_DIR)/$(1).log,$(4)) || { tail -20 $(CHECKS_DIR)/$(1).log; exit 1; }; } && \
+	grep -E '^(FIGURE |[a-z-]+: )' $(CHECKS_DIR)/$(1).log && grep -q ': PASS$$' $(CHECKS_DIR)/$(1).log
+
+# $(call own_check_fails,NAME,BENCH,FILES,PLUSARGS,MESSAGE) passes when the bench fails with MESSAGE
+own_check_fails = mkdir -p $(CHECKS_DIR) && printf '%s\n' $(3) > $(CHECKS_DIR)/$(1).f && \
+	! $(call SIMULATE,$(CHECKS_DIR)/$(1).f,$(2),$(CHECKS_DIR)/$(1).log,$(4)) && \
+	grep -m 4 -E '$(5)' $(CHECKS_DIR)/$(1).log && grep -E ': FAIL' $(CHECKS_DIR)/$(1).log
+
+# $(call patched,FILE,PATCH,DIR) writes a patched copy of FILE into DIR
+patched = mkdir -p $(3) && patch -s -o - $(1) $(2) > $(3)/$(notdir $(1))
+
+# No control output of sic_top, nor upd_valid or pass_end of a lane, unknown after reset
+reset-x:
+	$(call own_check,reset_x,reset_x_tb,$(TOP_SIM_FILES) tests/reset_x_tb.sv)
+
+# The same with one valid register of the stream ports left out of reset
+test-reset-x:
+	$(call patched,rtl/sic_stream_out.sv,tests/cases/reset_x_no_valid_reset.patch,$(CHECKS_DIR)/reset_x_bad)
+	$(call own_check_fails,reset_x_bad,reset_x_tb,$(subst rtl/sic_stream_out.sv,$(CHECKS_DIR)/reset_x_bad/sic_stream_out.sv,$(TOP_SIM_FILES)) tests/reset_x_tb.sv,,(seg_out_valid|res_rsp_valid) is unknown)
+
+# Lane output register to bank write, at most the specification's seven cycles
+latency:
+	$(call own_check,latency,latency_tb,$(TOP_SIM_FILES) tests/latency_tb.sv)
+
+# The same with two transport registers added between the lanes and the queues.
+# One register would still meet the limit, because the design keeps a spare cycle.
+test-latency:
+	$(call patched,rtl/sic_top.sv,tests/cases/latency_two_registers.patch,$(CHECKS_DIR)/latency_bad)
+	$(call own_check_fails,latency_bad,latency_tb,$(subst rtl/sic_top.sv,$(CHECKS_DIR)/latency_bad/sic_top.sv,$(TOP_SIM_FILES)) tests/latency_tb.sv,,written 8 cycles after the lane output)
+
+# Scan shift through both chains of the placed lane, against the lengths that
+# the stitching reported
+SCAN_LANE_NETLIST ?= $(LANE_DIR)/place.v
+SCAN_LANE_REPORT := $(LANE_DIR)/reports/scan_chains.txt
+scan_lengths = $$(awk '/^chain / { printf "+chain%s_length=%s ", $$2, $$3 }' $(SCAN_LANE_REPORT)) \
+	+scan_flops=$$(grep -c '^ *sg13g2_sdf' $(1))
+
+scan-lane: $(LANE_DIR)/place.odb
+	$(call own_check,scan_lane,scan_shift_tb,$(SIM_MODELS) $(SCAN_LANE_NETLIST) tests/scan_shift_tb.sv,$(call scan_lengths,$(SCAN_LANE_NETLIST)))
+
+# The same with the scan data pin of the middle flop of chain 0 left open
+test-scan-lane: $(LANE_DIR)/place.odb
+	mkdir -p $(CHECKS_DIR)/scan_lane_bad
+	tclsh tests/cases/scan_break.tcl $(SCAN_LANE_NETLIST) $(SCAN_LANE_REPORT) 0 782 $(CHECKS_DIR)/scan_lane_bad/sic_lane.v
+	$(call own_check_fails,scan_lane_bad,scan_shift_tb,$(SIM_MODELS) $(CHECKS_DIR)/scan_lane_bad/sic_lane.v tests/scan_shift_tb.sv,$(call scan_lengths,$(SCAN_LANE_NETLIST)),chain 0 gives no known bit)
