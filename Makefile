@@ -168,7 +168,7 @@ early-lane: $(LANE_DIR)/place.def
 $(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
 
 # What CI runs on every landing
-ci: function-lane function-top ci-lane early-lane
+ci: function-lane function-top ci-lane early-lane checks test-checks
 
 # Own checks
 #
