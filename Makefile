@@ -114,7 +114,7 @@ TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/sic_lane.lef),$(LANE_VIEWS),$(LA
 TOP_LANE_LEF = $(TOP_LANE_VIEWS)/sic_lane.lef
 TOP_LANE_LIB = $(TOP_LANE_VIEWS)/sic_lane_slow.lib $(TOP_LANE_VIEWS)/sic_lane_fast.lib
 
-.PHONY: early-views-lane synth-top floorplan-top pdn-top place-top early-top
+.PHONY: early-views-lane synth-top floorplan-top pdn-top place-top early-top early-top-synth
 
 early-views-lane: $(LANE_EARLY_VIEWS)/sic_lane.lef $(foreach corner,slow typ fast,$(LANE_EARLY_VIEWS)/sic_lane_$(corner).lib)
 
@@ -145,8 +145,14 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb
 
 # Constraints of every mode on the placed top, with ideal clocks
-early-top: $(TOP_DIR)/place.odb
-	signoff run signoff/sic_top.toml --early $(TOP_DIR)/place.def
+early-top: $(TOP_DIR)/place.def
+	$(SIGNOFF) run signoff/sic_top.toml --early $(TOP_DIR)/place.def -D lane_views=$(TOP_LANE_VIEWS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early_top
+
+# The same on the synthesized top, which is what CI builds of it
+early-top-synth: $(TOP_DIR)/synth.v
+	$(SIGNOFF) run signoff/sic_top.toml --early $(TOP_DIR)/synth.v -D lane_views=$(TOP_LANE_VIEWS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early_top_synth
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
 
 # Function checks of both levels: lock, design description, bench and mutants
 SIGNOFF := signoff
@@ -168,7 +174,7 @@ early-lane: $(LANE_DIR)/place.def
 $(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
 
 # What CI runs on every landing
-ci: function-lane function-top ci-lane early-lane checks test-checks
+ci: function-lane function-top ci-lane early-lane early-top-synth checks test-checks
 
 # Own checks
 #

@@ -3,6 +3,11 @@ include = "signoff/sic_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The lane's views: those of the routed lane, or its early views from
+# placement (-D lane_views=build/sic_lane/early_views)
+[vars]
+lane_views = "build/sic_lane/views"
+
 [files]
 synth = "build/sic_top/synth.v"
 def = "build/sic_top/final.def"
@@ -19,9 +24,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "sic_lane"
-lef = "build/sic_lane/views/sic_lane.lef"
+lef = "$lane_views/sic_lane.lef"
 gds = "build/sic_lane/final.gds"
-lib = { slow = "build/sic_lane/views/sic_lane_slow.lib", typical = "build/sic_lane/views/sic_lane_typ.lib", fast = "build/sic_lane/views/sic_lane_fast.lib" }
+lib = { slow = "$lane_views/sic_lane_slow.lib", typical = "$lane_views/sic_lane_typ.lib", fast = "$lane_views/sic_lane_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -41,9 +46,9 @@ output_ns = [0.0, 4.34]
 
 [[inserted]]
 ports = ["scan_en", "scan_in", "scan_out"]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan_mode only opens the clock gates and bypasses the reset synchronizers for test, so functional runs hold it low"
 
 # Clock-domain crossings of the APB slave
 [[crossing]]

@@ -7,14 +7,57 @@ proc check_constraints {} {
     foreach {mode sdc} $modes {
         set_mode $mode
         with_output_to_variable found {
-            set clean [check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+            set clean [check_setup -verbose -unconstrained_endpoints -no_output_delay \
                            -no_clock -multiple_clock -loops -generated_clocks]
         }
         if {!$clean} {
             lappend faults "mode $mode: [string trim $found]"
         }
+        foreach fault [check_input_delays] {
+            lappend faults "mode $mode: $fault"
+        }
     }
     set_mode [lindex $modes 0]
+    return $faults
+}
+
+# Inputs without an input delay
+# An asynchronous input, such as a reset, is bounded by set_max_delay alone and
+# needs no input delay, so an input passes when the timer finds paths from it
+# and every one of them ends on such a bound.
+proc check_input_delays {} {
+    with_output_to_variable found {
+        set clean [check_setup -verbose -no_input_delay]
+    }
+    if {$clean} {
+        return {}
+    }
+    set faults {}
+    set named 0
+    foreach line [lrange [split [string trim $found] \n] 1 end] {
+        set name [string trim $line]
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            lappend faults "input delays: $line"
+            continue
+        }
+        incr named
+        set ends [find_timing_paths -from $port -path_delay max -unconstrained \
+                      -group_path_count 100000 -endpoint_path_count 1]
+        set bounded [llength $ends]
+        foreach end $ends {
+            if {![$end is_path_delay]} {
+                set bounded 0
+                break
+            }
+        }
+        if {!$bounded} {
+            lappend faults "input $name has no input delay"
+        }
+    }
+    if {!$named} {
+        lappend faults "input delays: [string trim $found]"
+    }
     return $faults
 }
 
