@@ -3,6 +3,11 @@ include = "signoff/sic_lane.limits.toml"
 design = "designs/sic_lane.json"
 patience = 3
 
+# The power run: the sustained workload by default; the idle figure comes
+# from the same check with -D power_run=idle
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/sic_lane/synth.v"
 def = "build/sic_lane/final.def"
@@ -54,3 +59,9 @@ ports = ["scan_en", "scan_in", "scan_out"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Power over the run's measured interval, as the bench reports it
+[power]
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"

@@ -1,0 +1,106 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst over modes
+and corners at the stage named, in ns. Hold is the worst hold slack. Area is
+standard-cell area without fill, in um2. A dash means the run did not reach
+that figure.
+
+=====================  ========  =========  ======  ======  =====  ========  ===  =======  ==============================
+run                    level     stage      WNS     TNS     hold   overflow  DRC  area     record
+=====================  ========  =========  ======  ======  =====  ========  ===  =======  ==============================
+synth-16               sic_lane  synthesis  --      --      --     --        --   283,518  `DESC_ENTRIES`_
+synth-14               sic_lane  synthesis  --      --      --     --        --   266,670  `DESC_ENTRIES`_
+lane-place-1           sic_lane  placement  +1.43   0       -0.48  --        --   336,600  `Lane first pass`_
+lane-route-1           sic_lane  routed     +1.77   0       +0.10  0         0    356,814  `Lane first pass`_
+top-place-1            sic_top   placement  -0.83   -2.9    --     49,043    --   --       `Top floorplan`_
+top-place-9            sic_top   placement  -0.31   -1.78   -0.56  2,068     --   689,000  `Top floorplan`_
+bench-1                sic_top   RTL bench  --      --      --     --        --   --       `Bench and mutants`_
+=====================  ========  =========  ======  ======  =====  ========  ===  =======  ==============================
+
+The lane rows come from commit ded4b1b. Lane slack after routing is the
+sign-off command's (``--only slack,electrical,clocks,routing,antenna``); the
+other rows are the flow's own reports. The top rows used a stand-in lane
+view of the planned 1,215 x 608 um outline, so they are estimates.
+
+DESC_ENTRIES
+------------
+
+The first synthesis of the lane at 16 descriptor slots gave 15,976 cells
+without buffers (1,460 buffers besides), against the plan's 15,000. The
+parameter table, which holds a new and a current set per slot, is about
+half the lane, at roughly 440 cells a slot. At 14 slots the lane came to
+15,093 cells and 266,670 um2, and 13 would have given about 14,650, so 14
+is the nearest. A slot now owns 18 words (72 symbols) of each buffer.
+
+Lane first pass
+---------------
+
+The lane went from synthesis to a routed GDS in one pass. The outline is
+1,313 x 665 um (core 1,308 x 658 um), wider and taller than the plan's
+1,215 x 608 um because the scan flops add about 48,700 um2 that the plan
+did not count. Utilization is 51.7% at the floorplan, 53.4% placed and
+55.9% routed, as the tools count it (cells and macros over the core).
+
+Before the clock tree the worst hold slack was -0.48 ns, at the SRAM data
+pins and at the lane inputs, which the input budget's -0.55 ns minimum
+delay asks for. Hold repair after the tree added 627 delay cells, about
+three on each input. The tree has six levels with leaves of eight, 0.89 ns
+of insertion at the slow corner and 50 ps of skew. The plan budgeted 1.8 ns
+inside the lane; we left the tree short, because every extra nanosecond is
+unshared branch that OCV turns into boundary skew, and the top balances to
+the lane's real latency instead.
+
+Sign-off figures of the routed lane, from ``signoff run signoff/sic_lane.toml
+--only slack,electrical,clocks,routing,antenna``:
+
+===============  =========  ========
+mode, corner     setup WNS  hold WNS
+===============  =========  ========
+func, slow       1.772      0.293
+func, fast       4.584      0.104
+shift, slow      24.157     0.293
+shift, fast      27.407     0.104
+===============  =========  ========
+
+::
+
+  PASS  antenna      1 of 1 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  clocks       10 of 10 items passed
+
+Not run on this pass: drc, lvs, equivalence, power and IR drop in the
+sign-off command. The flow's own IR estimate (0.22% on VDD, 0.38% on VSS)
+used default activity and is not a sign-off figure.
+
+Top floorplan
+-------------
+
+The top was first placed on the plan's floorplan (90 um bands, die about
+2,971 x 1,913 um) with a stand-in lane. Its synthesized netlist has about
+27,900 cells without buffers against the plan's 13,000, and at 86.5%
+utilization a trial global route overflowed on 49,043 tracks. We widened
+the bands to about 145 um, put 60 um channels beside the bank block, placed
+the lanes flush with the core edges and took the rows out of the channels.
+The die became 3,051 x 1,985 um at 81.0% utilization, the overflow fell to
+2,068 tracks and placed setup WNS to -0.31 ns without timing repair. These
+runs used a stand-in lane view and are estimates; the cell count of the top
+is open.
+
+Bench and mutants
+-----------------
+
+All eleven bench runs pass on the RTL in 39 s (seed 1). The sustained
+workload gives 3.85 updates per cycle against the goal of 3.5, with
+residual reads at one beat in 30 cycles; seeds 2 to 9 gave 3.61 to 3.88.
+Line and branch coverage are 99.5% and 98.6%.
+
+The first mutant run caught 23 of 30 mutants over all modules (3 more
+proved equivalent) and 13 of 20 in control logic, below the bars of 26 and
+14. The survivors showed where the bench was weak: jobs that finish early
+(a last flag stuck at a bank) were not seen because no read overtook an
+add-back, arbiter collisions were too rare, packets never filled a whole
+slot, and the new-buffer state was not read back after each step. These
+get better tests.
