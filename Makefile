@@ -240,3 +240,16 @@ test-scan-lane: $(LANE_DIR)/place.odb
 	mkdir -p $(CHECKS_DIR)/scan_lane_bad
 	tclsh tests/cases/scan_break.tcl $(SCAN_LANE_NETLIST) $(SCAN_LANE_REPORT) 0 782 $(CHECKS_DIR)/scan_lane_bad/sic_lane.v
 	$(call own_check_fails,scan_lane_bad,scan_shift_tb,$(SIM_MODELS) $(CHECKS_DIR)/scan_lane_bad/sic_lane.v tests/scan_shift_tb.sv,$(call scan_lengths,$(SCAN_LANE_NETLIST)),chain 0 gives no known bit)
+
+# Murphi models of the scheduler's messages and the bank pipeline, outside CI
+.PHONY: model test-model model-tools
+
+model-tools:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
+model: model-tools
+	model/run.sh
+
+# Each broken variant under tests/cases/model must fail its model
+test-model: model-tools
+	model/run.sh --faults

@@ -226,7 +226,16 @@ updates (an add-back of a slot whose current buffer is not valid, a buffer of
 length zero, or a packet with no sample in the window) finishes without
 changing the residual.
 
+Jobs of a lane finish in the order their passes started, which is not
+always the order in which they were written. A last-window subtract commits
+its slot when it finishes, also when its pass was empty.
+
 The ``DONE`` bit of a slot is set when any job of that slot finishes.
+
+The controller takes a packet's descriptor before its LLRs and its subtract
+jobs, and offers no descriptor for the slot between those LLRs and the
+first subtract. A subtract written while its slot's descriptor is still
+held keeps that descriptor held, so the two would wait for each other.
 
 Replica samples
 ---------------
@@ -303,8 +312,10 @@ free.
 
 Read pass. Writing 1 to ``CONTROL.read_open`` opens a read pass: every
 add-back job queued, running or unfinished at that write is marked, and
-residual requests are held until every marked job has finished. Then
-requests are taken until ``CONTROL.read_open`` is written 0. Requests of an
+residual requests are held until every marked job has finished. A marked
+add-back that waits behind a subtract of its own slot, which in turn waits
+for its LLRs, holds the reads until those LLRs arrive. Then requests are
+taken until ``CONTROL.read_open`` is written 0. Requests of an
 open pass are taken at up to one a cycle. Writing 1 to an open pass changes
 nothing, so it marks no further jobs.
 
@@ -338,7 +349,7 @@ waiting to start (0 to 4); [12] idle (no job queued, running or unfinished in an
 [13] read pass open and taking requests; [14] read pass waiting for marked
 add-backs; [15] unload in progress; [16] load enabled.
 
-A ``JOB`` write to a lane whose queue holds four jobs, or with a slot of
+A ``JOB`` write to a lane with four jobs waiting to start, or with a slot of
 ``DESC_ENTRIES`` or more, completes with ``apb_slverr``, sets
 ``STICKY.job_error`` and has no effect. The last-window flag of an add-back
 is ignored.
