@@ -20,9 +20,9 @@ slot states, replica arithmetic and ordering are specified in *Watzmann-SIC
 interface*. This document describes the implementation behind them and
 derives its sizes and margins.
 
-Figures marked *(est.)* are estimates that the first synthesis, placement
-or bench run will replace. Timing figures come from the kit's slow-corner
-Liberty.
+Figures marked *(est.)* are estimates. The others are measured, and the
+runs named beside them are recorded in *Runs*. Timing figures are for the
+kit's slow corner unless another corner is named.
 
 Data flow and pipeline
 ----------------------
@@ -69,12 +69,14 @@ E5    sum register                band, at the bank pins   forward select, satur
 E6    macro writes the sum        bank, port B             register to macro pins
 ====  ==========================  =======================  ===============================
 
-That is six cycles from E0 to the bank write, against the limit of seven.
-The spare cycle is kept for one transport register on every E1 to E2 path,
-if placed timing needs it. The longest of these paths runs about 2,900 um
-along a band and 460 um through a channel. Of its 8.68 ns, uncertainty takes
-0.26 ns, clock to output 0.45 ns, setup 0.2 ns and OCV 0.4 ns, which leaves
-about 7.4 ns for arbitration, the 5:1 select and the buffered wire *(est.)*.
+That is six cycles from E0 to the bank write, against the limit of seven,
+and the latency check counts six on 2,048 updates of the RTL. The spare
+cycle is kept for one transport register on every E1 to E2 path, if routed
+timing needs it. Of the 8.68 ns of such a path, uncertainty takes 0.26 ns,
+clock to output 0.45 ns, setup 0.2 ns and OCV 0.4 ns, which leaves about
+7.4 ns for arbitration, the 5:1 select and the buffered wire *(est.)*. As
+placed, the longest, about 2,300 um from lane 0's queue to bank 7, keeps
+1.30 ns of slack and the worst keeps 1.17 ns.
 
 Credit loop
 ~~~~~~~~~~~
@@ -131,8 +133,11 @@ is replicated at each lane queue head, at each bank and at the stream beat
 register, so the lane side pops its queue and the bank side selects its
 input in the same cycle. All copies see one registered broadcast of 20 bits:
 each lane head's valid bit and bank index, and the pending stream beat's
-valid bit, bank pair and forced flag. Every pointer copy runs on the ungated core clock, so the
-copies agree whether or not the bank clocks run.
+valid bit, bank pair and forced flag. Every pointer copy runs on the
+ungated core clock, so the copies agree whether or not the bank clocks run.
+The 13 copies are separate registers. Synthesis shares some of their decode
+logic between copies, since all of them decode the same broadcast, and
+placement met timing with that sharing in place.
 
 A segment or residual beat holds two samples of one row and needs a bank
 pair (0 and 1, 2 and 3, 4 and 5, or 6 and 7). It takes its pair in a cycle
@@ -152,8 +157,11 @@ lane idles about 16 cycles between passes (``pass_end`` to the top, the
 scheduler, ``job_valid``, start-up and pipeline fill). Passes average 2,304
 samples, so this costs 0.7%. A residual beat every 30 cycles, forced at
 worst, takes two banks for a cycle and costs at most 2 / 30 = 0.07 updates
-per cycle. We expect 4 x 0.993 - 0.07 = 3.9 updates per cycle, less a few
-collisions at pass starts, against the required 3.5 *(est.)*.
+per cycle. We expected 4 x 0.993 - 0.07 = 3.9 updates per cycle, less a few
+collisions at pass starts, against the required 3.5. The bench measures
+3.85 (bench-1, seed 1, and 3.61 to 3.88 on seeds 2 to 9). Without conflicts
+it measures 3.96 for four lanes and 0.99 for one, short of 4.0 and 1.0 by
+the gaps between passes.
 
 Scheduler and slot states
 -------------------------
@@ -165,7 +173,10 @@ order, and each is queued, running (``job_valid`` sent) or unfinished
 (``pass_end`` seen, last write pending).
 
 A job finishes when the datapath reports its last update written at E6, or
-on ``pass_end`` with ``pass_empty``. The ``pass_end`` alone is too early.
+on ``pass_end`` with ``pass_empty``. Each report finishes the oldest
+started job, because jobs finish in the order their passes started, which
+is not arrival order once a subtract waiting for its LLRs has been passed.
+The ``pass_end`` alone is too early.
 An add-back that ends at sample 1,001 can still have its last updates in
 the lane queue behind conflicts, and a residual read or the unload would
 then miss them. A pass with no updates must still finish, or its slot and
@@ -217,25 +228,32 @@ Clocks, resets, scan and idle power
 between lanes 0 and 1 to a root in the north band on the die's centre line.
 Beside the root sit the four lane clock gates and the eight bank clock
 gates, ``clock_gate`` wrappers on ``sg13g2_slgcp_1`` with the test enable
-on ``scan_mode``. Synthesis infers further gates on the top's enable
-registers. The lane has no gates of its own.
+on ``scan_mode``. Synthesis added only four more, for 23 bits, because most
+of the top's other enables settle late in the cycle. The lane has no gates
+of its own.
 
 Insertion delay to any register of either level is limited to 5.1 ns and
-skew to 0.8 ns. About 4 ns of each branch is shared with no other, and 5%
-OCV on it opens 0.4 ns between two registers. We aim at 4.4 ns nominal,
-which the late derate takes to 4.4 x 1.05 = 4.62 ns, 0.48 ns inside the
-limit, and at 0.3 ns nominal skew, which OCV leaves under 0.8 ns. The 4.4 ns
-are 2.6 ns from ``clk`` to a lane's ``clk`` pin, gate included, and 1.8 ns
-inside the lane *(est.)*. The top's registers are balanced to the lanes'.
+skew to 0.8 ns. The plan aimed at 4.4 ns nominal, 2.6 ns from ``clk`` to a
+lane's ``clk`` pin and 1.8 ns inside the lane. The lane's tree as built has
+six levels with leaves of eight, 0.89 ns of insertion (0.57 ns typical,
+0.38 ns fast) and 50 ps of skew (lane-route-1). We left it short on
+purpose, because every nanosecond inside the lane is unshared branch that
+OCV turns into skew at the boundary. The top balances its registers to the
+lane's real latency, 2.6 + 0.89 = 3.49 ns nominal *(est.)*, which the late
+derate takes to 3.49 x 1.05 = 3.66 ns, 1.44 ns inside the limit. Less about
+0.4 ns of shared trunk, 3.1 ns of each branch is its own, and 5% OCV on it
+opens 2 x 0.05 x 3.1 = 0.31 ns between two registers (0.4 ns planned), so a
+nominal skew of 0.3 ns stays under 0.8 ns.
 
 Each bank's macro clock pins hang on the leaf nets of its own pipeline
 registers, about 0.5 ns early on purpose. The read path from E3 to E4 has
 8.68 - 0.26 - 6.56 = 1.86 ns beside the macro's access. The 5% late derate
 on the access takes 0.33 ns, the read data register's setup about 0.2 ns
 and OCV on the last clock stages about 0.1 ns, which leaves about 1.2 ns for
-wire and skew *(est.)*. The early macro clock adds 0.5 ns to that, and costs
-the same on E2 to E3 and E5 to E6, which have over 7 ns to spare. Macro
-clock pins are not registers and do not count toward the skew figure.
+wire and skew *(est.)*. As placed, with ideal clocks, these paths keep 0.87
+to 0.97 ns. The early macro clock adds 0.5 ns to that, and costs the same
+on E2 to E3 and E5 to E6, which have over 7 ns to spare. Macro clock pins
+are not registers and do not count toward the skew figure.
 
 Clock gates and hold
 ~~~~~~~~~~~~~~~~~~~~
@@ -249,10 +267,14 @@ which its arbiter copy sees a request for the bank, so the request register
 catches the grant, and stays open until the pipeline has drained.
 
 Hold at every lane boundary is between a gated and an ungated branch, where
-the 0.4 ns of OCV can eat a flop's hold margin. The lane port budgets
+about 0.3 ns of OCV can eat a flop's hold margin. The lane port budgets
 therefore carry minimum delays. Hold into the lane is fixed inside the lane
-and hold out of it at the top's lane queue, about one delay cell on each of
-a lane's 182 inputs and 50 outputs *(est.)*.
+and hold out of it at the top's lane queue. The plan counted one delay cell
+on each of a lane's 182 inputs and 50 outputs *(est.)*. The -0.55 ns
+minimum input delay asks for more, and hold repair in the lane put in 627
+delay cells, three on most inputs and some at the symbol stores' data pins.
+The worst hold slack went from -0.48 ns before the tree to +0.10 ns routed
+(lane-route-1).
 
 The bank macros need up to 1.04 ns of hold at the slow corner (``B_DIN``,
 0.85 ns on the addresses). Clocked with their registers, the 416 input nets
@@ -279,80 +301,145 @@ second copy. The core reset is synchronized into the APB domain, so that an
 access during it completes with ``apb_slverr``.
 
 Scan uses mux-D flops in twelve chains, two per lane and four in the top,
-all at the top's ports. A lane has about 3,000 flops and the top about
-5,000 *(est.)*, so the lane chains are the longest at about 1,500 flops, 60
-us per load at 25 MHz. In ``scan_mode`` the clock gates are open and the
-reset synchronizers pass the port's reset. A chain never ends on a
-synchronizer's first stage, and ``scan_en`` gets its own buffer tree.
+all at the top's ports. A lane has 3,130 flops and the top 6,305, against
+the planned 3,000 and 5,000, so the top's chains are now the longest at
+1,577 flops, 63 us per load at 25 MHz. In ``scan_mode`` the clock gates are
+open and the reset synchronizers pass the port's reset. A chain never ends
+on a synchronizer's first stage, and ``scan_en`` gets its own buffer tree.
 
 Idle power
 ~~~~~~~~~~
 
-With no packet scheduled every lane and bank gate is closed. The ungated
-registers are then the scheduler, the register file, the port registers, the
-APB slave and the arbiter pointer copies, about 1,500 of the 17,000
-registers, 9% of the clock load. At full load the data switching in the
-multipliers and adders is about as large again as the clock power, so these
-registers come to about 5% of full-load power. The clock trunk to the
-twelve gates adds about 1% and leakage under 1%, about 7% in all *(est.)*.
+With no packet scheduled every lane and bank gate is closed. The plan's 7%
+rested on about 1,500 registers running on and on data switching as large
+as the clock power. Neither holds. About 3,900 of the top's 6,305 registers
+run at idle, all but the bank pipelines, since the lane queues and stream
+buffers are on the ungated clock too. And of the lane's
+21.16 mW on the sustained workload, 4.93 mW go to its clock network, 14.78
+mW to its registers and only 1.45 mW to other cells, while the idle run
+with its gate closed draws 0.005 mW (lane-route-1, sign-off power method,
+typical corner). A scan flop clocked with steady data takes about 0.022 pJ
+a cycle, 2.5 uW, plus 4.93 / 3,130 = 1.6 uW of clock network, so the 3,900
+draw about 16 mW and the trunk to the gates about 1 mW. At full load four
+lanes draw 84.6 mW and the top's registers, at the lane's 6.3 uW each,
+about 40 mW. Idle power thus comes to about 17 / 125 = 14% *(est.)*, under
+the 15% limit with little to spare. The lane queues and stream buffers,
+about 2,300 registers, would take gates of their own if the routed top
+measures more.
 
 Floorplan
 ---------
 
-Utilization is counted as the tools count it, standard cells and macros over
-the core area at the floorplan. A lane holds 15,000 cells at about 19 um\ :sup:`2` each, 285,000
-um\ :sup:`2` *(est.)*, and two SRAMs of 416.64 x 118.78 = 49,488
-um\ :sup:`2`, 98,977 um\ :sup:`2` together. At 52% the lane needs
-383,977 / 0.52 = 738,417 um\ :sup:`2`, and a 2:1 rectangle of that area is
-1,215 x 608 um (51.98%). The SRAMs sit side by side along its north edge in
-R0, 833 um of the 1,215, with their pins facing south into the logic. Every
-lane port is on the south edge, 234 pins on Metal2 and Metal4. A descriptor
-slot costs about 180 cells (two 56-bit parameter sets, two lengths and its
-share of the read select), so ``DESC_ENTRIES`` from 8 to 24 moves the lane
-by about 1,400 cells either way, or 43 um in width at 2:1 *(est.)*.
+Utilization is counted as the layout tools count it, standard cells and
+macros over the core area.
+
+At ``DESC_ENTRIES`` = 14 the lane synthesizes to 15,093 cells without
+buffers, 266,670 um\ :sup:`2`, and 1,329 buffers (synth-14). The floorplan
+counts each of the 3,130 flops as its scan twin, 3.84 x 3.78 = 14.5
+um\ :sup:`2` larger, so the cells come to 324,663 um\ :sup:`2`, and the two
+SRAMs add 2 x 416.64 x 118.78 = 98,977 um\ :sup:`2`. At 52% the lane needs
+423,640 / 0.52 = 814,692 um\ :sup:`2`, and a 2:1 rectangle of that area on
+whole sites and rows is a core of 1,276.8 x 638.82 um (51.9%), in a die of
+1,281.6 x 646.38 um. Placement takes it to 53.4% (lane-place-1) and routing
+to 55.9% (lane-route-1). The plan's 1,215 x 608 um came from 285,000
+um\ :sup:`2` of cells *(est.)*, which left out the scan twins, 45,400
+um\ :sup:`2`, and the buffers, about 12,600 um\ :sup:`2`, so the lane grew
+by 5% each way. The SRAMs sit in R0 in the middle of each half of the north
+edge, pins facing south into the logic. Every lane port is on the south
+edge, 234 pins on Metal2 and Metal4.
+
+A descriptor slot costs (15,976 - 15,093) / 2 = about 440 cells, from
+synthesis at 16 and 14 slots (synth-16, synth-14), not the 180 planned.
+Most of it is the parameter table, a new and a current set per slot, about
+half the lane. So 14 slots come nearest the planned 15,000 cells, where 13
+would give about 14,650. A slot owns floor(256 / 14) = 18 words of each buffer, 72
+symbols, so a packet is at most 72 x 512 = 36,864 samples, nine windows
+long.
+
+The top synthesizes to 25,247 cells without buffers, against the 13,000
+planned. The datapath's 4,786 flops alone exceed what 13,000 cells can
+hold.
+
+===============================================  ================
+part                                             cells
+===============================================  ================
+datapath                                         17,361
+datapath, each of the 8 bank pipelines           about 950
+datapath, each of the 4 lane queues              about 1,100
+datapath, unload and residual response buffers   about 1,700 each
+scheduler                                        5,208
+registers                                        1,132
+descriptor port                                  522
+APB slave                                        327
+LLR port                                         318
+===============================================  ================
 
 The eight banks form a block of two rows of four in the middle of the die.
-Columns are 60 um apart, so the block is 4 x 685.49 + 3 x 60 = 2,922 um wide.
-The rows stand back to back with a 20 um gap for the grid, 2 x 219.77 + 20
-= 460 um high. Banks 0 to 3 form the north row, mirrored (MX) so that their
-pins face north, and banks 4 to 7 the south row in R0, pins facing south.
-The banks block Metal1 to Metal4, so the crossbar's north-south wires run
-in the three channels on Metal2 and Metal4, 250 tracks each, with TopMetal1
-over the banks where needed. About 350 wires cross *(est.)*.
+Columns are 40 um apart, the most allowed between partitions, so the block
+is 4 x 685.49 + 3 x 40 = 2,862 um wide, with a 100 um channel on either
+side to the core edge. The plan had 60 um between columns and no side
+channels. The rows stand back to back, 22 um apart once on the row grid, so
+the block is 2 x 219.77 + 22 = 462 um high. Banks 0 to 3 form the north
+row, mirrored (MX) so that their pins face north, and banks 4 to 7 the
+south row in R0, pins facing south. The banks block Metal1 to Metal4, so
+the wires between the bands run in the channels on Metal2 and Metal4, 166
+tracks in each column channel and 416 in each side channel, with TopMetal1
+over the banks where needed. The side channels also carry the control buses
+from the east corners to the far lanes. About 350 wires cross *(est.)*.
 
-A 90 um band runs along each row's pin edge. It holds that row's four bank
+A band runs along each row's pin edge. It holds that row's four bank
 pipelines, the crossbar selects, two lanes' queues and the top's lane port
-registers, about 5,500 cells *(est.)*, 40% of its 2,922 x 90 um. The band is
-sized by its east-west wiring rather than its cells. Four lane buses of 46
-bits, broadcast included, and two stream buses come to about 320 wires
-against about 430 tracks on Metal3 and Metal5 *(est.)*. Metal5 over the
-bank row is the reserve, and the first global route of the top shows
-whether the band must grow.
+registers. The plan made it 90 um deep, sized by its east-west wiring
+rather than its cells, since the crossbar broadcast and the lane buses have
+only Metal3 and Metal5 along it, and left the first global route to show
+whether it must grow. It had to. Trial global routes overflowed on 49,043
+tracks with the planned bands (top-place-1), 86,000 at 140 um, 26,000 at
+200 um and 16,000 at 240 um with the 100 um side channels. About 2,000 were
+left once each lane queue was held in the band across from its lane.
 
-Lanes 0 and 1 sit north of the north band in R0, and lanes 2 and 3 south of
-the south band, mirrored (MX) so that the same pin edge faces the banks. The
-two lanes of a side stand 40 um apart, 2 x 1,215 + 40 = 2,470 um, which
-leaves (2,922 - 2,470) / 2 = 226 um at each side for the segment stream
-logic (west) and the descriptor, LLR and residual logic (east). The core is
-2,922 x (2 x 608 + 2 x 90 + 460) = 2,922 x 1,856 um. With 22 to 24 um at
-each edge for the pins and the core boundary, the die is 2,970 x 1,900 um.
-Lanes and banks take 4,160,081 um\ :sup:`2` of the core and the 13,000 top
-cells 247,000 um\ :sup:`2`, 81% as the tools count it, while the top's cells
-fill only 20% of the area left to them. Both outlines are recomputed from
-the first synthesis, and the die grows with the lane.
+Placement regions hold the band's contents, and let other cells in. Each
+bank's pipeline, with its arbiter copy, takes a region 360 um wide and 120
+um deep over the middle of its bank at the pin edge. Over the bank's whole
+width the one-cycle sum loop spread along the data pins and missed by about
+7 ns. Each lane queue, with its arbiter copy, takes a region 600 um wide in
+the rest of the band, across from its lane's update pins, so the wire from
+the lane's output register stays within the lane's port budget.
+
+Lanes 0 and 1 stand on the core's north edge in R0, and lanes 2 and 3 on
+its south edge, mirrored (MX) so that the same pin edge faces the banks.
+The two lanes of a side are 39.4 um apart (40 um on whole sites), which
+leaves (3,062.4 - 2 x 1,281.6 - 39.4) / 2 = 230 um at each side for the
+segment stream logic (west) and the descriptor, LLR and residual logic
+(east). The bank block sets the width, 2,862 + 2 x 100 = 3,062 um, since
+the lanes need only 2,803 um with their corners. The height is
+2 x (646.38 + 240 + 219.77) + 20 = 2,232 um, with three rows more for
+putting the banks on the row grid. On whole sites and rows the core is
+3,062.4 x 2,245.32 um, and with 4.3 um at each side and 7.6 um at top and
+bottom the die is 3,071 x 2,260 um, against the plan's 2,970 x 1,900 um.
+
+Lanes and banks take 4,518,804 um\ :sup:`2` of the 6,876,068 um\ :sup:`2`
+core and the top's cells 587,174 um\ :sup:`2`, 74.3% at the floorplan and
+75.1% placed, where the plan expected 81%. The top's cells fill only 25% of
+the area that lanes and banks leave, so wiring, not cells, sizes the die.
 
 The segment streams have 134 pins on the west edge and the descriptor, LLR
-and residual ports 180 on the east edge. APB, clocks, resets and scan, 111
-pins, sit at the middle of the north edge and run down the 40 um channel
-between lanes 0 and 1, which has 166 tracks on Metal2 and Metal4.
+and residual ports 180 on the east edge, each stream beside the lanes whose
+band it reaches first. APB, clocks, resets and scan, 111 pins, sit at the
+middle of the north edge and run down the gap between lanes 0 and 1, which
+has 164 tracks on Metal2 and Metal4.
+
+As placed, the top meets setup with 0.26 ns to spare. A trial global route
+gives -2.9 ns, from nets on the crossbar's request select and on the read
+response tree that the router detours. These are being repaired in
+routing, and the spare latency cycle for a transport register stays the
+fallback.
 
 Lanes 0 and 2 see mirror images of the same surroundings, and so do lanes 1
 and 3. Lanes 0 and 1 do not, because their far banks lie on opposite sides
 of the same pin order, and only the north pair has the APB and clock channel
-between them. The lane port budgets are therefore written once from the
-first placement, closed in all four placed contexts, and revised once from
-flat timing with extracted parasitics across both levels, with a record of
-which ports moved and by how much.
+between them. The lane port budgets are therefore a first set, to be
+closed in all four placed contexts and revised once from flat timing, with
+a record of which ports moved and by how much.
 
 Power grid and layers
 ---------------------
@@ -378,27 +465,33 @@ from pins directly above them.
 Budgets
 -------
 
-=======================  ==================================================================
-item                     budget
-=======================  ==================================================================
-cells                    15,000 per lane, 13,000 in the top with 1,700 hold cells, 73,000
-                         in all *(est.)*, against sign-off settings of 30,000 and 26,000
-``DESC_ENTRIES``         16 until the first synthesis, which sets it once within 8 to 24
-setup                    8.68 ns less 0.26 ns at the slow corner, 5% OCV on cells and nets
-hold                     0.05 ns uncertainty at the slow and fast corners
-insertion, skew          at most 5.1 ns and 0.8 ns across both levels (4.4 ns and 0.3 ns
-                         nominal planned)
-latency                  at most 7 cycles from lane output register to bank write (6 planned)
-throughput               4.0 updates per cycle without conflicts, 1.0 for one lane, at
-                         least 3.5 on the sustained workload (3.9 *(est.)*)
-idle power               standard-cell power with no packet scheduled at most 15% of the
-                         sustained workload's (7% *(est.)*)
-=======================  ==================================================================
+==================  =============================================  ========================================
+item                budget                                         measured
+==================  =============================================  ========================================
+cells               15,000 per lane, 13,000 in the top with 1,700  15,093 per lane (synth-14), 25,247 in
+                    hold cells, 73,000 in all, against sign-off    the top, 85,619 in all, without buffers
+                    settings of 30,000 and 26,000
+``DESC_ENTRIES``    set once by the first synthesis, 8 to 24       14 (synth-16, synth-14)
+setup               8.68 ns less 0.26 ns, 5% OCV on cells and      lane +1.77 ns routed (lane-route-1), top
+                    nets                                           +0.26 ns placed, -2.9 ns at a trial route
+hold                0.05 ns uncertainty                            lane +0.10 ns routed (lane-route-1)
+insertion, skew     at most 5.1 ns and 0.8 ns across both levels   lane alone 0.89 ns and 0.05 ns
+                                                                   (lane-route-1)
+latency             at most 7 cycles from lane output register     6 (latency check on the RTL)
+                    to bank write
+throughput          4.0 updates per cycle without conflicts, 1.0   3.96 and 0.99, 3.85 on the workload
+                    for one lane, at least 3.5 on the sustained    (bench-1, seed 1)
+                    workload
+idle power          standard-cell power with no packet scheduled   lane alone 0.005 of 21.16 mW
+                    at most 15% of the sustained workload's        (lane-route-1), 14% in all *(est.)*
+==================  =============================================  ========================================
 
-The timing limits hold at the slow corner (1.08 V, 125 C), and hold also at
-the fast corner. The modes are ``func`` and ``shift``. In ``shift`` both
-clocks run at 40 ns (25 MHz) and every port has 10 ns. Every port is driven
-by ``sg13g2_buf_2`` and loads 15 fF. The port delays in ``func`` are:
+The top's 25,247 cells are 753 below its sign-off setting, before hold
+cells and the buffers of placement. The timing limits hold at the slow
+corner (1.08 V, 125 C), and hold also at the fast corner. The modes are
+``func`` and ``shift``. In ``shift`` both clocks run at 40 ns (25 MHz) and
+every port has 10 ns. Every port is driven by ``sg13g2_buf_2`` and loads
+15 fF. The top's port delays in ``func`` are:
 
 ==========================  ===============================  =====================  =====
 interface                   ports                            delay                  edge
@@ -408,6 +501,12 @@ descriptors, LLRs           ``desc_*``, ``llr_*``            3.9 ns             
 residual read               ``res_*``                        3.5 ns                 east
 APB                         ``apb_*``                        8 ns on ``apb_clk``    north
 ==========================  ===============================  =====================  =====
+
+Every lane input has a maximum delay of 2.0 ns and a minimum of -0.55 ns in
+``func``, and every output 2.0 ns and 0.0 ns, counted from the mean clock
+arrival of the lane's registers. Their derivation sits beside them in the
+lane's functional constraints. It assumes the planned 1.8 ns inside the
+lane, and flat timing revises them.
 
 Verification plan
 -----------------
@@ -457,9 +556,10 @@ deadlock, and leaves out sample values and the crossbar. The pipeline model
 follows one bank of two rows cycle by cycle from E2 to E6, with the forward
 as stated above and values kept to a small saturating range. A macro read at
 the edge of a write to the same row returns any value. It checks every read
-and the final rows against the updates applied in E2 order. What the models
-find and what their writer had to decide is added here, and each
-counterexample becomes a bench case.
+and the final rows against the updates applied in E2 order. The message
+model taught that jobs finish in the order their passes started, which
+*Watzmann-SIC interface* now states in section "Jobs and the scheduler".
+Each counterexample becomes a bench case.
 
 Our own scripts cover what the sign-off command does not measure.
 

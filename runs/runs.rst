@@ -37,10 +37,12 @@ Lane first pass
 ---------------
 
 The lane went from synthesis to a routed GDS in one pass. The outline is
-1,313 x 665 um (core 1,308 x 658 um), wider and taller than the plan's
-1,215 x 608 um because the scan flops add about 48,700 um2 that the plan
-did not count. Utilization is 51.7% at the floorplan, 53.4% placed and
-55.9% routed, as the tools count it (cells and macros over the core).
+1,281.6 x 646.4 um (core 1,276.8 x 638.8 um), wider and taller than the
+plan's 1,215 x 608 um because the scan flops (3,130 of them, about
+45,400 um2) and the buffers (about 12,600 um2) were not in the plan's
+count. Utilization is 51.9% at the floorplan, 53.4% placed and 55.9%
+routed, as the tools count it (cells and macros over the core). A trial at
+16 slots had needed 1,313 x 665 um.
 
 Before the clock tree the worst hold slack was -0.48 ns, at the SRAM data
 pins and at the lane inputs, which the input budget's -0.55 ns minimum
