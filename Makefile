@@ -174,7 +174,7 @@ early-lane: $(LANE_DIR)/place.def
 $(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
 
 # What CI runs on every landing
-ci: function-lane function-top ci-lane early-lane early-top-synth checks test-checks
+ci: function-lane function-top ci-lane early-lane early-top-synth checks test-checks test-idle-ratio
 
 # Own checks
 #
@@ -253,3 +253,26 @@ model: model-tools
 # Each broken variant under tests/cases/model must fail its model
 test-model: model-tools
 	model/run.sh --faults
+
+# Idle-to-full ratio of standard-cell power, from the sign-off power check run
+# on the workload and on the idle run at both levels
+POWER_RUNS := $(foreach level,lane top,$(foreach run,workload idle,$(SIGNOFF_DIR)/power_$(level)_$(run)))
+.PHONY: idle-ratio test-idle-ratio power-runs
+
+power-runs:
+	$(SIGNOFF) run signoff/sic_lane.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_lane_workload
+	$(SIGNOFF) run signoff/sic_lane.toml --only power -D power_run=idle -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_lane_idle
+	$(SIGNOFF) run signoff/sic_top.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_top_workload
+	$(SIGNOFF) run signoff/sic_top.toml --only power -D power_run=idle -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_top_idle
+
+idle-ratio:
+	python3 scripts/idle_ratio.py $(foreach level,lane top,$(foreach run,workload idle,--$(level)-$(run) $(SIGNOFF_DIR)/power_$(level)_$(run)/report.json))
+
+# An idle run drawing a fifth of full load, and a report without macro power, must both fail
+test-idle-ratio:
+	! python3 scripts/idle_ratio.py --top-workload tests/cases/idle_ratio/top_workload.json --top-idle tests/cases/idle_ratio/top_idle_high.json \
+		--lane-workload tests/cases/idle_ratio/lane_workload.json --lane-idle tests/cases/idle_ratio/lane_idle.json > $(BUILD_DIR)/idle_ratio_high.log
+	grep "is over 15" $(BUILD_DIR)/idle_ratio_high.log
+	! python3 scripts/idle_ratio.py --top-workload tests/cases/idle_ratio/top_workload.json --top-idle tests/cases/idle_ratio/top_idle_high.json \
+		--lane-workload tests/cases/idle_ratio/lane_no_macro.json --lane-idle tests/cases/idle_ratio/lane_idle.json > $(BUILD_DIR)/idle_ratio_missing.log
+	grep "no macro_power_mw" $(BUILD_DIR)/idle_ratio_missing.log
