@@ -73,7 +73,8 @@
    "+test=saturate",
    "+test=backpressure",
    "+test=workload",
-   "+test=idle"
+   "+test=idle",
+   "+test=collide"
   ],
   "timescale": "1ns/1ps"
  },

@@ -33,7 +33,10 @@ they are written again. While the core domain is in reset, ``seg_in_ready``,
 ``seg_out_valid`` and ``res_rsp_valid`` are low. An APB access that starts
 while the core domain is in reset completes with ``apb_slverr`` and has no
 effect, also when the core domain leaves reset before the access
-completes. An access that a core reset interrupts completes with
+completes. The APB side learns of the core reset through a two-stage
+synchronizer on ``apb_clk``, so an access that starts within two ``apb_clk``
+cycles before ``rst_n`` rises may either be served normally or complete with
+``apb_slverr`` and no effect. An access that a core reset interrupts completes with
 ``apb_slverr``, and a write may or may not have taken effect.
 
 Reset of the APB domain alone leaves the core domain running. ``apb_ready``
@@ -194,9 +197,11 @@ taken, it writes the slot's new parameter set and empties the new buffer. The
 port takes at most one descriptor in five cycles.
 
 A descriptor taken during an LLR transfer of its slot falls between the
-transfer's words as they came at the pins. Words taken after it are written
-into the emptied buffer with the new weight, and a completing transfer still
-completes the buffer.
+transfer's words as they came at the pins. An LLR word taken in the same
+cycle as the descriptor goes before it, with the old weight. Words taken
+after it are written into the emptied buffer with the new weight, and a
+completing transfer still completes the buffer. ``llr_ready`` is low for the
+one cycle after such a descriptor.
 
 An LLR header is held while its slot's new buffer is complete or in use. A
 transfer is taken whatever jobs are queued for the slot, so a subtract job can

@@ -232,6 +232,9 @@ package sic_bench_pkg;
     int desc_taken = 0;
     int llr_taken = 0;
     longint desc_taken_cycle = 0;
+    int desc_taken_lane = 0;
+    int desc_taken_slot = 0;
+    int desc_transfer_word = -1;
     longint llr_header_cycle = 0;
     bit llr_expect_header = 1;
     int desc_dropped = 0;
@@ -296,6 +299,13 @@ package sic_bench_pkg;
         if (!vif.llr_valid && llr_queue.size() != 0 && !input_gap()) begin
           {vif.llr_last, vif.llr_data} = llr_queue.pop_front();
           vif.llr_valid = 1;
+
+          // The interface leaves open on which side of a descriptor an LLR word of its slot taken
+          // in the same cycle falls, so such a word carries zero LLRs, which map to zero symbols
+          // under either weight.
+          if (vif.llr_ready && vif.desc_valid && vif.desc_ready && model.in_transfer
+              && int'(vif.desc_data[63:62]) == model.transfer_lane && int'(vif.desc_data[61:57]) == model.transfer_slot)
+            vif.llr_data = '0;
         end
 
         if (seg_in_fired) begin
@@ -322,8 +332,11 @@ package sic_bench_pkg;
     endtask
 
     function void on_descriptor(logic [63:0] data);
+      desc_transfer_word = model.in_transfer ? model.transfer_words : -1;
       desc_taken++;
       desc_taken_cycle = cycle;
+      desc_taken_lane = int'(data[63:62]);
+      desc_taken_slot = int'(data[61:57]);
       if (model.take_descriptor(data))
         desc_dropped++;
     endfunction
@@ -429,6 +442,12 @@ package sic_bench_pkg;
         @(posedge vif.clk);
         cycle++;
         if (vif.rst_n) begin
+          // Data words move at one a cycle; the port may pause for a cycle after a descriptor of
+          // the transfer's slot, which falls between the words
+          if (model.in_transfer && !(desc_taken_cycle == cycle - 1 && desc_taken_lane == model.transfer_lane
+                                     && desc_taken_slot == model.transfer_slot))
+            check(vif.llr_ready, $sformatf("llr_ready low inside a transfer for lane %0d slot %0d",
+                                           model.transfer_lane, model.transfer_slot));
           if (vif.desc_valid && vif.desc_ready) begin
             desc_fired = 1;
             on_descriptor(vif.desc_data);
@@ -904,6 +923,11 @@ package sic_bench_pkg;
       end
       check_restored("first window add-back");
       unload_window();
+
+      make_window(1000);
+      load_window();
+      generations(2);
+      unload_window();
     endtask
     // Order of jobs, descriptors and LLRs
 
@@ -1077,6 +1101,36 @@ package sic_bench_pkg;
       post_job(3, 4, 1, 1, base);
       wait_idle();
       unload_window();
+
+      queue_behind_waiting_slot(base);
+      slot_states();
+      descriptor_in_transfer();
+    endtask
+
+    // A lane left idle with a subtract waiting for its LLRs and the same slot's add-back queued
+    // behind it in another entry; a job of another slot written then still runs in full
+    task queue_behind_waiting_slot(int base);
+      logic [31:0] done_bits;
+      longint start;
+      for (int lane = 0; lane < LANES; lane++) begin
+        clear_done();
+        send_descriptor(lane, 10, make_params(start_ending_at(base, 200), 10, 30));
+        send_descriptor(lane, 11, make_params(start_ending_at(base, 300), 10, 30));
+        prepare_slot(lane, 12, make_params(start_ending_at(base, 400), 10, 30), 1);
+        post_job(lane, 11, 1, 1, base);
+        post_job(lane, 10, 1, 1, base);
+        send_llrs(lane, 11, 0, 1, 1);
+        post_job(lane, 10, 0, 0, base);
+        start = cycle;
+        do
+          read_register(REG_DONE + 12'(4 * lane), done_bits);
+        while (!done_bits[11] && cycle - start < 20000);
+        check(done_bits[11], $sformatf("subtract of lane %0d slot 11 did not finish beside a waiting slot", lane));
+        wait_cycles(20);
+        post_job(lane, 12, 1, 1, base);
+        send_llrs(lane, 10, 0, 1, 1);
+        wait_idle();
+      end
     endtask
 
     // Tail of an add-back against the read pass
@@ -1164,13 +1218,13 @@ package sic_bench_pkg;
     // pass 32 cycles to start and the run 160 cycles of latency and STATUS polling, so
     // rate >= updates / (longest lane's updates + 32 * passes + 160).
     task measure_passes(input int lanes, input int passes, input int first_slot, input int stagger,
-                                  input int base, output real rate, output real bound);
+                                  input int base, output real rate, output real bound, input int first_lane = 0);
       longint start;
       longint updates_before;
       longint updates;
       int taken;
       int longest;
-      for (int lane = 0; lane < lanes; lane++) begin
+      for (int lane = first_lane; lane < first_lane + lanes; lane++) begin
         send_descriptor(lane, first_slot, make_params(base + stagger * lane, 6, 30));
         send_llrs(lane, first_slot, 0, 4, 0);
         for (int pass = 0; pass < passes; pass++)
@@ -1178,7 +1232,7 @@ package sic_bench_pkg;
       end
       updates_before = model.updates_computed;
       taken = llr_taken;
-      for (int lane = 0; lane < lanes; lane++)
+      for (int lane = first_lane; lane < first_lane + lanes; lane++)
         post_header_only(lane, first_slot, 4);
       wait_llr_taken(taken + 1);
       start = llr_header_cycle;
@@ -1203,6 +1257,12 @@ package sic_bench_pkg;
       measure_passes(1, 2, 0, 0, base, rate, bound);
       figure("single_lane_rate", rate);
       check(rate >= bound && rate <= 1.0, $sformatf("single lane rate %0.4f outside %0.4f to 1.0", rate, bound));
+
+      // Every other lane alone, since each has its own credits
+      for (int lane = 1; lane < LANES; lane++) begin
+        measure_passes(1, 2, 0, 0, base, rate, bound, lane);
+        check(rate >= bound && rate <= 1.0, $sformatf("lane %0d alone: rate %0.4f outside %0.4f to 1.0", lane, rate, bound));
+      end
 
       // Start index 2l against a start one cycle later per lane keeps the lanes on different banks
       measure_passes(4, 3, 1, 2, base, rate, bound);
@@ -1308,9 +1368,12 @@ package sic_bench_pkg;
       model.core_reset();
     endtask
 
+    longint release_cycle = 0;
+
     task core_reset_release();
       @(negedge vif.clk);
       vif.rst_n = 1;
+      release_cycle = cycle;
     endtask
 
     // APB reset asserted a given time after an access starts
@@ -1326,6 +1389,65 @@ package sic_bench_pkg;
           vif.apb_rst_n = 1;
         end
       join
+    endtask
+
+    // Moves the core reset's release off the core clock's rising edges
+    function real clear_of_clock_edge(real when);
+      real phase;
+      phase = when - 1.0 - period_ns / 2.0;
+      phase = phase - period_ns * $floor(phase / period_ns);
+      if (phase < 0.2 || phase > period_ns - 0.2)
+        return when + 0.5;
+      return when;
+    endfunction
+
+    // A CONTROL write swept across the release of the core reset. One that starts while rst_n
+    // is low ends with slverr and no effect, and one that starts after the release takes effect.
+    // The synchronizers leave either outcome open within two APB cycles before the release and
+    // until the core's own synchronizer has released, but slverr and effect must still agree.
+    task apb_across_core_release();
+      logic [31:0] rdata;
+      logic [31:0] value;
+      bit slverr;
+      bit aborted;
+      real offset;
+      real access_start;
+      real release_time;
+      bit effect;
+      string outcomes;
+      for (int step = 0; step < 64; step++) begin
+        offset = -110.0 + step * 4.37;
+        core_reset_assert();
+        wait_cycles(6);
+        @(negedge vif.apb_clk);
+        access_start = $realtime + 6.0 * apb_period_ns;
+        release_time = clear_of_clock_edge(access_start + offset);
+        fork
+          begin
+            #(5.0 * apb_period_ns + 0.5);
+            apb_access(1, REG_CONTROL, 32'h4, rdata, slverr, aborted);
+          end
+          begin
+            #(release_time - $realtime);
+            vif.rst_n = 1;
+          end
+        join
+        wait_cycles(8);
+        apb_read_checked(REG_CONTROL, value);
+        effect = value[2];
+        outcomes = {outcomes, $sformatf(" %0.1f:%0d%0d", release_time - access_start, slverr, effect)};
+        check(!aborted, "CONTROL write across the core release was aborted");
+        check(slverr != effect, $sformatf("CONTROL write %0.2f ns before the core release: slverr %0d, effect %0d",
+                                          release_time - access_start, slverr, effect));
+        if (release_time - access_start > 2.0 * apb_period_ns)
+          check(slverr, $sformatf("CONTROL write that started %0.2f ns before the core release ended without slverr",
+                                  release_time - access_start));
+        if (access_start - release_time > 4.0 * period_ns + 2.0 * apb_period_ns)
+          check(!slverr, $sformatf("CONTROL write that started %0.2f ns after the core release ended with slverr",
+                                   access_start - release_time));
+      end
+      $display("CONTROL writes across the core release (ns from start to release: slverr, effect):%s", outcomes);
+      apb_write_checked(REG_CONTROL, 32'h0);
     endtask
 
     task check_seg_in_quiet(int cycles);
@@ -1451,6 +1573,11 @@ package sic_bench_pkg;
       join
       check_seg_in_quiet(32);
       wait_ports_drained();
+
+      // Two synchronizer edges end the reset, and the header then takes its three cycles
+      check(llr_header_cycle - release_cycle == 5,
+            $sformatf("LLR header offered through the core reset taken %0d cycles after the release, expected 5",
+                      llr_header_cycle - release_cycle));
       read_register(REG_CONTROL, value);
       check(value[2:0] == 0, $sformatf("CONTROL reads 0x%08h after the core reset", value));
       read_status(value);
@@ -1499,6 +1626,8 @@ package sic_bench_pkg;
         @(posedge vif.clk);
         check(!vif.seg_out_valid, "seg_out_valid after a core reset ended the unload");
       end
+
+      apb_across_core_release();
 
       // Core reset while an APB access is in flight
       fork
@@ -1926,6 +2055,342 @@ package sic_bench_pkg;
       check(reads_checked == posted, $sformatf("%0d of %0d idle reads checked", reads_checked, posted));
     endtask
 
+    // Slot states and generations
+
+    // Jobs waiting to be written as the lanes' queues make room
+    typedef struct {
+      int slot;
+      bit subtract;
+      bit last_window;
+      int base;
+    } job_request_t;
+    job_request_t job_backlog[LANES][$];
+
+    task queue_job(int lane, int slot, bit subtract, bit last_window, int base);
+      job_request_t request;
+      request.slot = slot;
+      request.subtract = subtract;
+      request.last_window = last_window;
+      request.base = base & 20'hFFFFF;
+      job_backlog[lane].push_back(request);
+    endtask
+
+    task flush_jobs();
+      logic [31:0] status;
+      bit left;
+      stage = "writing queued jobs";
+      do begin
+        left = 0;
+        read_status(status);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int free;
+          free = 4 - int'(status[3 * lane +: 3]);
+          while (free > 0 && job_backlog[lane].size() != 0) begin
+            job_request_t request;
+            request = job_backlog[lane].pop_front();
+            post_job(lane, request.slot, request.subtract, request.last_window, request.base);
+            free--;
+          end
+          if (job_backlog[lane].size() != 0)
+            left = 1;
+        end
+      end while (left);
+    endtask
+
+    // READY of a lane against the model; a slot with a job still unfinished may read either way
+    task check_ready(int lane, string where);
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] either;
+
+      // The slot state follows the last word's handshake by a few cycles
+      wait_cycles(8);
+      apb_read_checked(REG_READY + 12'(4 * lane), value);
+      expected = '0;
+      either = '0;
+      for (int slot = 0; slot < desc_entries; slot++)
+        expected[slot] = model.new_state[lane][slot] == BUFFER_COMPLETE;
+      foreach (model.jobs[j])
+        if (model.jobs[j].lane == lane)
+          either[model.jobs[j].slot] = 1;
+      check((value & ~either) == (expected & ~either),
+            $sformatf("%s: READY of lane %0d reads 0x%08h, expected 0x%08h", where, lane, value, expected));
+    endtask
+
+    task check_all_ready(string where);
+      for (int lane = 0; lane < LANES; lane++)
+        check_ready(lane, where);
+    endtask
+
+    function void random_words(int count, output logic [31:0] words[$]);
+      words.delete();
+      for (int w = 0; w < count; w++)
+        words.push_back(rng.word32());
+    endfunction
+
+    task post_llr_words(int lane, int slot, int first, logic [31:0] words[$], bit complete);
+      llr_queue.push_back({words.size() == 0, pack_llr_header(lane, slot, first, complete)});
+      foreach (words[w])
+        llr_queue.push_back({w == words.size() - 1, words[w]});
+    endtask
+
+    // Every slot of every lane through its buffer states, with READY read after each step
+    task slot_states();
+      int taken;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int slot = 0; slot < desc_entries; slot++) begin
+          send_descriptor(lane, slot, make_params(rng.range(0, 20'hFFFFF), 4, rng.range(8, 63)));
+          check_ready(lane, "after a descriptor");
+          send_llrs(lane, slot, 0, slot_words / 2, 0);
+          check_ready(lane, "after a transfer that leaves the buffer filling");
+          send_llrs(lane, slot, slot_words / 2, slot_words - slot_words / 2, 1);
+          check_ready(lane, "after a completing transfer");
+        end
+
+        // A header for a complete buffer waits until a descriptor of its slot empties the buffer
+        for (int slot = 0; slot < desc_entries; slot++) begin
+          taken = llr_taken;
+          post_llrs(lane, slot, 0, slot_words, 1);
+          stage = "holding an LLR header";
+          wait_cycles(48);
+          check(llr_taken == taken, $sformatf("LLR header for the complete buffer of lane %0d slot %0d was not held", lane, slot));
+          send_descriptor(lane, slot, make_params(rng.range(0, 20'hFFFFF), 4, rng.range(8, 63)));
+          check(llr_taken == taken + slot_words + 1, $sformatf("held transfer for lane %0d slot %0d was not taken after the descriptor", lane, slot));
+          check_all_ready("after a descriptor released a held header");
+        end
+      end
+    endtask
+
+    // Descriptors that land inside a transfer of their slot, so that later words take the new weight.
+    // The pass covers the word beside the descriptor and the one after it.
+    task descriptor_in_transfer();
+      int slot;
+      int taken;
+      int landed[LANES];
+      replica_params_t params[LANES];
+      logic [31:0] words[$];
+      slot = desc_entries - 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        params[lane] = make_params(rng.range(0, 20'hFFFFF), 5, 9);
+        send_descriptor(lane, slot, params[lane]);
+        random_words(slot_words, words);
+        taken = llr_taken;
+        post_llr_words(lane, slot, 0, words, 1);
+        stage = "waiting for the first LLR words";
+        wait (llr_taken >= taken + 2 + lane);
+        params[lane].weight = 63;
+        params[lane].amplitude = 4;
+        desc_transfer_word = -1;
+        post_descriptor(lane, slot, params[lane]);
+        wait_ports_drained();
+        landed[lane] = desc_transfer_word;
+        check(landed[lane] > 0 && landed[lane] < slot_words,
+              $sformatf("descriptor for lane %0d slot %0d did not land inside its transfer (word %0d)", lane, slot, landed[lane]));
+      end
+      check_all_ready("after descriptors inside transfers");
+      for (int lane = 0; lane < LANES; lane++)
+        if (landed[lane] > 0)
+          post_job(lane, slot, 1, 1, params[lane].start + 2048 * landed[lane]);
+      wait_idle();
+      unload_window();
+    endtask
+
+    // Full-length packets in every slot of every lane over several generations. Each generation
+    // subtracts a short piece of the packet's first symbols, and then one of its last symbols with
+    // the last-window flag. The previous generation's pieces are added back after the new
+    // descriptor, as a canceller would, so the add-backs must keep to the committed parameters.
+    task edge_reads(string what);
+      int reads_before;
+      reads_before = reads_checked;
+      open_read_pass();
+      read_beats(0, 128);
+      read_beats(BEATS - 128, 128);
+      close_read_pass();
+      check(reads_checked - reads_before == 256, $sformatf("edge reads %s were not all fixed", what));
+    endtask
+
+    task generations(int count);
+      int first_window[LANES][32];
+      int last_window[LANES][32];
+      int previous_first[LANES][32];
+      int previous_last[LANES][32];
+      int packet_samples;
+      int held_slot;
+      int taken;
+      logic [31:0] words[$];
+      packet_samples = 2048 * slot_words;
+      for (int generation = 0; generation < count; generation++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          for (int slot = 0; slot < desc_entries; slot++) begin
+            replica_params_t params;
+            params = make_params(rng.range(0, 20'hFFFFF), 1, rng.range(24, 63));
+            post_descriptor(lane, slot, params);
+            random_words(slot_words, words);
+            post_llr_words(lane, slot, 0, words, 1);
+            previous_first[lane][slot] = first_window[lane][slot];
+            previous_last[lane][slot] = last_window[lane][slot];
+            first_window[lane][slot] = params.start - WINDOW + rng.range(64, 256);
+            last_window[lane][slot] = params.start + packet_samples - rng.range(64, 256);
+          end
+        wait_ports_drained();
+        check_all_ready($sformatf("generation %0d loaded", generation));
+
+        // Add back the previous generation and subtract the first symbols of this one
+        for (int lane = 0; lane < LANES; lane++)
+          for (int slot = 0; slot < desc_entries; slot++) begin
+            if (generation > 0) begin
+              queue_job(lane, slot, 0, 0, previous_first[lane][slot]);
+              queue_job(lane, slot, 0, 0, previous_last[lane][slot]);
+            end
+            queue_job(lane, slot, 1, 0, first_window[lane][slot]);
+          end
+        flush_jobs();
+        wait_idle();
+        check_all_ready($sformatf("generation %0d in use", generation));
+        edge_reads($sformatf("after generation %0d's first subtracts", generation));
+
+        // A descriptor for a buffer in use waits for the commit
+        held_slot = generation % desc_entries;
+        taken = desc_taken;
+        post_descriptor(generation % LANES, held_slot, make_params(rng.range(0, 20'hFFFFF), 1, 32));
+        stage = "holding a descriptor";
+        wait_cycles(48);
+        check(desc_taken == taken, $sformatf("descriptor for lane %0d slot %0d taken while its new buffer was in use",
+                                             generation % LANES, held_slot));
+
+        // Last symbols and the commit
+        for (int lane = 0; lane < LANES; lane++)
+          for (int slot = 0; slot < desc_entries; slot++)
+            queue_job(lane, slot, 1, 1, last_window[lane][slot]);
+        flush_jobs();
+        wait_ports_drained();
+        wait_idle();
+        check_all_ready($sformatf("generation %0d committed", generation));
+        edge_reads($sformatf("after generation %0d's commits", generation));
+      end
+
+      for (int lane = 0; lane < LANES; lane++)
+        for (int slot = 0; slot < desc_entries; slot++) begin
+          queue_job(lane, slot, 0, 0, first_window[lane][slot]);
+          queue_job(lane, slot, 0, 0, last_window[lane][slot]);
+        end
+      flush_jobs();
+      edge_reads("after the last add-backs");
+      check_restored("generations");
+    endtask
+
+    // Collisions
+
+    localparam int VICTIM_SLOT = 8;
+    localparam int TWIN_SLOT = 9;
+
+    // Slot whose current and new buffers hold the same replica, so that an add-back and a
+    // subtract of one window cancel. The commit comes from a pass with no sample in the window.
+    task prepare_twin_slot(int lane, int slot, int start);
+      logic [31:0] words[$];
+      random_words(1, words);
+      send_descriptor(lane, slot, make_params(start, 1, 32));
+      post_llr_words(lane, slot, 0, words, 1);
+      wait_ports_drained();
+      post_job(lane, slot, 1, 1, start + 20'h40000);
+      post_llr_words(lane, slot, 0, words, 1);
+      wait_ports_drained();
+    endtask
+
+    int twin_start[LANES][2];
+    bit feeding = 0;
+    bit feeder_running = 0;
+
+    // Short passes over the window's last 16 to 64 samples on every lane but one, in add-back
+    // and subtract pairs that cancel. Their first samples fall on any bank.
+    task feed_short_passes(int quiet_lane);
+      int step[LANES];
+      int window[LANES][2];
+      logic [31:0] status;
+      for (int lane = 0; lane < LANES; lane++)
+        step[lane] = 0;
+      while (feeding || step[0] % 4 != 0 || step[1] % 4 != 0 || step[2] % 4 != 0 || step[3] % 4 != 0) begin
+        read_status(status);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int free;
+          if (lane == quiet_lane)
+            continue;
+          free = 4 - int'(status[3 * lane +: 3]);
+          while (free > 0 && (feeding || step[lane] % 4 != 0)) begin
+            int k;
+            k = step[lane] % 2;
+            if (step[lane] % 4 < 2)
+              window[lane][k] = twin_start[lane][k] - WINDOW + rng.range(16, 64);
+            post_job(lane, TWIN_SLOT + k, step[lane] % 4 >= 2, 0, window[lane][k]);
+            step[lane]++;
+            free--;
+          end
+        end
+      end
+    endtask
+
+    // Each lane in turn runs a subtract and then an add-back over most of the window while the
+    // others run short passes near its end. The short passes start on every bank and meet each
+    // other and the long pass there, so lane queues fill and two to four lanes contend for a bank.
+    // Residual reads queued from the add-back's last beat down are released when it finishes.
+    task test_collide();
+      longint start;
+      int base;
+      int reads_before;
+      int tail_end;
+      write_codes();
+      make_window(1500);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < 2; k++) begin
+          twin_start[lane][k] = rng.range(0, 20'hFFFFF);
+          prepare_twin_slot(lane, TWIN_SLOT + k, twin_start[lane][k]);
+        end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        tail_end = rng.range(3900, 4000);
+        send_descriptor(lane, VICTIM_SLOT, make_params(base + tail_end + 1 - 4096, 6, 32));
+        send_llrs(lane, VICTIM_SLOT, 0, 2, 1);
+        // The flag is set and cleared around the call, since the simulator did not show the
+        // feeder's own writes to it here
+        feeding = 1;
+        feeder_running = 1;
+        fork
+          begin
+            feed_short_passes(lane);
+            feeder_running = 0;
+          end
+        join_none
+        wait_cycles(200);
+        post_job(lane, VICTIM_SLOT, 1, 1, base);
+        post_job(lane, VICTIM_SLOT, 0, 0, base);
+        reads_before = reads_checked;
+        open_read_pass();
+        for (int k = 0; k < 8; k++)
+          res_req_queue.push_back(11'((tail_end >> 1) - k));
+        read_beats(0, BEATS);
+        stage = "waiting for the read pass to open";
+        start = cycle;
+        while (read_release_pending && cycle - start < 40000)
+          wait_cycles(8);
+        if (read_release_pending) begin
+          fail($sformatf("read pass waited %0d cycles for the add-back of lane %0d", cycle - start, lane));
+          abort_requested = 1;
+        end
+        wait_cycles(100);
+        feeding = 0;
+        while (feeder_running)
+          wait_cycles(8);
+        wait_idle();
+        close_read_pass();
+        $display("lane %0d beside short passes: %0d of %0d reads fixed", lane, reads_checked - reads_before, BEATS + 8);
+        check(reads_checked - reads_before >= 8, $sformatf("reads of lane %0d's last updates were not fixed", lane));
+      end
+      check_restored("collisions");
+      unload_window();
+    endtask
+
     task run();
       fork
         drive_ports();
@@ -1953,6 +2418,7 @@ package sic_bench_pkg;
         "backpressure": test_backpressure();
         "workload": test_workload();
         "idle": test_idle();
+        "collide": test_collide();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();
