@@ -359,8 +359,8 @@ module sic_sched_lane
   assign marked = (|(q_valid & q_marked)) || (|(f_valid & f_marked));
 
   // Lane and datapath keep to the pass protocol
-  pass_end_only_when_running: assert property (@(posedge clk) pass_end_q |-> running);
-  last_written_has_a_pass: assert property (@(posedge clk) last_written |-> |(f_valid & f_ended & ~f_empty & ~f_written));
-  job_write_never_to_full_queue: assert property (@(posedge clk) job_write |-> !(&q_valid));
+  pass_end_only_when_running: assert property (@(posedge clk) disable iff (!rst_n) pass_end_q |-> running);
+  last_written_has_a_pass: assert property (@(posedge clk) disable iff (!rst_n) last_written |-> |(f_valid & f_ended & ~f_empty & ~f_written));
+  job_write_never_to_full_queue: assert property (@(posedge clk) disable iff (!rst_n) job_write |-> !(&q_valid));
 
 endmodule
