@@ -145,14 +145,33 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb
 
 # Constraints of every mode on the placed top, with ideal clocks
-early-top: $(TOP_DIR)/place.def
+early-top: $(TOP_DIR)/place.def $(TOP_LANE_LIB) $(TOP_LANE_VIEWS)/sic_lane_typ.lib
 	$(SIGNOFF) run signoff/sic_top.toml --early $(TOP_DIR)/place.def -D lane_views=$(TOP_LANE_VIEWS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early_top
 
 # The same on the synthesized top, which is what CI builds of it
-early-top-synth: $(TOP_DIR)/synth.v
+early-top-synth: $(TOP_DIR)/synth.v $(TOP_LANE_LIB) $(TOP_LANE_VIEWS)/sic_lane_typ.lib
 	$(SIGNOFF) run signoff/sic_top.toml --early $(TOP_DIR)/synth.v -D lane_views=$(TOP_LANE_VIEWS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/early_top_synth
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
+
+# Top back end: clock tree, routing and the GDS with the routed lanes merged
+.PHONY: cts-top route-top gds-top
+
+TOP_BACK_STAGES := cts route
+
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: flow/sic_top/%.tcl $(TOP_FLOW) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
+	export LANE_VIEWS=$(TOP_LANE_VIEWS); $(call layout,$(TOP_DIR),$<,$*)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb
+$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb
+
+# The lanes' views and layout must come from the same routed lane.
+$(TOP_DIR)/final.gds: flow/sic_top/finish.tcl $(TOP_DIR)/route.odb $(TOP_FLOW) $(LANE_VIEWS)/sic_lane_typ.lib $(LANE_DIR)/final.gds
+	export LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_DIR)/final.gds; $(call layout,$(TOP_DIR),$<,finish)
 
 # Function checks of both levels: lock, design description, bench and mutants
 SIGNOFF := signoff
