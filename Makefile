@@ -173,7 +173,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb
 $(TOP_DIR)/final.gds: flow/sic_top/finish.tcl $(TOP_DIR)/route.odb $(TOP_FLOW) $(LANE_VIEWS)/sic_lane_typ.lib $(LANE_DIR)/final.gds
 	export LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_DIR)/final.gds; $(call layout,$(TOP_DIR),$<,finish)
 
-# Function checks of both levels: lock, design description, bench and mutants
+# Function checks of both levels: lock, design description, bench, coverage and mutants
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
@@ -181,10 +181,10 @@ SIGNOFF_DIR := $(BUILD_DIR)/signoff
 .PHONY: ci function-lane function-top early-lane
 
 function-lane:
-	$(SIGNOFF) run signoff/sic_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function_lane
+	$(SIGNOFF) run signoff/sic_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function_lane
 
 function-top:
-	$(SIGNOFF) run signoff/sic_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function_top
+	$(SIGNOFF) run signoff/sic_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function_top
 
 # Constraints and taps of the placed lane, before routing
 early-lane: $(LANE_DIR)/place.def
