@@ -295,3 +295,49 @@ test-idle-ratio:
 	! python3 scripts/idle_ratio.py --top-workload tests/cases/idle_ratio/top_workload.json --top-idle tests/cases/idle_ratio/top_idle_high.json \
 		--lane-workload tests/cases/idle_ratio/lane_no_macro.json --lane-idle tests/cases/idle_ratio/lane_idle.json > $(BUILD_DIR)/idle_ratio_missing.log
 	grep "no macro_power_mw" $(BUILD_DIR)/idle_ratio_missing.log
+
+# Sign-off of every level, then the own checks that it does not cover
+# The lane's whole run stands at its default folder, where the top's check of
+# its levels finds it. Flat timing reads the parasitics of both runs.
+SIGNOFF_LANE := $(SIGNOFF_DIR)/sic_lane
+SIGNOFF_TOP := $(SIGNOFF_DIR)/sic_top
+FLAT_DIR := $(BUILD_DIR)/flat
+.PHONY: signoff signoff-lane signoff-top flat-timing handoff
+
+signoff: signoff-lane signoff-top flat-timing power-runs idle-ratio checks test-checks
+
+signoff-lane: $(LANE_DIR)/final.gds $(LANE_VIEWS)/sic_lane.lef $(LANE_VIEWS)/sic_lane_slow.lib $(LANE_VIEWS)/sic_lane_fast.lib
+	$(SIGNOFF) run signoff/sic_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: $(TOP_DIR)/final.gds signoff-lane
+	$(SIGNOFF) run signoff/sic_top.toml -j $(SIGNOFF_JOBS)
+
+# Both levels flat, each lane with its own parasitics, at both corners
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	for corner in slow fast; do \
+		case $$corner in slow) spef=slow_1p08V_125C ;; fast) spef=fast_1p32V_m40C ;; esac; \
+		CORNER=$$corner MODE=func LANE_NETLIST=$(LANE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
+		LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$$spef.spef TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
+		REPORT=$(FLAT_DIR)/$$corner.figures PATHS=$(FLAT_DIR)/$$corner.paths \
+		$(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
+		grep -q setup_slack_ns $(FLAT_DIR)/$$corner.figures || exit 1; \
+	done
+	cat $(FLAT_DIR)/slow.figures $(FLAT_DIR)/fast.figures
+
+# Views for chip integration: the lane's abstract, timing views, netlist,
+# parasitics and constraints, and the top's GDS, netlist, parasitics and
+# constraints, with the lanes merged into the top's GDS
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+handoff:
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/sic_lane $(HANDOFF_DIR)/sic_top
+	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/sic_lane/sic_lane.gds
+	cp $(LANE_VIEWS)/sic_lane.lef $(LANE_VIEWS)/sic_lane_slow.lib $(LANE_VIEWS)/sic_lane_typ.lib $(LANE_VIEWS)/sic_lane_fast.lib $(HANDOFF_DIR)/sic_lane/
+	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/sic_lane/sic_lane.v
+	for spef in $(SIGNOFF_LANE)/parasitics/*.spef; do cp $$spef $(HANDOFF_DIR)/sic_lane/sic_lane_$$(basename $$spef); done
+	cp $(LANE_SDC) $(HANDOFF_DIR)/sic_lane/
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/sic_top/sic_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/sic_top/sic_top.v
+	for spef in $(SIGNOFF_TOP)/parasitics/*.spef; do cp $$spef $(HANDOFF_DIR)/sic_top/sic_top_$$(basename $$spef); done
+	cp $(TOP_SDC) $(HANDOFF_DIR)/sic_top/
+	ls -l $(HANDOFF_DIR)/sic_lane $(HANDOFF_DIR)/sic_top

@@ -4,9 +4,11 @@ design = "design.json"
 patience = 4
 
 # The lane's views: those of the routed lane, or its early views from
-# placement (-D lane_views=build/sic_lane/early_views)
+# placement (-D lane_views=build/sic_lane/early_views). The power run is the
+# sustained workload; the idle figure comes from -D power_run=idle.
 [vars]
 lane_views = "build/sic_lane/views"
+power_run = "workload"
 
 [files]
 synth = "build/sic_top/synth.v"
@@ -56,3 +58,9 @@ scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and release through their own synchronizer"
+
+# Power over the run's measured interval, as the bench reports it
+[power]
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"
