@@ -13,6 +13,7 @@ synth-16               sic_lane  synthesis  --      --      --     --        -- 
 synth-14               sic_lane  synthesis  --      --      --     --        --   266,670  `DESC_ENTRIES`_
 lane-place-1           sic_lane  placement  +1.43   0       -0.48  --        --   336,600  `Lane first pass`_
 lane-route-1           sic_lane  routed     +1.77   0       +0.10  0         0    356,814  `Lane first pass`_
+lane-signoff-1         sic_lane  sign-off   +1.77   0       +0.10  0         0    356,814  `Lane sign-off`_
 top-place-1            sic_top   placement  -0.83   -2.9    --     49,043    --   --       `Top floorplan`_
 top-place-9            sic_top   placement  -0.31   -1.78   -0.56  2,068     --   689,000  `Top floorplan`_
 bench-1                sic_top   RTL bench  --      --      --     --        --   --       `Bench and mutants`_
@@ -106,3 +107,27 @@ proved equivalent) and 13 of 20 in control logic, below the bars of 26 and
 add-back, arbiter collisions were too rare, packets never filled a whole
 slot, and the new-buffer state was not read back after each step. These
 get better tests.
+
+Lane sign-off
+-------------
+
+The first whole sign-off of the lane failed gatesim on every run from the
+second random start: the scheduler's protocol assertion
+``last_written_has_a_pass`` fired at the first clock edge, before the reset
+had acted, because it had no ``disable iff``. The other RTL assertions had
+one; we added it to the scheduler's three (commit message names the
+report). With that the lane's whole run passes, and its figures are
+recorded in ``runs/signoff.csv``. The report's verdict lines are in
+``runs/sic_lane_signoff.txt``::
+
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS sic_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Static IR drop in the lane is 0.036% (0.43 mV) against its 1% share, on the
+sustained workload at the typical corner, fed over the lane's TopMetal1
+pins. Power is 21.2 mW, of which 4.9 mW is clock and 14.8 mW sequential.
+The layout, RTL and scripts are those of commit 5146118 and earlier.
