@@ -1,0 +1,258 @@
+# sic_top routing: diodes at the lane edges, global route with repair, detailed route, fill
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set clock_tree_built 1
+stage_open cts
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set half_height [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# Diodes at the lane edges
+# The lane abstract gives no antenna values, so the checker cannot see the
+# gates behind a lane's input pins, nor the driver behind its outputs. Every
+# net into a lane gets a diode just outside the lane beside its pin, and
+# every top gate that a lane drives gets one beside it. Legalization then
+# finds each a site nearby.
+set count 0
+proc add_diode {net x y} {
+    global block diode count
+    set inst [odb::dbInst_create $block $diode lane_diode_$count]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+}
+
+foreach cell [get_cells -filter "ref_name == sic_lane"] {
+    set lane [$block findInst [get_full_name $cell]]
+    set box [$lane getBBox]
+    set north [expr {[$box yMin] > $half_height}]
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {$north ? [$box yMin] - 2 * [$diode getHeight] : [$box yMax] + [$diode getHeight]}]
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set gate [$load getInst]
+                if {![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
+                add_diode $net {*}[$gate getLocation]
+            }
+        }
+    }
+}
+puts "route: $count diodes at the lane edges"
+detailed_placement
+global_connect
+
+# Limits on slew, load and fanout
+# The scan enable and the test mode are constant in both modes, so the timer
+# gives their nets no slew and sees no limit broken on them. Their case
+# analysis comes off while limits are repaired or checked, and the SDC is
+# read again after. Margins of 60% on slew and 20% on load, and a buffer on
+# every wire over 800 um, keep small drivers off the long crossbar wires,
+# whose delay and far-end slew otherwise follow the extraction corner closely.
+proc without_test_cases {script} {
+    global modes
+    foreach {mode sdc} $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    set result [uplevel 1 $script]
+    foreach {mode sdc} $modes {
+        read_sdc -mode $mode $sdc
+    }
+    set_mode [lindex $modes 0]
+    return $result
+}
+
+proc repair_limits {} {
+    without_test_cases {
+        repair_design -slew_margin 60 -cap_margin 20 -max_wire_length 800
+    }
+}
+
+proc limits_broken {} {
+    without_test_cases {
+        with_output_to_variable found {
+            report_check_types -max_slew -max_capacitance -max_fanout -violators
+        }
+        regexp VIOLATED $found
+    }
+}
+
+# Global route
+# No capacity is held back. The top's routes crowd where no pin needs access:
+# the rowless channels between the bank columns, their mouths at the bands,
+# and TopMetal1 over the banks, the only upright layer there. A reserve for
+# pin access, as in the lane, takes its tracks from exactly those places and
+# leaves overflow there, and the detailed router finds pin access in the
+# bands without it. The route must end without overflow, or the stage stops.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.0
+global_route -congestion_report_file $reports/groute_congestion.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+global_connect
+global_route
+
+# Repair on global routes
+# Only the nets that the repair touches are routed again, so the slack that
+# it leaves is the slack that the detailed router starts from. A rerouted
+# net can detour round a crowded channel, which costs a crossbar path a
+# nanosecond, so the repair runs again on the new routes, up to three
+# rounds, until 0.1 ns of setup and 0.05 ns of hold are left. Setup is
+# repaired to 0.2 ns in hand, about what extraction of the detailed routes
+# takes from the input and crossbar paths.
+set scenes [concat {*}[lmap {mode sdc} $modes { lmap corner $corners { string cat ${mode}_$corner } }]]
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    repair_limits
+    repair_timing -setup -skip_pin_swap -setup_margin 0.2
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set setup [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -max -scene $scene }]]
+    set hold [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -min -scene $scene }]]
+    puts [format "route: repair round %d leaves setup %.3f ns, hold %.3f ns" $round $setup $hold]
+    if {$setup >= 0.1 && $hold >= 0.05} break
+}
+check_antennas -report_file $reports/groute_antennas.rpt
+
+stage_figures groute
+set file [open $reports/groute.figures a]
+foreach {mode sdc} $modes {
+    foreach corner $corners {
+        set scene ${mode}_$corner
+        puts $file [format "hold_slack_%s_ns %.3f" $scene [worst_slack -min -scene $scene]]
+    }
+}
+close $file
+stage_report groute
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.rpt
+stage_save groute
+
+# Detailed route
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $reports/route_drc.rpt
+
+# Lanes balanced to the top's registers
+# A lane's registers see its clock pin's arrival plus the insertion delay
+# that its view gives for the slew at the pin. The tree builder balances
+# them on estimated wires, and the extracted trunks to the lanes come out up
+# to 0.17 ns faster. Where a lane's registers come earlier than the mean of
+# the top's registers by more than half a buffer, a clock buffer goes in
+# front of its pin, one at a time.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 4 $pin
+    }
+    regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late
+    expr {($early + $late) / 2}
+}
+
+proc view_insertion {liberty slew} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set total 0.0
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\)\\s*\{\\s*values\\(\"(\[^\"\]*)\"" $text -> template values]} {
+            error "route: $liberty gives no $type"
+        }
+        regexp "lu_table_template\\($template\\)\\s*\{\[^\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> index
+        set index [split $index ,]
+        set values [split $values ,]
+        set last [expr {[llength $index] - 2}]
+        for {set step 0} {$step < $last && $slew > [lindex $index $step+1]} {incr step} {}
+        lassign [lrange $index $step $step+1] low high
+        lassign [lrange $values $step $step+1] at_low at_high
+        set total [expr {$total + $at_low + ($at_high - $at_low) * ($slew - $low) / ($high - $low)}]
+    }
+    expr {$total / 2}
+}
+
+proc balance_lanes {} {
+    global block block_liberty half_height reports
+    set lane_view [lindex [dict get $block_liberty slow] 0]
+    set lane_buffer sg13g2_buf_4
+    set half_buffer 0.06
+    set offset [ord::microns_to_dbu 10.0]
+    set top_mean [mean_clock_arrival core_clk func_slow]
+    set file [open $reports/route_lane_clocks.rpt w]
+    puts $file [format "top registers: mean %.3f ns" $top_mean]
+    foreach cell [get_cells -filter "ref_name == sic_lane"] {
+        set lane [get_full_name $cell]
+        set pin [get_pins $lane/clk]
+        set box [[[$block findInst $lane] findITerm clk] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {[$box yMin] > $half_height ? [$box yMin] - $offset : [$box yMax] + $offset}]]
+        set buffers 0
+        while 1 {
+            set arrival [clock_arrival $pin func_slow]
+            set insertion [view_insertion $lane_view [get_property $pin slew_max_rise]]
+            set early [expr {$top_mean - $arrival - $insertion}]
+            if {$early < $half_buffer || $buffers == 3} break
+            insert_buffer -buffer_cell $lane_buffer -load_pins $pin -location [list $x $y] \
+                -buffer_name ${lane}_clock -net_name ${lane}_clock
+            incr buffers
+        }
+        puts $file [format "%s: pin %.3f ns, inside %.3f ns, registers %.3f ns, %d buffers" \
+                        $lane $arrival $insertion [expr {$arrival + $insertion}] $buffers]
+    }
+    close $file
+}
+
+# Repair on extracted routes
+# Extraction of the detailed routes can read a branch of the clock tree some
+# 0.2 ns faster than the estimates did. The segment stream's input paths,
+# padded for hold behind their ports, have no slack to give for that, and
+# rerouted nets can come out over a load limit. Rounds of repair on the
+# extracted wires mend them, the first one with the lanes balanced, and the
+# router finishes the nets that each round touched, up to three rounds,
+# until no limit is broken and 0.2 ns of setup and 0.05 ns of hold are left.
+# These wires are extracted at nominal resistance and capacitance. At the
+# slow corner's maximum, about a tenth higher, the crossbar paths across the
+# die lose up to 0.35 ns more, so setup is repaired to 0.4 ns in hand.
+for {set round 1} {1} {incr round} {
+    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+    write_spef $results/route_extracted.spef
+    read_spef $results/route_extracted.spef
+    set setup [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -max -scene $scene }]]
+    set hold [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -min -scene $scene }]]
+    set broken [limits_broken]
+    puts [format "route: extracted before round %d, setup %.3f ns, hold %.3f ns, limits %s" \
+              $round $setup $hold [expr {$broken ? "broken" : "met"}]]
+    if {($round > 1 && !$broken && $setup >= 0.2 && $hold >= 0.05) || $round > 3} break
+
+    global_route -start_incremental
+    if {$round == 1} {
+        balance_lanes
+    }
+    repair_limits
+    repair_timing -setup -skip_pin_swap -setup_margin 0.4
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+        -output_drc $reports/route_drc.rpt
+}
+check_antennas -report_file $reports/route_antennas.rpt
+
+# Fill
+# Plain fill cells only, because the kit's decap cells break a Metal1 spacing rule.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+stage_figures route 0
+stage_save route
