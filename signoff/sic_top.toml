@@ -15,6 +15,11 @@ synth = "build/sic_top/synth.v"
 def = "build/sic_top/final.def"
 gds = "build/sic_top/final.gds"
 
+# The top's DRC runs the kit's main rules: its extra rules run on one core
+# and a release over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
