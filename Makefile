@@ -319,7 +319,7 @@ flat-timing:
 		case $$corner in slow) spef=slow_1p08V_125C ;; fast) spef=fast_1p32V_m40C ;; esac; \
 		CORNER=$$corner MODE=func LANE_NETLIST=$(LANE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
 		LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$$spef.spef TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
-		REPORT=$(FLAT_DIR)/$$corner.figures PATHS=$(FLAT_DIR)/$$corner.paths \
+		REPORT=$(FLAT_DIR)/$$corner.figures PATHS=$(FLAT_DIR)/$$corner.paths BUDGETS=$(FLAT_DIR)/$$corner.budgets.tsv \
 		$(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
 		grep -q setup_slack_ns $(FLAT_DIR)/$$corner.figures || exit 1; \
 	done

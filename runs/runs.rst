@@ -17,6 +17,8 @@ lane-signoff-1         sic_lane  sign-off   +1.77   0       +0.10  0         0  
 top-place-1            sic_top   placement  -0.83   -2.9    --     49,043    --   --       `Top floorplan`_
 top-place-9            sic_top   placement  -0.31   -1.78   -0.56  2,068     --   689,000  `Top floorplan`_
 bench-1                sic_top   RTL bench  --      --      --     --        --   --       `Bench and mutants`_
+top-route-1            sic_top   routed     +0.25   0       +0.10  0         0    --       `Top first pass`_
+flat-1                 both      flat       +0.19   0       +0.08  --        --   --       `Flat timing and lane budgets`_
 =====================  ========  =========  ======  ======  =====  ========  ===  =======  ==============================
 
 The lane rows come from commit ded4b1b. Lane slack after routing is the
@@ -131,3 +133,100 @@ Static IR drop in the lane is 0.036% (0.43 mV) against its 1% share, on the
 sustained workload at the typical corner, fed over the lane's TopMetal1
 pins. Power is 21.2 mW, of which 4.9 mW is clock and 14.8 mW sequential.
 The layout, RTL and scripts are those of commit 5146118 and earlier.
+
+Top first pass
+--------------
+
+The top went from placement to a routed GDS with the lane GDS merged four
+times. The twelve clock gates stand in two rows beside the root, on the
+die's centre line in the north band. Each bank's SRAM clock pins hang on a
+buffer fed from its own gated tree, 0.17 to 0.36 ns ahead of its registers
+(the plan asked for 0.5 ns, but a bank's tree below its gate is only about
+0.35 ns deep). The read path E3 to E4 keeps 0.94 ns. A buffer in front of
+each lane's clock pin brings the lanes' registers to 2.04 to 2.15 ns against
+the top's mean of 2.08 ns at the slow corner.
+
+Four sign-off rounds of ``--only slack,electrical,clocks,routing,antenna``
+decided the routing script:
+
+=====  ===================================================  ======================================
+round  first failing item                                   fix
+=====  ===================================================  ======================================
+1      slew 3.88 ns at the scan enable of bank flops;       repair with the test controls' case
+       setup -0.433 ns, lane queue head to bank request     analysis off, slew and load margins
+2      setup -0.105 ns, lane 0 head to bank 3               repair after routing on extracted wires
+3      setup -0.018 ns, lane 1 head to bank 7               0.4 ns setup margin in that repair
+4      slew 2.516 ns against 2.507 on a 1,400 um net        buffer every wire over 800 um
+=====  ===================================================  ======================================
+
+After the fourth round the top meets setup by 0.25 ns (slow) and hold by
+0.096 ns (fast), clock slew 74.5 ps at typical, port skew 0.084 ns, with no
+router violation, open or short and no antenna violation. The crossbar path
+from lane queue head to bank request closes with 0.60 ns and the
+read-response tree with 0.40 ns, so the spare latency cycle stays unused.
+The top holds 42,492 cells without fill (1,134 hold buffers, 1,360 clock
+buffers, 1,884 antenna diodes) at 76.1% utilization.
+
+Flat timing and lane budgets
+----------------------------
+
+``scripts/flat_timing.tcl`` links the top's and the lane's final netlists,
+reads each level's sign-off parasitics (each lane's with ``-path``) and times
+the whole design at one corner. Figures in ``runs/flat/``:
+
+================================  ========  ========
+figure                            slow      fast
+================================  ========  ========
+setup slack                       +0.193    +2.317
+hold slack                        +0.258    +0.081
+core clock insertion, max         2.453     1.057
+core clock skew, both levels      0.179     0.143
+================================  ========  ========
+
+Insertion and skew are far inside the 5.1 ns and 0.8 ns limits.
+
+The same run measures, in each of the four placed contexts, how late each
+lane input arrives and how much of the period the top needs after each lane
+output, from the mean clock arrival at that lane's registers. The first
+budgets gave every port 2.0 ns late. The top's side came out later on many
+ports, up to 5.18 ns on ``desc_wparams`` in lane 2's context, while the lane
+registers every input at its edge and drives every output from a register,
+so it has time to give. We revised the budgets once: each late budget is
+the worst of the four contexts plus 0.3 ns, never under 2.0 ns. The early
+budgets held everywhere at the fast corner (inputs no earlier than
+-0.02 ns, against -0.55; outputs needed no later than -0.27 ns, against 0.0)
+and did not move.
+
+=============================  ========  ========  =====
+ports                          first     revised   moved
+=============================  ========  ========  =====
+``desc_wparams``               2.0       5.5       +3.5
+``desc_wslot``, ``llr_wdata``  2.0       5.3       +3.3
+``llr_wword``                  2.0       5.2       +3.2
+``upd_valid`` (output)         2.0       5.2       +3.2
+``desc_wvalid``, ``cfg_data``  2.0       4.9       +2.9
+``llr_wslot``, ``job_buf``     2.0       4.8       +2.8
+``llr_wbuf``                   2.0       4.6       +2.6
+``cfg_addr``                   2.0       4.4       +2.4
+``pass_end`` (output)          2.0       3.6       +1.6
+``job_use``                    2.0       3.6       +1.6
+``job_slot``                   2.0       3.3       +1.3
+``job_sub``                    2.0       3.2       +1.2
+``job_window``                 2.0       3.1       +1.1
+``pass_empty`` (output)        2.0       3.0       +1.0
+``job_valid``, ``cfg_valid``,  2.0       2.8       +0.8
+``rst_n``
+``llr_wlen``                   2.0       2.7       +0.7
+``llr_wvalid``                 2.0       2.5       +0.5
+``upd_i`` (output)             2.0       2.3       +0.3
+``upd_index``, ``upd_q``       2.0       2.2       +0.2
+``upd_last`` (output)          2.0       2.1       +0.1
+``commit_*``, ``upd_credit``   2.0       2.0       0
+=============================  ========  ========  =====
+
+The revised budgets hold in all four contexts by their construction, and
+the routed lane meets them: ``signoff run signoff/sic_lane.toml --only
+sdc,constrained,exceptions,slack,electrical`` with the revised constraints
+passes on the lane as built (setup +1.77 ns, hold +0.10 ns). The lane has not
+been rebuilt from the revised constraints yet, so the lane's sign-off run
+above used the first set.

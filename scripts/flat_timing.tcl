@@ -1,7 +1,8 @@
 # Flat timing of sic_top with its four lanes, at one corner, from each level's
 # final netlist and extracted parasitics.
 # Environment: CORNER (slow or fast), MODE (func or shift), LANE_NETLIST,
-# TOP_NETLIST, LANE_SPEF, TOP_SPEF, REPORT (file of figures), PATHS (paths).
+# TOP_NETLIST, LANE_SPEF, TOP_SPEF, REPORT (file of figures), PATHS (paths),
+# BUDGETS (port delays seen by each lane).
 
 source [file dirname [info script]]/../flow/lib/kit.tcl
 
@@ -28,7 +29,6 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 
 set report [open $::env(REPORT) w]
-set paths [open $::env(PATHS) w]
 
 proc figure {name value} {
     global report
@@ -37,19 +37,17 @@ proc figure {name value} {
 }
 
 # Worst setup and hold over the whole design
-set setup [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
-set hold [get_property [lindex [find_timing_paths -path_delay min] 0] slack]
-figure setup_slack_ns [format %.3f $setup]
-figure hold_slack_ns [format %.3f $hold]
-puts $paths [report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3]
-puts $paths [report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3]
+figure setup_slack_ns [format %.3f [worst_slack -max]]
+figure hold_slack_ns [format %.3f [worst_slack -min]]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(PATHS)
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $::env(PATHS)
 
-# Clock arrival at every flip-flop of both levels; the banks' SRAMs are
-# clocked early on purpose and are left out
+# Clock arrival at every flip-flop on the core clock, in both levels; the
+# banks' SRAMs are clocked early on purpose and are left out
 set latest 0.0
 set earliest 1e9
 set registers 0
-foreach pin [get_pins -hierarchical */CLK] {
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {![string match sg13g2_*df* $master]} continue
@@ -63,6 +61,50 @@ figure registers_timed $registers
 figure clock_latency_max_ns [format %.3f $latest]
 figure clock_latency_min_ns [format %.3f $earliest]
 figure clock_skew_ns [format %.3f [expr {$latest - $earliest}]]
+
+# Port delays that each lane sees in its place, for the lane budgets
+# An input's delay is its arrival at the lane pin after the mean clock
+# arrival at that lane's registers; an output's is what the top leaves of the
+# period after the pin, so both compare with the budgets in the lane's SDC.
+set period [get_property [get_clocks core_clk] period]
+set budgets [open $::env(BUDGETS) w]
+puts $budgets "lane\tport\tdirection\tlate_ns\tearly_ns"
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {![string match $lane/* $name]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    figure ${lane}_clock_mean_ns [format %.3f $mean]
+    foreach pin [get_pins $lane/*] {
+        set name [get_full_name $pin]
+        if {[string match */clk $name] || [string match */scan_* $name]} continue
+        set direction [get_property $pin direction]
+        if {$direction eq "input"} {
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {$late eq "" || $late eq "INF" || $early eq "" || $early eq "INF"} continue
+            puts $budgets [format "%s\t%s\tinput\t%.3f\t%.3f" $lane [file tail $name] \
+                               [expr {$late - $mean}] [expr {$early - $mean}]]
+        } else {
+            set late [get_property $pin arrival_max_rise]
+            set slack [get_property $pin slack_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            set hold [get_property $pin slack_min_rise]
+            if {$slack eq "" || $slack eq "INF" || $hold eq "" || $hold eq "INF"} continue
+            # what the top needs after the pin, and how early it may change
+            puts $budgets [format "%s\t%s\toutput\t%.3f\t%.3f" $lane [file tail $name] \
+                               [expr {$mean + $period - ($late + $slack)}] [expr {$early - $hold - $mean}]]
+        }
+    }
+}
+close $budgets
 
 # Paths across each lane's boundary, for the lane budgets
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
@@ -90,4 +132,3 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 
 close $report
-close $paths

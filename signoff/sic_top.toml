@@ -69,3 +69,33 @@ reason = "both resets assert asynchronously and release through their own synchr
 workload = "test=$power_run"
 from_ns = "${power_run}_start_ns"
 to_ns = "${power_run}_end_ns"
+
+# The APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.apb_ack"]
+reason = "the APB request and its acknowledge cross as a four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata"]
+to = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "direction, address and data are held while the request is up, and the core takes them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_slverr", "u_regs.apb_rdata"]
+to = ["u_apb.apb_slverr", "u_apb.apb_rdata"]
+reason = "the response is set before the acknowledge rises and held until the request falls, and the APB side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.req_wdata"]
+to = ["scan_out"]
+reason = "a scan chain joins the two domains; in functional mode the scan enable is low, so the chain's shift path carries nothing"
+
+# Bit 0 of a descriptor is ignored, as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["desc_data[0]"]
+reason = "bit 0 of the descriptor word carries no field"
