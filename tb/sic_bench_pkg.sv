@@ -282,7 +282,11 @@ package sic_bench_pkg;
 
     task drive_ports();
       forever begin
+        // Inputs change just after the falling edge, not on it: a clock gate
+        // whose enable is an input pin must see them while its latch is open,
+        // as it does with real delays, and a zero-delay netlist would not.
         @(negedge vif.clk);
+        #0.5;
         if (desc_fired) begin
           vif.desc_valid = 0;
           desc_fired = 0;
