@@ -19,6 +19,7 @@ top-place-9            sic_top   placement  -0.31   -1.78   -0.56  2,068     -- 
 bench-1                sic_top   RTL bench  --      --      --     --        --   --       `Bench and mutants`_
 top-route-1            sic_top   routed     +0.25   0       +0.10  0         0    --       `Top first pass`_
 flat-1                 both      flat       +0.19   0       +0.08  --        --   --       `Flat timing and lane budgets`_
+lane-signoff-2         sic_lane  sign-off   +0.36   0       +0.09  0         0    354,768  `Rebuild with the revised budgets`_
 =====================  ========  =========  ======  ======  =====  ========  ===  =======  ==============================
 
 The lane rows come from commit ded4b1b. Lane slack after routing is the
@@ -227,6 +228,17 @@ ports                          first     revised   moved
 The revised budgets hold in all four contexts by their construction, and
 the routed lane meets them: ``signoff run signoff/sic_lane.toml --only
 sdc,constrained,exceptions,slack,electrical`` with the revised constraints
-passes on the lane as built (setup +1.77 ns, hold +0.10 ns). The lane has not
+passes on the lane as built (setup +0.36 ns, hold +0.10 ns; the late input budgets now take most of the lane's former 1.77 ns). The lane has not
 been rebuilt from the revised constraints yet, so the lane's sign-off run
 above used the first set.
+
+Rebuild with the revised budgets
+--------------------------------
+
+Both levels were rebuilt from commit b518cfd, which carries the revised lane
+budgets and the bench's input timing. The lane's whole sign-off run passes
+again (``runs/sic_lane_signoff.txt``), now with setup +0.36 ns (slow) and
+hold +0.087 ns (fast): the later input budgets take most of the slack the
+lane used to keep. Its clock insertion rose to 1.05 ns with 0.09 ns of skew,
+19,936 placed cells, 55.6% utilization, IR drop 0.03% and 20.9 mW on the
+workload. Its figures in ``runs/signoff.csv`` are from this run.

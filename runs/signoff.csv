@@ -1,5 +1,5 @@
 name,figure,value
-sic_lane,bench_cycles,26476
+sic_lane,bench_cycles,26474
 sic_lane,bench_forced_read_rate,0.5074
 sic_lane,bench_four_lane_rate,3.9597
 sic_lane,bench_four_lane_rate_with_reads,3.9565
@@ -10,18 +10,18 @@ sic_lane,bench_load_cycles,2048
 sic_lane,bench_read_beats_per_cycle,0.0333
 sic_lane,bench_single_lane_rate,0.99
 sic_lane,bench_unload_cycles,2341
-sic_lane,bench_updates_per_cycle,3.8524
-sic_lane,bench_workload_end_ns,257463
-sic_lane,bench_workload_start_ns,27651.1
-sic_lane,cell_area_um2,356814
+sic_lane,bench_updates_per_cycle,3.8527
+sic_lane,bench_workload_end_ns,257403
+sic_lane,bench_workload_start_ns,27607.7
+sic_lane,cell_area_um2,354768
 sic_lane,core_area_um2,815645
 sic_lane,die_area_um2,828401
 sic_lane,excepted_endpoints,0
 sic_lane,exceptions,1
-sic_lane,hold_slack_ns,0.103888
+sic_lane,hold_slack_ns,0.086798
 sic_lane,period_ns,8.68
-sic_lane,power_mw,21.1559
-sic_lane,setup_slack_ns,1.77238
+sic_lane,power_mw,20.9274
+sic_lane,setup_slack_ns,0.362427
 sic_lane,synth_cells,16422
 sic_lane,timed_endpoints,19870
-sic_lane,wire_length_um,919412
+sic_lane,wire_length_um,910450
