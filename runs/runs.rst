@@ -20,6 +20,8 @@ bench-1                sic_top   RTL bench  --      --      --     --        -- 
 top-route-1            sic_top   routed     +0.25   0       +0.10  0         0    --       `Top first pass`_
 flat-1                 both      flat       +0.19   0       +0.08  --        --   --       `Flat timing and lane budgets`_
 lane-signoff-2         sic_lane  sign-off   +0.36   0       +0.09  0         0    354,768  `Rebuild with the revised budgets`_
+top-signoff-2          sic_top   sign-off   -0.11   -0.25   +0.10  0         0    --       `Rebuild with the revised budgets`_
+flat-2                 both      flat       -0.34   --      +0.07  --        --   --       `Rebuild with the revised budgets`_
 =====================  ========  =========  ======  ======  =====  ========  ===  =======  ==============================
 
 The lane rows come from commit ded4b1b. Lane slack after routing is the
@@ -242,3 +244,35 @@ hold +0.087 ns (fast): the later input budgets take most of the slack the
 lane used to keep. Its clock insertion rose to 1.05 ns with 0.09 ns of skew,
 19,936 placed cells, 55.6% utilization, IR drop 0.03% and 20.9 mW on the
 workload. Its figures in ``runs/signoff.csv`` are from this run.
+
+The top was rebuilt against the new lane views and its whole sign-off run
+(``runs/sic_top_signoff.txt``) passes 27 checks, DRC, LVS, gatesim, power,
+IR drop (0.088%) and mutants among them, and fails three:
+
+* slack: setup -0.113 ns at the slow corner on five endpoints of the
+  crossbar path from lane 0's queue head to bank 3's request register. The
+  first routed top had met it with +0.25 ns. The lane's insertion rose from
+  0.89 to 1.05 ns, the top's tree balanced to it, and the route's repair
+  margin on these paths no longer covered the gap between the flow's
+  extraction and sign-off's.
+* electrical: one slew of 0.665 ns against 0.595 ns on a tied-off data
+  input of bank 0's read port.
+* crossings: a scan chain from an APB register into the core domain that
+  the stitching now placed differently. The entry was widened to every APB
+  register ahead of a scan output; ``--only crossings`` then passes.
+
+Flat timing of this build (flat-2, ``runs/flat/``) gives setup -0.344 ns on
+the same crossbar paths, hold +0.067 ns, insertion 2.67 ns and core skew
+0.27 ns across both levels. Four lane ports now exceed their revised budgets
+in some context (``llr_wdata`` 5.71 against 5.3 ns, ``cfg_valid`` 3.92
+against 2.8, ``llr_wvalid`` 3.14 against 2.5, ``cfg_data`` 4.95 against
+4.9), so the revised budgets do not yet hold in every context.
+
+The idle figure comes from the same power check run on the idle bench run
+at both levels (``make idle-ratio``). Standard-cell power is 143.1 mW on the
+sustained workload (top 59.4 mW, lanes 4 x 20.9 mW) and 28.0 mW idle, where
+the lanes' gates are closed and draw almost nothing. That is 19.6%, over the
+15% target. The top's idle power is 19.7 mW sequential and 7.9 mW clock: the
+lane queues, the stream buffers and the scheduler's registers run on the
+ungated clock, and synthesis inferred only four clock gates. Each of these
+three misses is open in ``signoff/pending``.

@@ -25,3 +25,30 @@ sic_lane,setup_slack_ns,0.362427
 sic_lane,synth_cells,16422
 sic_lane,timed_endpoints,19870
 sic_lane,wire_length_um,910450
+sic_top,bench_cycles,26474
+sic_top,bench_forced_read_rate,0.5074
+sic_top,bench_four_lane_rate,3.9597
+sic_top,bench_four_lane_rate_with_reads,3.9565
+sic_top,bench_idle_cycles,26500
+sic_top,bench_idle_end_ns,253808
+sic_top,bench_idle_start_ns,23883.4
+sic_top,bench_load_cycles,2048
+sic_top,bench_read_beats_per_cycle,0.0333
+sic_top,bench_single_lane_rate,0.99
+sic_top,bench_unload_cycles,2341
+sic_top,bench_updates_per_cycle,3.8527
+sic_top,bench_workload_end_ns,257403
+sic_top,bench_workload_start_ns,27607.7
+sic_top,cell_area_um2,717561
+sic_top,core_area_um2,6.87607e+06
+sic_top,die_area_um2,6.9419e+06
+sic_top,excepted_endpoints,304
+sic_top,exceptions,9
+sic_top,hold_slack_ns,0.097519
+sic_top,max_delays_ns,8.68
+sic_top,period_ns,8.68
+sic_top,power_mw,161.205
+sic_top,setup_slack_ns,-0.112825
+sic_top,synth_cells,27202
+sic_top,timed_endpoints,28948
+sic_top,wire_length_um,5.6169e+06

@@ -90,9 +90,9 @@ reason = "the response is set before the acknowledge rises and held until the re
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb.req_wdata"]
+from = ["u_apb.*"]
 to = ["scan_out"]
-reason = "a scan chain joins the two domains; in functional mode the scan enable is low, so the chain's shift path carries nothing"
+reason = "a scan chain joins the two domains where stitching by location puts an APB register ahead of a core one; in functional mode the scan enable is low, so the shift path carries nothing"
 
 # Bit 0 of a descriptor is ignored, as the interface specifies
 [[allow]]
