@@ -206,7 +206,7 @@ begin
   end;
 end;
 
--- scheduler helpers
+-- scheduler procedures
 function slot_busy(s: slot_t): boolean;
 begin
   return slot_state[s].fill = InUse
@@ -333,7 +333,7 @@ begin
   remove_entry(index);
 end;
 
--- controller helpers
+-- controller procedures
 procedure start_decode(s: slot_t; zero: boolean);
 begin
   age_slot(s, true);

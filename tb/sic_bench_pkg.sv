@@ -502,7 +502,7 @@ package sic_bench_pkg;
       end
     endtask
 
-    // Register helpers
+    // Register access
 
     bit read_open_shadow = 0;
 
@@ -591,7 +591,7 @@ package sic_bench_pkg;
       wait (desc_queue.size() == 0 && !vif.desc_valid && llr_queue.size() == 0 && !vif.llr_valid);
     endtask
 
-    // Stream helpers
+    // Stream tasks
 
     int loaded_i[WINDOW];
     int loaded_q[WINDOW];
@@ -647,7 +647,7 @@ package sic_bench_pkg;
         res_req_queue.push_back(11'((first_beat + k) % BEATS));
     endtask
 
-    // Packet helpers
+    // Packet tasks
 
     function replica_params_t make_params(int start, int amplitude, int weight);
       replica_params_t params;

@@ -23,7 +23,7 @@ package sic_ref_pkg;
     int weight;
   } replica_params_t;
 
-  // Arithmetic helpers
+  // Arithmetic
 
   function automatic int sign_extend(longint value, int width);
     longint field;
