@@ -74,7 +74,9 @@ proc stage_report {name} {
 }
 
 # Figures for the run table, one name and value a line; slack only once placed
-proc stage_figures {name {timed 1}} {
+# With clocked set, hold slack, hold TNS and the mean clock arrival of every
+# scene follow, for the stages after the clock tree.
+proc stage_figures {name {timed 1} {clocked 0}} {
     global reports modes corners
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -108,6 +110,16 @@ proc stage_figures {name {timed 1}} {
             }
         }
         set_mode [lindex $modes 0]
+    }
+    if {$clocked} {
+        foreach {mode sdc} $modes {
+            foreach corner $corners {
+                set scene ${mode}_$corner
+                puts $figures [format "hold_slack_%s_ns %.3f" $scene [worst_slack -min -scene $scene]]
+                puts $figures [format "hold_tns_%s_ns %.3f" $scene [total_negative_slack -min -scene $scene]]
+                puts $figures [format "clock_arrival_%s_ns %.3f" $scene [mean_clock_arrival core_clk $scene]]
+            }
+        }
     }
     close $figures
 }

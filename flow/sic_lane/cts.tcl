@@ -45,15 +45,6 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
 
-stage_figures cts
-set file [open $reports/cts.figures a]
-foreach {mode sdc} $modes {
-    foreach corner $corners {
-        set scene ${mode}_$corner
-        puts $file [format "hold_slack_%s_ns %.3f" $scene [worst_slack -min -scene $scene]]
-        puts $file [format "clock_arrival_%s_ns %.3f" $scene [mean_clock_arrival core_clk $scene]]
-    }
-}
-close $file
+stage_figures cts 1 1
 stage_report cts
 stage_save cts

@@ -19,17 +19,7 @@ write_spef $results/final.spef
 read_spef $results/final.spef
 
 # Timing on extracted wires
-stage_figures final
-set file [open $reports/final.figures a]
-foreach {mode sdc} $modes {
-    foreach corner $corners {
-        set scene ${mode}_$corner
-        puts $file [format "hold_slack_%s_ns %.3f" $scene [worst_slack -min -scene $scene]]
-        puts $file [format "hold_tns_%s_ns %.3f" $scene [total_negative_slack -min -scene $scene]]
-        puts $file [format "clock_arrival_%s_ns %.3f" $scene [mean_clock_arrival core_clk $scene]]
-    }
-}
-close $file
+stage_figures final 1 1
 stage_report final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
 file delete $reports/final_clock.rpt

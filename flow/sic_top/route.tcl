@@ -128,15 +128,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $reports/groute_antennas.rpt
 
-stage_figures groute
-set file [open $reports/groute.figures a]
-foreach {mode sdc} $modes {
-    foreach corner $corners {
-        set scene ${mode}_$corner
-        puts $file [format "hold_slack_%s_ns %.3f" $scene [worst_slack -min -scene $scene]]
-    }
-}
-close $file
+stage_figures groute 1 1
 stage_report groute
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.rpt
 stage_save groute
