@@ -367,9 +367,13 @@ would give about 14,650. A slot owns floor(256 / 14) = 18 words of each buffer, 
 symbols, so a packet is at most 72 x 512 = 36,864 samples, nine windows
 long.
 
-The top synthesizes to 25,247 cells without buffers, against the 13,000
-planned. The datapath's 4,786 flops alone exceed what 13,000 cells can
-hold.
+The top synthesizes to 25,247 cells without buffers, against the first
+estimate of 13,000. The datapath's 4,786 flops alone exceed what 13,000
+cells can hold, so the top's planned size is corrected to 25,000, with no
+function cut or added to reach either figure. The design then comes to
+about 4 x 15,000 + 25,000 = 85,000 cells, against the first estimate of
+73,000. Sign-off holds each level's synthesis to at most 1.5 times its
+planned size. The top's cells by part are:
 
 ===============================================  ================
 part                                             cells
@@ -479,10 +483,13 @@ Budgets
 ==================  =============================================  ========================================
 item                budget                                         measured
 ==================  =============================================  ========================================
-cells               15,000 per lane, 13,000 in the top with 1,700  15,093 per lane (synth-14), 25,247 in
-                    hold cells, 73,000 in all, against sign-off    the top, 85,619 in all, without buffers
-                    settings of 30,000 and 26,000
+cells               15,000 per lane at ``DESC_ENTRIES`` = 14,      15,093 per lane (synth-14), 25,247 in
+                    25,000 in the top (first estimate 13,000),     the top, 85,619 in all, without buffers
+                    about 85,000 in all (first estimate 73,000)
 ``DESC_ENTRIES``    set once by the first synthesis, 8 to 24       14 (synth-16, synth-14)
+outline             frozen at RTL freeze: lane at most 830,000     lane 828,401 um\ :sup:`2`, top 6,941,902
+                    um\ :sup:`2`, top at most 6,950,000            um\ :sup:`2` (lane-signoff-4,
+                    um\ :sup:`2`                                   top-signoff-4)
 setup               8.68 ns less 0.26 ns, 5% OCV on cells and      lane +1.77 ns routed (lane-route-1), top
                     nets                                           +0.26 ns placed, -2.9 ns at a trial route
 hold                0.05 ns uncertainty                            lane +0.10 ns routed (lane-route-1)
@@ -497,12 +504,10 @@ idle power          standard-cell power with no packet scheduled   lane alone 0.
                     at most 15% of the sustained workload's        (lane-route-1), 14% in all *(est.)*
 ==================  =============================================  ========================================
 
-The top's 25,247 cells are 753 below its sign-off setting, before hold
-cells and the buffers of placement. The timing limits hold at the slow
-corner (1.08 V, 125 C), and hold also at the fast corner. The modes are
-``func`` and ``shift``. In ``shift`` both clocks run at 40 ns (25 MHz) and
-every port has 10 ns. Every port is driven by ``sg13g2_buf_2`` and loads
-15 fF. The top's port delays in ``func`` are:
+The timing limits hold at the slow corner (1.08 V, 125 C), and hold also at
+the fast corner. The modes are ``func`` and ``shift``. In ``shift`` both
+clocks run at 40 ns (25 MHz) and every port has 10 ns. Every port is driven
+by ``sg13g2_buf_2`` and loads 15 fF. The top's port delays in ``func`` are:
 
 ==========================  ===============================  =====================  =====
 interface                   ports                            delay                  edge

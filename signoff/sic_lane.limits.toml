@@ -1,7 +1,8 @@
 # Watzmann-SIC lane partition: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+# Planned size at DESC_ENTRIES = 14 (first synthesis: 15,093 cells without buffers)
+cells = 15000
 
 [limits]
 ir_drop_pct = 1.0
@@ -22,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Lane outline at RTL freeze: a 2:1 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 830000

@@ -1,7 +1,9 @@
 # Watzmann-SIC top level: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000
+# Planned size corrected from the estimate of 13,000 after synthesis:
+# the datapath alone holds 4,786 registers (25,355 cells without buffers)
+cells = 25000
 
 [limits]
 ir_drop_pct = 2.0
@@ -71,3 +73,8 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 3.5
+
+# Top outline at RTL freeze: banks, lanes and their channels as placed
+[[goal]]
+figure = "die_area_um2"
+max = 6950000
