@@ -71,14 +71,15 @@ test-floorplan-check:
 		grep "^check_floorplan $$stage: [1-9][0-9]* faults" $(LANE_DIR)/tests/floorplan_bad_$$stage.log || exit 1; \
 	done
 
-# Lane back end: clock tree, routing, GDS and the views that the top reads
-.PHONY: cts-lane route-lane gds-lane views-lane
+# Lane back end: clock tree, routing, ECO, GDS and the views that the top reads
+.PHONY: cts-lane route-lane eco-lane gds-lane views-lane
 
 LANE_VIEWS := $(LANE_DIR)/views
-LANE_BACK_STAGES := cts route
+LANE_BACK_STAGES := cts route eco
 
 cts-lane: $(LANE_DIR)/cts.odb
 route-lane: $(LANE_DIR)/route.odb
+eco-lane: $(LANE_DIR)/eco.odb
 gds-lane: $(LANE_DIR)/final.gds
 views-lane: $(LANE_VIEWS)/sic_lane.lef $(foreach corner,slow typ fast,$(LANE_VIEWS)/sic_lane_$(corner).lib)
 
@@ -87,8 +88,9 @@ $(LANE_BACK_STAGES:%=$(LANE_DIR)/%.odb): $(LANE_DIR)/%.odb: flow/sic_lane/%.tcl 
 
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/place.odb
 $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb
+$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb
 
-$(LANE_DIR)/final.gds: flow/sic_lane/finish.tcl $(LANE_DIR)/route.odb $(LANE_FLOW)
+$(LANE_DIR)/final.gds: flow/sic_lane/finish.tcl $(LANE_DIR)/eco.odb $(LANE_FLOW)
 	$(call layout,$(LANE_DIR),$<,finish)
 
 $(LANE_VIEWS)/sic_lane_slow.lib $(LANE_VIEWS)/sic_lane_fast.lib: $(LANE_VIEWS)/sic_lane_%.lib: flow/sic_lane/views.tcl $(LANE_DIR)/final.gds $(LANE_FLOW)
@@ -157,13 +159,14 @@ early-top-synth: $(TOP_DIR)/synth.v $(TOP_LANE_LIB) $(TOP_LANE_VIEWS)/sic_lane_t
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
 
-# Top back end: clock tree, routing and the GDS with the routed lanes merged
-.PHONY: cts-top route-top gds-top
+# Top back end: clock tree, routing, ECO and the GDS with the routed lanes merged
+.PHONY: cts-top route-top eco-top gds-top
 
-TOP_BACK_STAGES := cts route
+TOP_BACK_STAGES := cts route eco
 
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
+eco-top: $(TOP_DIR)/eco.odb
 gds-top: $(TOP_DIR)/final.gds
 
 $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: flow/sic_top/%.tcl $(TOP_FLOW) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
@@ -171,9 +174,11 @@ $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: flow/sic_top/%.tcl $(TO
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb
+$(TOP_DIR)/route.odb $(TOP_DIR)/eco.odb: flow/sic_top/repair.tcl
 
 # The lanes' views and layout must come from the same routed lane.
-$(TOP_DIR)/final.gds: flow/sic_top/finish.tcl $(TOP_DIR)/route.odb $(TOP_FLOW) $(LANE_VIEWS)/sic_lane_typ.lib $(LANE_DIR)/final.gds
+$(TOP_DIR)/final.gds: flow/sic_top/finish.tcl $(TOP_DIR)/eco.odb $(TOP_FLOW) $(LANE_VIEWS)/sic_lane_typ.lib $(LANE_DIR)/final.gds
 	export LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_DIR)/final.gds; $(call layout,$(TOP_DIR),$<,finish)
 
 # Function checks of both levels: lock, design description, bench, coverage and mutants
@@ -346,7 +351,8 @@ signoff-lane: $(LANE_DIR)/final.gds $(LANE_VIEWS)/sic_lane.lef $(LANE_VIEWS)/sic
 signoff-top: $(TOP_DIR)/final.gds signoff-lane
 	$(SIGNOFF) run signoff/sic_top.toml -j $(SIGNOFF_JOBS)
 
-# Both levels flat, each lane with its own parasitics, at both corners
+# Both levels flat, each lane with its own parasitics, at both corners, and
+# the lanes' register clock as the top's flow estimates it from their view
 flat-timing:
 	mkdir -p $(FLAT_DIR)
 	for corner in slow fast; do \
@@ -358,6 +364,12 @@ flat-timing:
 		grep -q setup_slack_ns $(FLAT_DIR)/$$corner.figures || exit 1; \
 	done
 	cat $(FLAT_DIR)/slow.figures $(FLAT_DIR)/fast.figures
+	LANE_VIEWS=$(LANE_VIEWS) TOP_DB=$(TOP_DIR)/final.odb TOP_SPEF=$(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef \
+	FLAT_FIGURES=$(FLAT_DIR)/slow.figures TABLE=$(FLAT_DIR)/lane_clocks.tsv \
+	RESULTS_DIR=$(FLAT_DIR)/lane_clocks REPORTS_DIR=$(FLAT_DIR)/lane_clocks \
+	$(PNR) scripts/lane_clock_views.tcl > $(FLAT_DIR)/lane_clocks.log 2>&1 || { tail -20 $(FLAT_DIR)/lane_clocks.log; exit 1; }
+	grep FIGURE $(FLAT_DIR)/lane_clocks.log
+	cat $(FLAT_DIR)/lane_clocks.tsv
 
 # Views for chip integration: the lane's abstract, timing views, netlist,
 # parasitics and constraints, and the top's GDS, netlist, parasitics and

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # The typical corner comes in too, for power and supply drop.
 lappend corners typ
 set clock_tree_built 1
-stage_open route
+stage_open eco
 
 # Final database and netlist
 # Both are written ahead of extraction, which drops the router's patches.

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 lappend corners typ
 dict set block_liberty typ [list $lane_views/sic_lane_typ.lib]
 set clock_tree_built 1
-stage_open route
+stage_open eco
 
 # Final database and netlist
 # Both are written ahead of extraction, which drops the router's patches.

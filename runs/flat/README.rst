@@ -7,3 +7,10 @@ flat-timing`` and copied from ``build/flat/`` for run flat-4:
 and ``*_budgets.tsv`` the delay that each lane port sees in each of the
 four placed contexts, measured from that lane's mean register clock
 arrival (see *Runs*, section "Flat timing and lane budgets").
+
+``lane_clocks.tsv`` is written by ``scripts/lane_clock_views.tcl``, also
+through ``make flat-timing``. For each lane it gives the register clock
+arrival that the top's routing and ECO stages estimate from the lane's view
+(clock pin arrival plus the view's insertion delay, on sign-off's slow
+parasitics of the top) against flat timing's mean at the slow corner. The
+copy here was made on the layouts of flat-4, after that run.

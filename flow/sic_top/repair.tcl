@@ -1,0 +1,230 @@
+# sic_top repair procedures, shared by the routing and ECO stages
+
+# Limits on slew, load and fanout
+# The scan enable and the test mode are constant in both modes, so the timer
+# gives their nets no slew and sees no limit broken on them. Their case
+# analysis comes off while limits are repaired or checked, and the SDC is
+# read again after. Margins of 60% on slew and 20% on load, and a buffer on
+# every wire over 800 um, keep small drivers off the long crossbar wires,
+# whose delay and far-end slew otherwise follow the extraction corner closely.
+proc without_test_cases {script} {
+    global modes
+    foreach {mode sdc} $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    set result [uplevel 1 $script]
+    foreach {mode sdc} $modes {
+        read_sdc -mode $mode $sdc
+    }
+    set_mode [lindex $modes 0]
+    return $result
+}
+
+proc repair_limits {} {
+    without_test_cases {
+        repair_design -slew_margin 60 -cap_margin 20 -max_wire_length 800
+    }
+}
+
+proc limits_broken {} {
+    without_test_cases {
+        with_output_to_variable found {
+            report_check_types -max_slew -max_capacitance -max_fanout -violators
+        }
+        regexp VIOLATED $found
+    }
+}
+
+# Clock arrival and the lane's own insertion delay
+proc clock_arrival {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 4 $pin
+    }
+    regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late
+    expr {($early + $late) / 2}
+}
+
+proc view_insertion {liberty slew} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set total 0.0
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\)\\s*\{\\s*values\\(\"(\[^\"\]*)\"" $text -> template values]} {
+            error "route: $liberty gives no $type"
+        }
+        regexp "lu_table_template\\($template\\)\\s*\{\[^\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> index
+        set index [split $index ,]
+        set values [split $values ,]
+        set last [expr {[llength $index] - 2}]
+        for {set step 0} {$step < $last && $slew > [lindex $index $step+1]} {incr step} {}
+        lassign [lrange $index $step $step+1] low high
+        lassign [lrange $values $step $step+1] at_low at_high
+        set total [expr {$total + $at_low + ($at_high - $at_low) * ($slew - $low) / ($high - $low)}]
+    }
+    expr {$total / 2}
+}
+
+# Lane port budgets
+# The lane was closed against the port delays of its own SDC, and the top
+# sees only the lane's timing view, which still holds the lane's slack. A wire
+# to a lane input could then grow past its budget, or the top's logic behind
+# a lane output take more than its share of the period, without any path
+# failing. Each lane input gets a maximum delay that ends its paths at the
+# budget after the mean clock arrival at that lane's registers. Each output
+# gets one through its pin that is shorter than a period by as much as the
+# view's output comes before the latest time that its budget allows, so the
+# top's paths are timed as if the lane drove the pin that late. The offset
+# between a maximum delay and the required time at a pin is read first with
+# a delay of one period on every pin. These delays hold only in this stage's
+# session, as the SDC that sign-off reads leaves the lanes' views to judge
+# the pins.
+proc lane_budgets {} {
+    global flow_root
+    set file [open $flow_root/../constraints/sic_lane_func.sdc]
+    set budgets {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^lane_(inputs|outputs)\s+([0-9.]+)\s+(.*)$} $line -> direction late ports]} {
+            foreach port [string trim $ports "{} "] { lappend budgets $direction $port $late }
+        }
+    }
+    close $file
+    if {![llength $budgets]} { error "route: no lane port budget in the lane's SDC" }
+    return $budgets
+}
+
+proc pin_arrival {pin} {
+    set arrivals {}
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {$arrival in {"" INF -INF}} continue
+        lappend arrivals $arrival
+    }
+    if {![llength $arrivals]} { return "" }
+    tcl::mathfunc::max {*}$arrivals
+}
+
+proc pin_required {pin} {
+    set required {}
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+        if {$arrival in {"" INF -INF} || $slack in {"" INF -INF}} continue
+        lappend required [expr {$arrival + $slack}]
+    }
+    if {![llength $required]} { return "" }
+    tcl::mathfunc::min {*}$required
+}
+
+proc hold_lane_budgets {} {
+    global block_liberty
+    set lane_view [lindex [dict get $block_liberty slow] 0]
+    set budgets [lane_budgets]
+    # The view's insertion delay puts the lane's registers earlier than flat
+    # timing finds them, which makes an output's budget look that much looser
+    # here. Flat timing of the signed-off layouts found them 0.157 to 0.161 ns
+    # later in the four lanes (flat-4, runs/flat/lane_clocks.tsv).
+    set output_margin 0.16
+    set_mode func
+    set period [get_property [get_clocks core_clk] period]
+    set targets {}
+    foreach cell [get_cells -filter "ref_name == sic_lane"] {
+        set lane [get_full_name $cell]
+        set clock_pin [get_pins $lane/clk]
+        set mean [expr {[clock_arrival $clock_pin func_slow] + [view_insertion $lane_view [get_property $clock_pin slew_max_rise]]}]
+        foreach {direction port late} $budgets {
+            foreach pin [get_pins $lane/$port] {
+                if {$direction eq "inputs"} {
+                    lappend targets $pin to [expr {$mean + $late}]
+                } else {
+                    lappend targets $pin through [expr {$mean + $period - $late + $output_margin}]
+                }
+            }
+        }
+    }
+    foreach {pin side target} $targets {
+        dict lappend pins $side $pin
+    }
+    set_max_delay $period -to [dict get $pins to]
+    set_max_delay $period -through [dict get $pins through]
+
+    # pins with equal delays to the nearest picosecond share one command
+    set delays {}
+    foreach {pin side target} $targets {
+        if {$side eq "to"} {
+            set required [pin_required $pin]
+            if {$required eq ""} continue
+            set delay [expr {$target - ($required - $period)}]
+        } else {
+            set arrival [pin_arrival $pin]
+            if {$arrival eq ""} continue
+            set delay [expr {$period - max(0.0, $target - $arrival)}]
+        }
+        dict lappend delays [list $side [format %.3f $delay]] $pin
+    }
+    # Antenna diodes on these nets are no endpoints
+    set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_antennanp"] -filter "direction == input"]
+    dict for {key group} $delays {
+        lassign $key side delay
+        set_max_delay $delay -$side $group
+    }
+    puts "route: [llength [concat {*}[dict values $delays]]] lane pins held to their budgets"
+}
+
+# Lanes balanced to the top's registers
+# A lane's registers see its clock pin's arrival plus the insertion delay
+# that its view gives for the slew at the pin. The tree builder balances
+# them on estimated wires, and the extracted trunks to the lanes come out up
+# to 0.17 ns faster. Where a lane's registers come earlier than the mean of
+# the top's registers by more than half a buffer, a clock buffer goes in
+# front of its pin, one at a time.
+set lane_half_buffer 0.06
+
+proc lane_registers {lane} {
+    global block_liberty
+    set lane_view [lindex [dict get $block_liberty slow] 0]
+    set pin [get_pins $lane/clk]
+    set arrival [clock_arrival $pin func_slow]
+    list $arrival [view_insertion $lane_view [get_property $pin slew_max_rise]]
+}
+
+proc early_lanes {} {
+    global lane_half_buffer
+    set top_mean [mean_clock_arrival core_clk func_slow]
+    set early {}
+    foreach cell [get_cells -filter "ref_name == sic_lane"] {
+        set lane [get_full_name $cell]
+        lassign [lane_registers $lane] arrival insertion
+        if {$top_mean - $arrival - $insertion >= $lane_half_buffer} { lappend early $lane }
+    }
+    return $early
+}
+
+proc balance_lanes {report} {
+    global block half_height lane_half_buffer
+    set lane_buffer sg13g2_buf_4
+    set offset [ord::microns_to_dbu 10.0]
+    set top_mean [mean_clock_arrival core_clk func_slow]
+    set file [open $report w]
+    puts $file [format "top registers: mean %.3f ns" $top_mean]
+    foreach cell [get_cells -filter "ref_name == sic_lane"] {
+        set lane [get_full_name $cell]
+        set pin [get_pins $lane/clk]
+        set box [[[$block findInst $lane] findITerm clk] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {[$box yMin] > $half_height ? [$box yMin] - $offset : [$box yMax] + $offset}]]
+        set buffers 0
+        while 1 {
+            lassign [lane_registers $lane] arrival insertion
+            set early [expr {$top_mean - $arrival - $insertion}]
+            if {$early < $lane_half_buffer || $buffers == 3} break
+            insert_buffer -buffer_cell $lane_buffer -load_pins $pin -location [list $x $y] \
+                -buffer_name ${lane}_clock -net_name ${lane}_clock
+            incr buffers
+        }
+        puts $file [format "%s: pin %.3f ns, inside %.3f ns, registers %.3f ns, %d buffers" \
+                        $lane $arrival $insertion [expr {$arrival + $insertion}] $buffers]
+    }
+    close $file
+}
