@@ -341,9 +341,9 @@ test-idle-ratio:
 SIGNOFF_LANE := $(SIGNOFF_DIR)/sic_lane
 SIGNOFF_TOP := $(SIGNOFF_DIR)/sic_top
 FLAT_DIR := $(BUILD_DIR)/flat
-.PHONY: signoff signoff-lane signoff-top flat-timing handoff
+.PHONY: signoff signoff-lane signoff-top flat-timing test-flat-budgets handoff
 
-signoff: signoff-lane signoff-top flat-timing power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed
+signoff: signoff-lane signoff-top flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed
 
 signoff-lane: $(LANE_DIR)/final.gds $(LANE_VIEWS)/sic_lane.lef $(LANE_VIEWS)/sic_lane_slow.lib $(LANE_VIEWS)/sic_lane_fast.lib
 	$(SIGNOFF) run signoff/sic_lane.toml -j $(SIGNOFF_JOBS)
@@ -370,20 +370,103 @@ flat-timing:
 	$(PNR) scripts/lane_clock_views.tcl > $(FLAT_DIR)/lane_clocks.log 2>&1 || { tail -20 $(FLAT_DIR)/lane_clocks.log; exit 1; }
 	grep FIGURE $(FLAT_DIR)/lane_clocks.log
 	cat $(FLAT_DIR)/lane_clocks.tsv
+	python3 scripts/lane_budgets.py --sdc constraints/sic_lane_func.sdc \
+		--late $(FLAT_DIR)/slow.budgets.tsv --early $(FLAT_DIR)/fast.budgets.tsv --out $(FLAT_DIR)/lane_budgets.rst
 
-# Views for chip integration: the lane's abstract, timing views, netlist,
-# parasitics and constraints, and the top's GDS, netlist, parasitics and
-# constraints, with the lanes merged into the top's GDS
+# The same table with one lane input made late beyond its budget must fail
+test-flat-budgets:
+	awk -F '\t' -v OFS='\t' '$$1 == "u_lane1" && $$2 == "rst_n" { $$4 = "9.000" } { print }' $(FLAT_DIR)/slow.budgets.tsv > $(FLAT_DIR)/late_bad.tsv
+	! python3 scripts/lane_budgets.py --sdc constraints/sic_lane_func.sdc --late $(FLAT_DIR)/late_bad.tsv \
+		--early $(FLAT_DIR)/fast.budgets.tsv --out $(FLAT_DIR)/lane_budgets_bad.rst 2> $(FLAT_DIR)/lane_budgets_bad.log
+	grep "1 budget lines missed" $(FLAT_DIR)/lane_budgets_bad.log
+	grep -E '^``rst_n``.* 9\.00 +u_lane1 +-[0-9.]+ miss' $(FLAT_DIR)/lane_budgets_bad.rst
+
+# Views for chip integration
+#
+# The hand-off is built from the signed-off databases as they stand, after
+# make signoff, and rebuilds none of them. Every file goes in through deliver
+# or written, which stop on a missing input and note where the file came from
+# for the manifest.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-handoff:
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/sic_lane $(HANDOFF_DIR)/sic_top
-	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/sic_lane/sic_lane.gds
-	cp $(LANE_VIEWS)/sic_lane.lef $(LANE_VIEWS)/sic_lane_slow.lib $(LANE_VIEWS)/sic_lane_typ.lib $(LANE_VIEWS)/sic_lane_fast.lib $(HANDOFF_DIR)/sic_lane/
-	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/sic_lane/sic_lane.v
-	for spef in $(SIGNOFF_LANE)/parasitics/*.spef; do cp $$spef $(HANDOFF_DIR)/sic_lane/sic_lane_$$(basename $$spef); done
-	cp $(LANE_SDC) $(HANDOFF_DIR)/sic_lane/
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/sic_top/sic_top.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/sic_top/sic_top.v
-	for spef in $(SIGNOFF_TOP)/parasitics/*.spef; do cp $$spef $(HANDOFF_DIR)/sic_top/sic_top_$$(basename $$spef); done
-	cp $(TOP_SDC) $(HANDOFF_DIR)/sic_top/
-	ls -l $(HANDOFF_DIR)/sic_lane $(HANDOFF_DIR)/sic_top
+HANDOFF_SOURCES := $(BUILD_DIR)/handoff_sources.tsv
+TOP_VIEWS := $(TOP_DIR)/views
+VIEW_CORNERS := slow typ fast
+LANE_BUDGETS := constraints/sic_lane_budgets.rst
+SIGNOFF_REPORTS := $(SIGNOFF_LANE)/report.json $(SIGNOFF_TOP)/report.json $(POWER_RUNS:%=%/report.json)
+.PHONY: views-top lane-budgets
+
+# Sign-off's name of a corner
+signoff_corner = $(patsubst $(1)=%,%,$(filter $(1)=%,slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C))
+
+# $(call deliver,SOURCE,FILE,ORIGIN) copies SOURCE into the hand-off as FILE
+deliver = { test -s $(1) || { echo "handoff: $(1) is missing or empty" >&2; exit 1; }; \
+	mkdir -p $(dir $(HANDOFF_DIR)/$(2)) && cp $(1) $(HANDOFF_DIR)/$(2) && echo "handoff: $(2) from $(1)" && \
+	printf '%s\t%s\t%s\n' '$(2)' '$(1)' '$(3)' >> $(HANDOFF_SOURCES); }
+
+# $(call written,FILE,ORIGIN) notes a file that a script wrote into the hand-off
+written = { test -s $(HANDOFF_DIR)/$(1) || { echo "handoff: $(1) was not written" >&2; exit 1; }; \
+	echo "handoff: $(1) written" && printf '%s\t-\t%s\n' '$(1)' '$(2)' >> $(HANDOFF_SOURCES); }
+
+# $(call lane_budget_table,FILE) writes the lane budget table from the last flat run
+lane_budget_table = python3 scripts/lane_budgets.py --sdc constraints/sic_lane_func.sdc \
+	--late $(FLAT_DIR)/slow.budgets.tsv --early $(FLAT_DIR)/fast.budgets.tsv --out $(1)
+
+# $(call same_table,COMMITTED,REGENERATED) fails when the committed table is out of date
+same_table = diff -u $(1) $(2) || { echo "handoff: $(1) differs from the last flat run; make lane-budgets and commit it" >&2; exit 1; }
+
+# Top views for the chip, one corner a session as for the lane. They read the
+# routed top, the lanes' views and sign-off's parasitics as they stand. Only
+# files that no rule makes are listed as inputs, and the lanes' views are left
+# out, so that make rebuilds no layout for the views.
+views-top: $(TOP_VIEWS)/sic_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/sic_top_$(corner).lib)
+
+TOP_VIEW_INPUTS := flow/sic_top/views.tcl $(TOP_DIR)/final.odb $(SIGNOFF_TOP)/report.json $(TOP_FLOW)
+top_view = export VIEW_CORNER=$(1) LANE_VIEWS=$(LANE_VIEWS) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(1)).spef; \
+	$(call layout,$(TOP_DIR),flow/sic_top/views.tcl,views_$(1))
+
+$(TOP_VIEWS)/sic_top_slow.lib $(TOP_VIEWS)/sic_top_fast.lib: $(TOP_VIEWS)/sic_top_%.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,$*)
+
+# The abstract is the same at every corner and comes with the typical view
+$(TOP_VIEWS)/sic_top_typ.lib $(TOP_VIEWS)/sic_top.lef &: $(TOP_VIEW_INPUTS)
+	$(call top_view,typ)
+
+# The committed lane budget table, renewed from the last flat run
+lane-budgets:
+	$(call lane_budget_table,$(LANE_BUDGETS))
+
+handoff: views-top
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_SOURCES)
+	mkdir -p $(HANDOFF_DIR)/figures
+# Lane partition
+	@$(call deliver,$(LANE_DIR)/final.gds,sic_lane/sic_lane.gds,lane layout (make gds-lane))
+	@$(call deliver,$(LANE_VIEWS)/sic_lane.lef,sic_lane/sic_lane.lef,lane abstract (make views-lane))
+	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(LANE_VIEWS)/sic_lane_$(corner).lib,sic_lane/sic_lane_$(corner).lib,lane timing view at $(corner) (make views-lane)) &&) true
+	@$(call deliver,$(LANE_DIR)/final.v,sic_lane/sic_lane.v,lane routed netlist (make gds-lane))
+	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(SIGNOFF_LANE)/parasitics/$(call signoff_corner,$(corner)).spef,sic_lane/sic_lane_$(call signoff_corner,$(corner)).spef,lane parasitics at $(corner) (make signoff-lane)) &&) true
+	@$(foreach sdc,$(LANE_SDC),$(call deliver,$(sdc),sic_lane/$(notdir $(sdc)),lane constraints) &&) true
+	$(call lane_budget_table,$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
+	@$(call written,sic_lane/sic_lane_budgets.rst,scripts/lane_budgets.py from the lane constraints and the last flat run (make flat-timing))
+	$(call same_table,$(LANE_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
+# Top with the lanes merged
+	@$(call deliver,$(TOP_DIR)/final.gds,sic_top/sic_top.gds,top layout with the lanes merged (make gds-top))
+	@$(call deliver,$(TOP_VIEWS)/sic_top.lef,sic_top/sic_top.lef,top abstract (make views-top))
+	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(TOP_VIEWS)/sic_top_$(corner).lib,sic_top/sic_top_$(corner).lib,top timing view at $(corner) (make views-top)) &&) true
+	@$(call deliver,$(TOP_DIR)/final.v,sic_top/sic_top.v,top routed netlist (make gds-top))
+	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(corner)).spef,sic_top/sic_top_$(call signoff_corner,$(corner)).spef,top parasitics at $(corner) (make signoff-top)) &&) true
+	@$(foreach sdc,$(TOP_SDC),$(call deliver,$(sdc),sic_top/$(notdir $(sdc)),top constraints) &&) true
+# Flat timing, power and the idle figure
+	@$(foreach corner,slow fast,$(call deliver,$(FLAT_DIR)/$(corner).figures,figures/flat_$(corner).figures,flat timing at $(corner) (make flat-timing)) && \
+		$(call deliver,$(FLAT_DIR)/$(corner).budgets.tsv,figures/flat_$(corner)_budgets.tsv,lane port delays at $(corner) (make flat-timing)) &&) true
+	python3 scripts/power_figures.py $(foreach run,$(POWER_RUNS),$(notdir $(run))=$(run)/report.json) > $(HANDOFF_DIR)/figures/power_runs.txt
+	@$(call written,figures/power_runs.txt,scripts/power_figures.py from the power runs (make power-runs))
+# An idle ratio over its limit still goes in, where its FAIL line shows it;
+# only a report that cannot be read stops the hand-off.
+	python3 scripts/idle_ratio.py $(foreach level,lane top,$(foreach run,workload idle,--$(level)-$(run) $(SIGNOFF_DIR)/power_$(level)_$(run)/report.json)) \
+		> $(HANDOFF_DIR)/figures/idle_ratio.txt || grep -q '^FIGURE idle_ratio_pct ' $(HANDOFF_DIR)/figures/idle_ratio.txt \
+		|| { cat $(HANDOFF_DIR)/figures/idle_ratio.txt; exit 1; }
+	@$(call written,figures/idle_ratio.txt,scripts/idle_ratio.py from the power runs (make idle-ratio))
+# Integration notes and manifest
+	@$(call deliver,doc/integration.rst,integration.rst,integration notes)
+	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --sources $(HANDOFF_SOURCES) $(addprefix --report ,$(SIGNOFF_REPORTS))
+	cd $(HANDOFF_DIR) && find . -type f -printf '%12s  %P\n' | sort -k 2

@@ -1,0 +1,373 @@
+Watzmann-SIC integration
+========================
+
+``sic_top`` is one hardened block holding the whole canceller of one 5 MHz
+return carrier: eight residual banks, the crossbar and scheduler, and four
+placements of the lane partition ``sic_lane``. The gateway chip places two of
+them, one per carrier. Each runs on its own core clock of 115.2 MHz and its
+own APB clock, on IHP SG13G2. These notes give what the chip must provide
+around the block and how its views were made. Ports, registers and ordering
+are specified in *Watzmann-SIC interface*, and the design behind them in
+*Watzmann-SIC specification*.
+
+``make handoff`` collects the views into ``build/handoff`` from the
+signed-off build as it stands. The figures below come from the sign-off
+runs lane-signoff-4 and top-signoff-4, the flat run flat-4 and the make
+target named beside them. Figures marked *(est.)* are estimates.
+
+Outline and pins
+----------------
+
+====================  ======================  ======================  ==============================
+block                 die (um)                core (um)               placed
+====================  ======================  ======================  ==============================
+``sic_top``           3,071.04 x 2,260.44     3,062.4 x 2,245.32      by the chip, twice
+``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
+====================  ======================  ======================  ==============================
+
+Both sizes are from top-signoff-4 and lane-signoff-4. Inside the top, lanes
+0 and 1 stand in R0 on the north edge of the core, with their lower left
+corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
+mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
+
+Every signal pin of the top lies on the die edge. The counts and places
+below are those of the top-signoff-4 layout.
+
+=====  ======================================  ====  ==================  ==================================
+edge   ports                                   pins  layers              place along the edge (um)
+=====  ======================================  ====  ==================  ==================================
+west   ``seg_in_*``                            67    Metal3 34, Metal5   y 1,606.9 to 1,620.8
+                                                     33
+west   ``seg_out_*``                           67    Metal3 33, Metal5   y 640.1 to 653.9
+                                                     34
+east   ``desc_*``, ``llr_*``                   101   Metal3 59, Metal5   y 1,606.5 to 1,674.1, and
+                                                     42                  ``desc_data[0]`` at 2,257.5
+east   ``res_*``                               79    Metal3 40, Metal5   y 632.1 to 653.5
+                                                     39
+north  ``clk``, ``rst_n``, ``apb_*``,          111   Metal2 61, Metal4   x 1,515.8 to 1,555.2
+       ``scan_*``                                    50
+=====  ======================================  ====  ==================  ==================================
+
+``desc_data[0]`` carries no field and is not read. The north pins sit in the
+40 um gap between lanes 0 and 1, with ``clk`` on Metal4 at x = 1,539.84 um
+and ``apb_clk`` next to it at x = 1,538.88 um, so the chip should route the
+two clocks apart as soon as they leave the pins. The supply pins are the
+TopMetal2 straps described under Supplies.
+
+The top's abstract (``sic_top.lef``) closes every layer from Metal1 to
+TopMetal2 over the whole outline, apart from the pins, so the chip routes
+nothing across the block. The core starts 4.32 um inside the west and east
+edges and 7.56 um inside the north and south edges. The abstract has no
+antenna values, so the chip's antenna check cannot see the port buffers
+behind the block's inputs nor the drivers behind its outputs. The top met
+the same gap at its lanes by putting an antenna diode beside each lane input
+and beside each gate that a lane drives, and the chip should do the same at
+the block's pins. The views were made for an R0 placement, and a mirrored
+one swaps the pin edges above.
+
+What the chip provides
+----------------------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+=============  =============================================================
+port           requirement
+=============  =============================================================
+``clk``        core clock, 8.68 ns (115.2 MHz), 260 ps setup and 50 ps hold
+               uncertainty as signed off
+``apb_clk``    APB clock, at most 50 MHz (20 ns was signed off), asynchronous
+               to ``clk`` with no phase or frequency relation
+``rst_n``      core domain reset, active low, asserted asynchronously
+``apb_rst_n``  APB domain reset, active low, asserted asynchronously
+=============  =============================================================
+
+Each reset takes effect at once when asserted, without a running clock,
+and is released through a two-flop synchronizer on its own clock, so
+its rising edge needs no timing relation to either clock. The domain leaves
+reset two cycles of its own clock after the rise, so that clock must run.
+The two resets are independent, and what a reset of one domain alone does
+at the ports is stated in *Watzmann-SIC interface*, section "Clocks and
+resets". In short, no port accepts a transfer while the logic behind it is
+in reset, an APB access during a core reset completes with ``apb_slverr``,
+and the first transfer after release is accepted normally. Inside the block
+each reset reaches every register it clears within one core period
+(``set_max_delay`` from the ports). With ``scan_mode`` high the
+synchronizers pass the port's reset straight through, so in test mode the
+tester drives the registers' resets directly.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port of the top is registered at its pin. A budget is the part of the
+period that the chip's side of the port may take, counted from the mean
+clock arrival at the block's registers (``at_mean_arrival`` in the
+constraints). For an input it is the time from the clock edge until the
+data reaches the pin, and the early figure is the earliest the data may
+change. For an output it is the time that the chip's wire and capture
+register need after the pin, and the early figure is how long past the
+clock edge the chip may need the output held. Each port was timed as driven
+by ``sg13g2_buf_2`` and loaded with 15 fF, so a weaker driver or a larger
+load must come out of the budget.
+
+===================  =================================================  =====  ===========  =====  =====
+interface            ports                                              edge   clock        late   early
+===================  =================================================  =====  ===========  =====  =====
+segment stream       ``seg_in_*``, ``seg_out_*``                        west   ``clk``      4.7    0.0
+descriptors, LLRs    ``desc_*``, ``llr_*``                              east   ``clk``      3.9    0.0
+residual read        ``res_req_*``, ``res_rsp_*``                       east   ``clk``      3.5    0.0
+APB                  ``apb_sel``, ``apb_enable``, ``apb_write``,        north  ``apb_clk``  8.0    0.0
+                     ``apb_addr``, ``apb_wdata``, ``apb_rdata``,
+                     ``apb_ready``, ``apb_slverr``
+scan data            ``scan_in``, ``scan_out`` (functional mode)        north  ``clk``      4.34   0.0
+all ports            shift mode, 40 ns period                           --     both         10.0   0.0
+===================  =================================================  =====  ===========  =====  =====
+
+All figures are in ns. In functional mode ``scan_en`` and ``scan_mode`` must
+be held low.
+
+The constraint files source ``/opt/signoff/sdc.tcl``, the sign-off tool's
+helper that defines ``at_mean_arrival``, and that file is not part of the
+hand-off. Before a clock tree is built the helper gives the plain clock,
+and after it the clock arrival at the register nearest the mean as a
+reference pin. A chip flow without the helper can set the variables that
+hold its result (``core_edge`` and ``apb_edge`` in the top, ``outside`` in
+the lane) to ``-clock`` and the clock's name. Once the tree is built, the
+mean arrival given below must then be added to every input delay and taken
+off every output delay.
+
+Clock entry and insertion delay
+-------------------------------
+
+Both clocks enter at the middle of the north edge. ``clk`` is buffered down
+the gap between lanes 0 and 1 to a root in the north band on the die's
+centre line, where the twelve lane and bank clock gates sit. Each lane gets
+its gated branch at its clock pin and has its own tree inside. The chip's
+tree should deliver ``clk`` to the pin so that the chip's registers at the
+block's ports are clocked at the block's mean arrival below. Any difference
+between the two comes out of the port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - both levels, every register (flat-4)
+     - skew, both levels (flat-4)
+     - top's registers, mean (top-signoff-4)
+     - inside a lane from its pin, mean (lane-signoff-4)
+     - ``apb_clk``, mean (top-signoff-4)
+   * - slow
+     - 2.45 to 2.80
+     - 0.36
+     - 2.41
+     - 0.91
+     - 1.07
+   * - typical
+     - not run
+     - not run
+     - 1.50
+     - 0.58
+     - 0.64
+   * - fast
+     - 0.99 to 1.15
+     - 0.17
+     - 0.98
+     - 0.39
+     - 0.40
+
+All figures are in ns from the clock pin driven by ``sg13g2_buf_2``. The
+flat figures are the latest arrival with the 5% late derate, over the
+18,730 core clock registers of both levels, and each lane's registers have
+their mean at 2.53 to 2.59 ns (slow) and 1.02 to 1.06 ns (fast). The
+sign-off means lie midway between early and late arrival and count only
+the top's own registers, because the top's run times each lane by its
+abstract. The top's registers on port paths lie within 0.20 ns of that mean
+(top-signoff-4). The limits across both levels are 5.1 ns of insertion
+and 0.8 ns of skew. Typical-corner flat timing was not run. The Liberty
+views of the top carry clock tree paths for the top's own registers only,
+so the chip should balance to this table rather than to the views.
+
+Supplies
+--------
+
+The chip's supply comes in on the top's TopMetal2 straps, which are its
+``VDD`` and ``VSS`` pins. They are 6 um wide and run east to west across the
+core (x 4.32 to 3,066.72 um), VDD and VSS alternating 37.8 um apart, so each
+net repeats every 75.6 um. There are 29 VDD and 30 VSS straps, the top one a
+VSS strap at y = 2,219.96 um. Below them, pairs of 4 um TopMetal1 straps
+every 75.6 um join Metal5 straps and the Metal1 rails, and a Metal5 grid
+crosses each bank's Metal4 supply pins. Each lane's supply pins are its own
+TopMetal1 straps, 4 um wide, VDD and VSS 30 um apart (each net every 60 um),
+which the TopMetal2 straps cross and join.
+
+The static IR drop limit is 3% per rail across the block, shared as 1%
+inside a lane and 2% in the top. Fed at ideal sources on its supply pins,
+the sustained workload at the typical corner drops 0.09% (1.13 mV) in the
+top, from its TopMetal2 straps (top-signoff-4), and 0.05% (0.61 mV) in a
+lane, from its TopMetal1 straps (lane-signoff-4).
+The block thus uses 0.15% (1.74 mV at 1.2 V) of the 3%, and the drop in the
+chip's grid up to the straps adds to it.
+
+Scan
+----
+
+Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
+own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
+lengths are those that the stitching reported for the top-signoff-4 and
+lane-signoff-4 layouts. ``make scan-top``, which shifts through all twelve
+on the routed netlists, passed on these layouts (*Runs*, section "Idle
+gates and closure of the top").
+
+======================  ====================================  =====
+chain                   scan_in and scan_out bit              flops
+======================  ====================================  =====
+0                       0 (top)                               1,577
+1, 2, 3                 1, 2, 3 (top)                         1,576
+4, 6, 8, 10             4+2l, lane l's chain 0                1,565
+5, 7, 9, 11             5+2l, lane l's chain 1                1,565
+======================  ====================================  =====
+
+That is 6,305 flops in the top and 3,130 in each lane. Shift runs at
+25 MHz, with ``clk`` and ``apb_clk`` driven from one 40 ns tester clock,
+``scan_en`` and ``scan_mode`` high and both resets held high. The longest
+chain loads in 1,577 cycles, 63 us. ``scan_mode`` opens every clock gate and
+passes both resets from their ports. Every chain ends on a flop with a
+reset, never on a synchronizer's first stage, so every ``scan_out`` is known
+after a functional reset. The constraints cover functional mode and shift
+mode only, so capture is not timed.
+
+Idle carriers
+-------------
+
+A carrier with nothing to cancel is stopped by writing it no jobs. Once no
+job is queued, running or unfinished and no descriptor, LLR word or
+register write is in flight, every lane, bank and buffer clock gate closes
+by itself (a lane's 16 cycles after its last activity), and the first new
+command opens the gates it needs again. ``clk`` keeps running, and only
+the scheduler state, the APB and register block, the stream engines'
+control and the clock trunks up to the gates stay active. Stopping ``clk``
+itself is not covered by the specification and was not simulated.
+
+=======================================  ===============  ========
+power, typical corner                    workload         idle
+=======================================  ===============  ========
+standard cells, top                      48.5             10.8
+standard cells, each lane                20.9             0.004
+standard cells, block                    132.3            10.8
+residual banks (SRAM)                    18.1             0.02
+block in all                             150.4            10.8
+=======================================  ===============  ========
+
+The figures are in mW, from the sign-off power check on the sustained
+workload and on the idle bench run of the top-signoff-4 and lane-signoff-4
+layouts (``make power-runs``). Idle standard-cell power is 8.2% of full
+load (10.8 of 132.3 mW, ``make idle-ratio``), against the limit of 15%. The
+bank figures are the top's macro power less the four lanes, which the top's
+run counts at their own run's 20.9 mW each. Activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+Views and corners
+-----------------
+
+``build/handoff`` holds the following, and its ``MANIFEST.txt`` lists every
+file with its size, checksum, the make target or sign-off run that made it
+and the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - folder
+     - files
+     - made by
+   * - ``sic_top``
+     - ``sic_top.gds`` with the lanes merged, ``sic_top.v``
+     - ``make gds-top``, signed off in top-signoff-4
+   * - ``sic_top``
+     - ``sic_top.lef``, ``sic_top_*.lib`` at three corners
+     - ``make views-top``
+   * - ``sic_top``
+     - ``sic_top_*.spef`` at three corners
+     - top-signoff-4
+   * - ``sic_top``
+     - ``sic_top_func.sdc``, ``sic_top_shift.sdc``
+     - the project's constraints
+   * - ``sic_lane``
+     - ``sic_lane.gds``, ``sic_lane.v``
+     - ``make gds-lane``, signed off in lane-signoff-4
+   * - ``sic_lane``
+     - ``sic_lane.lef``, ``sic_lane_*.lib`` at three corners
+     - ``make views-lane``
+   * - ``sic_lane``
+     - ``sic_lane_*.spef`` at three corners
+     - lane-signoff-4
+   * - ``sic_lane``
+     - ``sic_lane_func.sdc``, ``sic_lane_shift.sdc``, ``sic_lane_budgets.rst``
+     - the project's constraints, and ``scripts/lane_budgets.py``
+   * - ``figures``
+     - ``flat_*.figures``, ``flat_*_budgets.tsv``
+     - ``make flat-timing`` (flat-4)
+   * - ``figures``
+     - ``power_runs.txt``, ``idle_ratio.txt``
+     - ``make power-runs``, ``make idle-ratio``
+   * - (top)
+     - ``integration.rst``, ``MANIFEST.txt``
+     - this document, ``scripts/handoff_manifest.py``
+
+The views cover three corners of the kit: slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs' fast view at
+-55 C). Each timing view was written in a session of its own corner, from
+the functional constraints without their port driving cells and without
+the case analysis on the test controls, so the scan arcs stay in. The top's
+views read sign-off's parasitics of their corner and the lanes' views of
+the same corner. The parasitics are sign-off's extraction, with the
+capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off reports setup
+and hold at all three corners, and the targets hold at the slow corner for
+setup and at the slow and fast corners for hold.
+
+The top's sign-off timing (setup +0.337 ns, hold +0.102 ns in top-signoff-4)
+times each lane by its Liberty abstract, so it is an estimate *(est.)*, and
+the same holds for any chip timing through the views. Flat timing times
+both levels from their netlists and parasitics and gives setup +0.273 ns
+(slow) and hold +0.069 ns (fast) (flat-4). No figure here rests on a
+typical-only SRAM model, because both SRAM macros have slow, typical and
+fast views in the PDK. Power and IR drop are at the typical corner only.
+
+Reusing the lane
+----------------
+
+The lane partition can be placed in another top from its abstract, its
+timing views and its constraint set, without a new layout, as long as the
+new top meets the lane's port budgets. The abstract is 1,281.6 x 646.38 um,
+closes Metal1 to TopMetal1 over the whole outline and has all 234 signal
+pins on its south edge (181 on Metal2, 53 on Metal4). Its supply pins are
+its TopMetal1 straps, which the new top joins from TopMetal2 with a macro
+grid of connections only. The lane may be placed in R0 or MX, as in ``sic_top``.
+
+The new top must do what ``sic_top`` does around it:
+
+* drive ``clk`` with a gated core clock whose branch is balanced so that the
+  top's registers at the lane's ports are clocked at the lane's mean register
+  arrival, which lies 0.91, 0.58 and 0.39 ns inside the lane's clock pin at
+  slow, typical and fast (lane-signoff-4);
+* drive ``rst_n`` from its own synchronized core reset, as the lane has no
+  synchronizer;
+* meet every lane port's budget in every placed context, late at the slow
+  corner and early at the fast one, with hold into the lane fixed inside the
+  lane (minimum input delay -0.55 ns) and hold out of the lane fixed at the
+  top's registers (minimum output delay 0.0 ns);
+* put an antenna diode beside each lane input and each gate that a lane
+  drives, because the abstract has no antenna values;
+* route the scan ports to its own chain ends, two chains of 1,565 flops.
+
+The lane's constraint set holds the revised budgets. The generated table
+*Lane port budgets*, which stands beside the constraints and in the
+hand-off, gives for every budget line its first and revised value, how far
+it moved and the worst context and margin in the last flat run. In flat-4
+the least late margin is 0.24 ns, on ``rst_n`` into ``u_lane2``, and the
+least early margin 0.13 ns, on the update outputs of ``u_lane2``. A new top
+should be checked the same way: flat timing of both levels at both corners
+(``scripts/flat_timing.tcl`` through ``make flat-timing``), then
+``make lane-budgets`` to renew the table. A budget that any context misses
+shows in the table as a miss. Such a budget can only be revised together
+with a new lane sign-off run against the changed constraints.
