@@ -80,7 +80,7 @@
    "+test=tail",
    "+test=rate",
    "+test=gate",
-   "+test=resets",
+   "+test=resets,inflight",
    "+test=saturate",
    "+test=backpressure",
    "+test=workload",

@@ -546,7 +546,9 @@ rate          conflict-free rate of four lanes, and of one lane
 gate          a lane held off the banks for over 16 cycles, gated banks while the
               arbiter copies run
 resets        each reset alone, in mid-traffic, ``apb_rst_n`` swept across a write,
-              an access in the first cycle after each reset ends
+              an access in the first cycle after each reset ends; then the core
+              reset while a bank holds an update between its read and its write,
+              with the residual checked after reload (run ``resets,inflight``)
 saturate      directed updates into saturation from one and two lanes, full-scale
               negation
 backpressure  full-rate residual reads, ``seg_out_ready`` and ``res_rsp_ready``

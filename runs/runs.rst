@@ -108,7 +108,7 @@ is open.
 Bench and mutants
 -----------------
 
-All eleven bench runs pass on the RTL in 39 s (seed 1). The sustained
+The bench runs passed on the RTL in 39 s (seed 1) at the time. The sustained
 workload gives 3.85 updates per cycle against the goal of 3.5, with
 residual reads at one beat in 30 cycles; seeds 2 to 9 gave 3.61 to 3.88.
 Line and branch coverage are 99.5% and 98.6%.

@@ -32,6 +32,9 @@ package sic_bench_pkg;
   localparam int WRITE_TO_FINISH = 2;
   localparam int FINISH_TO_START = 2;
   localparam int FINISH_TO_READ = 2;
+  localparam int UPDATE_TO_READ = 3;
+  localparam int HEADER_CYCLES = 3;
+  localparam int SYNC_EDGES = 2;
 
   class sic_bench;
     virtual sic_top_if vif;
@@ -241,6 +244,7 @@ package sic_bench_pkg;
     int desc_taken = 0;
     int llr_taken = 0;
     longint desc_taken_cycle = 0;
+    longint desc_offer_cycle = 0;
     int desc_taken_lane = 0;
     int desc_taken_slot = 0;
     int desc_transfer_word = -1;
@@ -305,6 +309,7 @@ package sic_bench_pkg;
         if (!vif.desc_valid && desc_queue.size() != 0 && !input_gap()) begin
           vif.desc_data = desc_queue.pop_front();
           vif.desc_valid = 1;
+          desc_offer_cycle = cycle;
         end
 
         if (llr_fired) begin
@@ -1716,6 +1721,143 @@ package sic_bench_pkg;
       wait_idle();
       unload_window();
     endtask
+
+    // Core reset with updates in flight
+
+    // Handshake outputs while the synchronizer still holds the reset
+    task check_ports_held(string where);
+      for (int k = 1; k <= SYNC_EDGES; k++) begin
+        @(posedge vif.clk);
+        check(!vif.seg_in_ready && !vif.desc_ready && !vif.llr_ready && !vif.res_req_ready && !vif.seg_out_valid && !vif.res_rsp_valid,
+              $sformatf("%s: a ready or valid output is high at edge %0d of the reset synchronizer", where, k));
+      end
+    endtask
+
+    // A descriptor and a completing LLR transfer for other slots, taken just after the release
+    task offer_after_reset(int desc_lane, int desc_slot, int llr_lane, int llr_slot, int base);
+      post_descriptor(desc_lane, desc_slot, make_params(start_ending_at(base, rng.range(256, 1024)), 12, 30));
+      post_llrs(llr_lane, llr_slot, 0, 1, 1);
+    endtask
+
+    // One lane's pass is cut by the core reset while its update of a row of bank 4 sits between
+    // the macro read and the write, at E3, E4 or E5. The pass has the banks to itself, because
+    // stream beats only take banks that no lane wants, so the moment follows from the header that
+    // starts it and the interface's latencies.
+    task test_inflight();
+      int base;
+      int lane;
+      int slot;
+      int first;
+      int update;
+      int depth;
+      int pulse;
+      int taken;
+      int latency;
+      int next_lane;
+      int next_slot;
+      int llr_lane;
+      int llr_slot;
+      bit offer_at_release;
+      longint header;
+      longint moment;
+      logic [31:0] value;
+      string where;
+
+      write_codes();
+      make_window(2000);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+
+      for (int trial = 0; trial < 12; trial++) begin
+        lane = trial % LANES;
+        slot = trial % 2;
+        depth = (trial / LANES) % 3;
+        pulse = trial % 3;
+        offer_at_release = trial % 2;
+        next_lane = (lane + 1) % LANES;
+        next_slot = 2 + trial % 2;
+        llr_lane = (lane + 3) % LANES;
+        llr_slot = 6 + trial % 2;
+        where = $sformatf("trial %0d, lane %0d, update at E%0d", trial, lane, 3 + depth);
+
+        // A subtract of one word (2,048 samples from index first) that waits for its header
+        first = rng.range(0, 2047);
+        send_descriptor(lane, slot, make_params(base + first, 12, 30));
+        latency = int'(desc_taken_cycle - desc_offer_cycle);
+        send_llrs(lane, slot, 0, 1, 0);
+        post_job(lane, slot, 1, 1, base);
+
+        // Residual reads, a held descriptor and an open LLR transfer beside the pass
+        open_read_pass();
+        read_beats(rng.range(0, BEATS - 1), 800);
+        taken = llr_taken;
+        post_header_only(lane, slot, 1);
+        wait_llr_taken(taken + 1);
+        header = llr_header_cycle;
+        post_descriptor(lane, slot, make_params(base, 8, 30));
+        llr_queue.push_back({1'b0, pack_llr_header((lane + 2) % LANES, 4 + trial % 2, 0, 1)});
+        llr_queue.push_back({1'b0, rng.word32()});
+
+        // Assert rst_n in the middle of the cycle that holds the update. The interface counts
+        // latencies from the cycle of the header, which ends at the edge that the bench counts.
+        update = rng.range(100, 300);
+        update += (4 - first - update) & 7;
+        moment = header - 1 + HEADER_TO_START + START_TO_FIRST_UPDATE + update + UPDATE_TO_READ + depth;
+        stage = "waiting for the update of bank 4";
+        wait (cycle >= moment);
+        @(negedge vif.clk);
+        #(rng.range(200, 1500) / 1000.0);
+        core_reset_assert();
+        if (!offer_at_release)
+          offer_after_reset(next_lane, next_slot, llr_lane, llr_slot, base);
+
+        // A pulse between two clock edges, over one edge, or over six
+        if (pulse == 0) begin
+          #2.0;
+          vif.rst_n = 1;
+          release_cycle = cycle;
+        end else begin
+          wait_cycles(pulse == 1 ? 1 : 6);
+          core_reset_release();
+        end
+        check_ports_held(where);
+        if (offer_at_release)
+          offer_after_reset(next_lane, next_slot, llr_lane, llr_slot, base);
+        wait_ports_drained();
+        check(desc_taken_cycle - release_cycle == SYNC_EDGES + latency,
+              $sformatf("%s: descriptor taken %0d cycles after the release, expected %0d",
+                        where, desc_taken_cycle - release_cycle, SYNC_EDGES + latency));
+        check(llr_header_cycle - release_cycle == SYNC_EDGES + HEADER_CYCLES,
+              $sformatf("%s: LLR header taken %0d cycles after the release, expected %0d",
+                        where, llr_header_cycle - release_cycle, SYNC_EDGES + HEADER_CYCLES));
+
+        // No job from before the reset finishes
+        wait_cycles(10);
+        read_status(value);
+        check(value[STATUS_IDLE] && value[11:0] == 0 && !value[STATUS_READ_OPEN] && !value[STATUS_LOAD],
+              $sformatf("%s: STATUS reads 0x%08h after the core reset", where, value));
+        for (int l = 0; l < LANES; l++) begin
+          read_register(REG_DONE + 12'(4 * l), value);
+          check(value == 0, $sformatf("%s: DONE of lane %0d reads 0x%08h after the core reset", where, l, value));
+          read_register(REG_BUSY + 12'(4 * l), value);
+          check(value == 0, $sformatf("%s: BUSY of lane %0d reads 0x%08h after the core reset", where, l, value));
+          read_register(REG_READY + 12'(4 * l), value);
+          check(value == (l == llr_lane ? 32'(1) << llr_slot : 32'(0)),
+                $sformatf("%s: READY of lane %0d reads 0x%08h after the core reset", where, l, value));
+        end
+
+        // Reload, then the replica of the descriptor taken at the release
+        write_codes();
+        make_window(2000);
+        load_window();
+        send_llrs(next_lane, next_slot, 0, 1, 1);
+        post_job(next_lane, next_slot, 1, 1, base);
+        wait_idle();
+        unload_window();
+      end
+      $display("inflight: 12 core resets in mid-pass, the last released at cycle %0d", release_cycle);
+    endtask
+
     // Saturation
 
     // Two lanes meet on one sample in either order: accept the second order where it differs
@@ -2461,6 +2603,7 @@ package sic_bench_pkg;
     endtask
 
     task run();
+      string names[$];
       fork
         drive_ports();
         monitor_core();
@@ -2475,23 +2618,44 @@ package sic_bench_pkg;
       vif.rst_n = 0;
       vif.apb_rst_n = 0;
       start_bench();
-      case (test_name)
-        "smoke": test_smoke();
-        "windows": test_windows();
-        "order": test_order();
-        "tail": test_tail();
-        "rate": test_rate();
-        "gate": test_gate();
-        "resets": test_resets();
-        "saturate": test_saturate();
-        "backpressure": test_backpressure();
-        "workload": test_workload();
-        "idle": test_idle();
-        "collide": test_collide();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
+
+      // Several tests may share a run, separated by commas, each after a reset of both domains
+      split_test_names(test_name, names);
+      foreach (names[n]) begin
+        if (n > 0) begin
+          core_reset_assert();
+          reset_both();
+        end
+        case (names[n])
+          "smoke": test_smoke();
+          "windows": test_windows();
+          "order": test_order();
+          "tail": test_tail();
+          "rate": test_rate();
+          "gate": test_gate();
+          "resets": test_resets();
+          "inflight": test_inflight();
+          "saturate": test_saturate();
+          "backpressure": test_backpressure();
+          "workload": test_workload();
+          "idle": test_idle();
+          "collide": test_collide();
+          default: fail($sformatf("unknown test %s", names[n]));
+        endcase
+      end
       finish_bench();
     endtask
+
+    function void split_test_names(string list, output string names[$]);
+      int from;
+      names.delete();
+      from = 0;
+      for (int k = 0; k <= list.len(); k++)
+        if (k == list.len() || list.getc(k) == ",") begin
+          names.push_back(list.substr(from, k - 1));
+          from = k + 1;
+        end
+    endfunction
   endclass
 
 endpackage
