@@ -34,8 +34,11 @@ proc eco_judge {round} {
 set failures [eco_judge 1]
 if {![llength $failures]} {
     puts "eco: nothing fails, the routed database is kept unchanged"
+    # A copy keeps the source's time to the second, which make would
+    # take as older than the routed database.
     file copy -force $results/route.odb $results/eco.odb
     file copy -force $results/route.def $results/eco.def
+    exec touch $results/eco.odb $results/eco.def
     stage_figures eco 1 1
     exit
 }
