@@ -345,11 +345,20 @@ FLAT_DIR := $(BUILD_DIR)/flat
 
 signoff: signoff-lane signoff-top flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from both whole runs.
+SIGNOFF_RECORD ?=
+
 signoff-lane: $(LANE_DIR)/final.gds $(LANE_VIEWS)/sic_lane.lef $(LANE_VIEWS)/sic_lane_slow.lib $(LANE_VIEWS)/sic_lane_fast.lib
-	$(SIGNOFF) run signoff/sic_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sic_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-top: $(TOP_DIR)/final.gds signoff-lane
-	$(SIGNOFF) run signoff/sic_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sic_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# The release bars at both levels, after make signoff; nothing may be open
+.PHONY: release
+release:
+	$(SIGNOFF) run signoff/sic_lane.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_lane
+	$(SIGNOFF) run signoff/sic_top.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_top
 
 # Both levels flat, each lane with its own parasitics, at both corners, and
 # the lanes' register clock as the top's flow estimates it from their view
