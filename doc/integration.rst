@@ -12,7 +12,7 @@ are specified in *Watzmann-SIC interface*, and the design behind them in
 
 ``make handoff`` collects the views into ``build/handoff`` from the
 signed-off build as it stands. The figures below come from the sign-off
-runs lane-signoff-4 and top-signoff-4, the flat run flat-4 and the make
+runs lane-signoff-6 and top-signoff-6, the flat run flat-6 and the make
 target named beside them. Figures marked *(est.)* are estimates.
 
 Outline and pins
@@ -25,13 +25,13 @@ block                 die (um)                core (um)               placed
 ``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
 ====================  ======================  ======================  ==============================
 
-Both sizes are from top-signoff-4 and lane-signoff-4. Inside the top, lanes
+Both sizes are from top-signoff-6 and lane-signoff-6. Inside the top, lanes
 0 and 1 stand in R0 on the north edge of the core, with their lower left
 corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
 mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
 
 Every signal pin of the top lies on the die edge. The counts and places
-below are those of the top-signoff-4 layout.
+below are those of the top-signoff-6 layout.
 
 =====  ======================================  ====  ==================  ==================================
 edge   ports                                   pins  layers              place along the edge (um)
@@ -151,38 +151,38 @@ between the two comes out of the port budgets.
    :header-rows: 1
 
    * - corner
-     - both levels, every register (flat-4)
-     - skew, both levels (flat-4)
-     - top's registers, mean (top-signoff-4)
-     - inside a lane from its pin, mean (lane-signoff-4)
-     - ``apb_clk``, mean (top-signoff-4)
+     - both levels, every register (flat-6)
+     - skew, both levels (flat-6)
+     - top's registers, mean (top-signoff-6)
+     - inside a lane from its pin, mean (lane-signoff-6)
+     - ``apb_clk``, mean (top-signoff-6)
    * - slow
-     - 2.45 to 2.80
-     - 0.36
-     - 2.41
+     - 2.43 to 2.69
+     - 0.27
+     - 2.37
      - 0.91
-     - 1.07
+     - 1.03
    * - typical
      - not run
      - not run
-     - 1.50
+     - 1.47
      - 0.58
-     - 0.64
+     - 0.62
    * - fast
-     - 0.99 to 1.15
-     - 0.17
-     - 0.98
+     - 0.98 to 1.09
+     - 0.11
+     - 0.96
      - 0.39
-     - 0.40
+     - 0.39
 
 All figures are in ns from the clock pin driven by ``sg13g2_buf_2``. The
 flat figures are the latest arrival with the 5% late derate, over the
 18,730 core clock registers of both levels, and each lane's registers have
-their mean at 2.53 to 2.59 ns (slow) and 1.02 to 1.06 ns (fast). The
+their mean at 2.53 to 2.58 ns (slow) and 1.02 to 1.07 ns (fast). The
 sign-off means lie midway between early and late arrival and count only
 the top's own registers, because the top's run times each lane by its
-abstract. The top's registers on port paths lie within 0.20 ns of that mean
-(top-signoff-4). The limits across both levels are 5.1 ns of insertion
+abstract. The top's registers on port paths lie within 0.16 ns of that mean
+(top-signoff-6). The limits across both levels are 5.1 ns of insertion
 and 0.8 ns of skew. Typical-corner flat timing was not run. The Liberty
 views of the top carry clock tree paths for the top's own registers only,
 so the chip should balance to this table rather than to the views.
@@ -202,10 +202,10 @@ which the TopMetal2 straps cross and join.
 
 The static IR drop limit is 3% per rail across the block, shared as 1%
 inside a lane and 2% in the top. Fed at ideal sources on its supply pins,
-the sustained workload at the typical corner drops 0.09% (1.13 mV) in the
-top, from its TopMetal2 straps (top-signoff-4), and 0.05% (0.61 mV) in a
-lane, from its TopMetal1 straps (lane-signoff-4).
-The block thus uses 0.15% (1.74 mV at 1.2 V) of the 3%, and the drop in the
+the sustained workload at the typical corner drops 0.12% (1.40 mV) in the
+top, from its TopMetal2 straps (top-signoff-6), and 0.05% (0.61 mV) in a
+lane, from its TopMetal1 straps (lane-signoff-6).
+The block thus uses 0.17% (2.01 mV at 1.2 V) of the 3%, and the drop in the
 chip's grid up to the straps adds to it.
 
 Scan
@@ -213,8 +213,8 @@ Scan
 
 Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
 own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
-lengths are those that the stitching reported for the top-signoff-4 and
-lane-signoff-4 layouts. ``make scan-top``, which shifts through all twelve
+lengths are those that the stitching reported for the top-signoff-6 and
+lane-signoff-6 layouts. ``make scan-top``, which shifts through all twelve
 on the routed netlists, passed on these layouts (*Runs*, section "Idle
 gates and closure of the top").
 
@@ -253,15 +253,15 @@ power, typical corner                    workload         idle
 =======================================  ===============  ========
 standard cells, top                      48.5             10.8
 standard cells, each lane                20.9             0.004
-standard cells, block                    132.3            10.8
+standard cells, block                    132.2            10.8
 residual banks (SRAM)                    18.1             0.02
 block in all                             150.4            10.8
 =======================================  ===============  ========
 
 The figures are in mW, from the sign-off power check on the sustained
-workload and on the idle bench run of the top-signoff-4 and lane-signoff-4
+workload and on the idle bench run of the top-signoff-6 and lane-signoff-6
 layouts (``make power-runs``). Idle standard-cell power is 8.2% of full
-load (10.8 of 132.3 mW, ``make idle-ratio``), against the limit of 15%. The
+load (10.8 of 132.2 mW, ``make idle-ratio``), against the limit of 15%. The
 bank figures are the top's macro power less the four lanes, which the top's
 run counts at their own run's 20.9 mW each. Activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -282,31 +282,31 @@ and the commit.
      - made by
    * - ``sic_top``
      - ``sic_top.gds`` with the lanes merged, ``sic_top.v``
-     - ``make gds-top``, signed off in top-signoff-4
+     - ``make gds-top``, signed off in top-signoff-6
    * - ``sic_top``
      - ``sic_top.lef``, ``sic_top_*.lib`` at three corners
      - ``make views-top``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
-     - top-signoff-4
+     - top-signoff-6
    * - ``sic_top``
      - ``sic_top_func.sdc``, ``sic_top_shift.sdc``
      - the project's constraints
    * - ``sic_lane``
      - ``sic_lane.gds``, ``sic_lane.v``
-     - ``make gds-lane``, signed off in lane-signoff-4
+     - ``make gds-lane``, signed off in lane-signoff-6
    * - ``sic_lane``
      - ``sic_lane.lef``, ``sic_lane_*.lib`` at three corners
      - ``make views-lane``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
-     - lane-signoff-4
+     - lane-signoff-6
    * - ``sic_lane``
      - ``sic_lane_func.sdc``, ``sic_lane_shift.sdc``, ``sic_lane_budgets.rst``
      - the project's constraints, and ``scripts/lane_budgets.py``
    * - ``figures``
      - ``flat_*.figures``, ``flat_*_budgets.tsv``
-     - ``make flat-timing`` (flat-4)
+     - ``make flat-timing`` (flat-6)
    * - ``figures``
      - ``power_runs.txt``, ``idle_ratio.txt``
      - ``make power-runs``, ``make idle-ratio``
@@ -325,11 +325,11 @@ capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off reports setup
 and hold at all three corners, and the targets hold at the slow corner for
 setup and at the slow and fast corners for hold.
 
-The top's sign-off timing (setup +0.337 ns, hold +0.102 ns in top-signoff-4)
+The top's sign-off timing (setup +0.206 ns, hold +0.100 ns in top-signoff-6)
 times each lane by its Liberty abstract, so it is an estimate *(est.)*, and
 the same holds for any chip timing through the views. Flat timing times
-both levels from their netlists and parasitics and gives setup +0.273 ns
-(slow) and hold +0.069 ns (fast) (flat-4). No figure here rests on a
+both levels from their netlists and parasitics and gives setup +0.088 ns
+(slow) and hold +0.069 ns (fast) (flat-6). No figure here rests on a
 typical-only SRAM model, because both SRAM macros have slow, typical and
 fast views in the PDK. Power and IR drop are at the typical corner only.
 
@@ -349,7 +349,7 @@ The new top must do what ``sic_top`` does around it:
 * drive ``clk`` with a gated core clock whose branch is balanced so that the
   top's registers at the lane's ports are clocked at the lane's mean register
   arrival, which lies 0.91, 0.58 and 0.39 ns inside the lane's clock pin at
-  slow, typical and fast (lane-signoff-4);
+  slow, typical and fast (lane-signoff-6);
 * drive ``rst_n`` from its own synchronized core reset, as the lane has no
   synchronizer;
 * meet every lane port's budget in every placed context, late at the slow
@@ -363,11 +363,11 @@ The new top must do what ``sic_top`` does around it:
 The lane's constraint set holds the revised budgets. The generated table
 *Lane port budgets*, which stands beside the constraints and in the
 hand-off, gives for every budget line its first and revised value, how far
-it moved and the worst context and margin in the last flat run. In flat-4
-the least late margin is 0.24 ns, on ``rst_n`` into ``u_lane2``, and the
-least early margin 0.13 ns, on the update outputs of ``u_lane2``. A new top
+it moved and the worst context and margin in the last flat run. In flat-6
+the least late margin is 0.29 ns, on ``upd_i`` out of ``u_lane2``, and the
+least early margin 0.14 ns, on ``pass_end`` out of ``u_lane3``. A new top
 should be checked the same way: flat timing of both levels at both corners
 (``scripts/flat_timing.tcl`` through ``make flat-timing``), then
 ``make lane-budgets`` to renew the table. A budget that any context misses
-shows in the table as a miss. Such a budget can only be revised together
+shows in the table as a miss, and ``make flat-timing`` then fails. Such a budget can only be revised together
 with a new lane sign-off run against the changed constraints.

@@ -483,25 +483,26 @@ Budgets
 ==================  =============================================  ========================================
 item                budget                                         measured
 ==================  =============================================  ========================================
-cells               15,000 per lane at ``DESC_ENTRIES`` = 14,      15,093 per lane (synth-14), 25,247 in
-                    25,000 in the top (first estimate 13,000),     the top, 85,619 in all, without buffers
+cells               15,000 per lane at ``DESC_ENTRIES`` = 14,      15,091 per lane, 25,355 in the top,
+                    25,000 in the top (first estimate 13,000),     85,719 in all, without buffers
                     about 85,000 in all (first estimate 73,000)
 ``DESC_ENTRIES``    set once by the first synthesis, 8 to 24       14 (synth-16, synth-14)
 outline             frozen at RTL freeze: lane at most 830,000     lane 828,401 um\ :sup:`2`, top 6,941,902
-                    um\ :sup:`2`, top at most 6,950,000            um\ :sup:`2` (lane-signoff-4,
-                    um\ :sup:`2`                                   top-signoff-4)
-setup               8.68 ns less 0.26 ns, 5% OCV on cells and      lane +1.77 ns routed (lane-route-1), top
-                    nets                                           +0.26 ns placed, -2.9 ns at a trial route
-hold                0.05 ns uncertainty                            lane +0.10 ns routed (lane-route-1)
-insertion, skew     at most 5.1 ns and 0.8 ns across both levels   lane alone 0.89 ns and 0.05 ns
-                                                                   (lane-route-1)
+                    um\ :sup:`2`, top at most 6,950,000            um\ :sup:`2` (lane-signoff-6,
+                    um\ :sup:`2`                                   top-signoff-6)
+setup               8.68 ns less 0.26 ns, 5% OCV on cells and      lane +0.335 ns (lane-signoff-6), top
+                    nets                                           +0.206 ns (top-signoff-6), flat +0.088 ns
+                                                                   (flat-6)
+hold                0.05 ns uncertainty                            lane +0.083 ns, top +0.100 ns, flat
+                                                                   +0.069 ns (same runs)
+insertion, skew     at most 5.1 ns and 0.8 ns across both levels   2.69 ns and 0.27 ns (flat-6)
 latency             at most 7 cycles from lane output register     6 (latency check on the RTL)
                     to bank write
 throughput          4.0 updates per cycle without conflicts, 1.0   3.96 and 0.99, 3.85 on the workload
                     for one lane, at least 3.5 on the sustained    (bench-1, seed 1)
                     workload
-idle power          standard-cell power with no packet scheduled   lane alone 0.005 of 21.16 mW
-                    at most 15% of the sustained workload's        (lane-route-1), 14% in all *(est.)*
+idle power          standard-cell power with no packet scheduled   8.2%, 10.8 of 132.2 mW (power runs of
+                    at most 15% of the sustained workload's        the flat-6 layouts)
 ==================  =============================================  ========================================
 
 The timing limits hold at the slow corner (1.08 V, 125 C), and hold also at
