@@ -30,6 +30,15 @@ lane-signoff-4         sic_lane  sign-off   +0.34   0       +0.08  0         0  
 top-signoff-3          sic_top   sign-off   +0.34   0       +0.10  0         0    727,284  `Idle gates and closure of the top`_
 top-signoff-4          sic_top   sign-off   +0.34   0       +0.10  0         0    727,284  `Idle gates and closure of the top`_
 flat-4                 both      flat       +0.27   --      +0.07  --        --   --       `Idle gates and closure of the top`_
+lane-signoff-5         sic_lane  sign-off   +0.34   0       +0.08  0         0    355,481  `Closure at RTL freeze`_
+top-signoff-5          sic_top   sign-off   +0.21   0       +0.10  0         0    724,958  `Closure at RTL freeze`_
+flat-5                 both      flat       +0.09   --      +0.07  --        --   --       `Closure at RTL freeze`_
+eco-trial-1            sic_top   slack      +0.34   0       +0.10  --        --   --       `Closure at RTL freeze`_
+lane-signoff-6         sic_lane  sign-off   +0.34   0       +0.08  0         0    355,481  `Closure at RTL freeze`_
+top-signoff-6          sic_top   sign-off   +0.21   0       +0.10  0         0    724,958  `Closure at RTL freeze`_
+flat-6                 both      flat       +0.09   --      +0.07  --        --   --       `Closure at RTL freeze`_
+lane-release-1         sic_lane  release    +0.34   0       +0.08  0         0    355,481  `Closure at RTL freeze`_
+top-release-1          sic_top   release    +0.21   0       +0.10  0         0    724,958  `Closure at RTL freeze`_
 =====================  ========  =========  ======  ======  =====  ========  ===  =======  ==============================
 
 The lane rows come from commit ded4b1b. Lane slack after routing is the
@@ -389,3 +398,161 @@ Left as they are, and why:
   about 0.2 ns early, so 0.25 ns is added there. Flat timing stays the check.
 * The bench's new latency checks are exact equalities on the figures that
   the interface states. A change of pipeline depth has to change both.
+
+Closure at RTL freeze
+---------------------
+
+The limits were taken again at RTL freeze. The planned sizes are now
+15,000 cells for the lane and 25,000 for the top, which the size check
+allows 1.5 times, and both outlines are frozen as goals (lane at most
+830,000 um2, top at most 6,950,000 um2). The lane synthesizes to 15,091
+logic cells and the top to 25,355, and the die areas are 828,401 and
+6,941,902 um2, so the two rows that ``signoff/pending`` held for the old
+sizes came out.
+
+ECO stage
+~~~~~~~~~
+
+Each level now has an ECO stage between routing and finishing
+(``flow/LEVEL/eco.tcl``). It opens the routed database, extracts it, reads
+each corner's wires at sign-off's capacitance scale and judges setup, hold,
+slew and load against the stage's targets (0.1 ns and 0.05 ns in hand). At
+the top it also holds the lane ports to their budgets and checks that no
+lane's registers come more than half a buffer before the top's. Where
+nothing fails, the routed database is kept as it is. Otherwise up to three
+rounds repair on the extracted wires, the router finishes the nets that
+each round touched, and the stage fills the rows again. The top's repair on
+extracted wires moved here from the routing stage, and the procedures that
+both stages share went to ``flow/sic_top/repair.tcl``.
+
+The lane's ECO finds nothing failing (flow extraction: setup +0.183 ns,
+hold +0.073 ns, limits met) and keeps the routed lane, so the lane is the
+same as before. At the top the stage starts from what detailed routing
+leaves and takes three rounds:
+
+=====  ===========  ==========  ======  ===========
+round  setup        hold        limits  early lanes
+=====  ===========  ==========  ======  ===========
+start  -0.602 ns    +0.066 ns   broken  4
+1      -0.047 ns    +0.092 ns   met     0
+2      +0.081 ns    +0.097 ns   met     0
+3      +0.147 ns    +0.097 ns   met     0
+=====  ===========  ==========  ======  ===========
+
+To tell the move from the change of allowance below, the top was also
+routed with the new stage and the old 0.25 ns allowance (eco-trial-1). Its
+routing stage gave the same figures as before to the picosecond, and
+sign-off timing of its final database (``--only slack,electrical``) gave
+setup +0.339 ns and hold +0.102 ns, against +0.337 ns and +0.102 ns in
+top-signoff-4. Moving the repair into its own stage kept the layout's
+timing.
+
+Lane output allowance
+~~~~~~~~~~~~~~~~~~~~~
+
+The route and ECO stages hold a lane output's budget from the lane's
+register clock as the view estimates it (clock pin arrival plus the view's
+insertion delay), with an allowance for how much later flat timing finds
+the registers. It was 0.25 ns on an early estimate. A script now measures
+it on every build (``scripts/lane_clock_views.tcl``, in ``make
+flat-timing``). On the flat-4 layouts flat timing found the registers 0.157
+to 0.161 ns later than the view's estimate, in all four lanes, and the
+allowance is now 0.16 ns. On the rebuilt layouts (flat-5) the offset is
+0.158 to 0.164 ns (``runs/flat/lane_clocks.tsv``).
+
+With the tighter allowance the output budgets are held 0.09 ns harder.
+The least budget margin in flat timing rose from 0.24 ns (``rst_n`` into
+lane 2) to 0.29 ns (``upd_i`` out of lane 2), and skew across both levels
+fell from 0.36 to 0.27 ns. The worst setup path of the top moved to a scan
+data input in functional mode, ``scan_in[4]`` to the first flop of lane
+0's chain through its three hold delay cells: +0.206 ns at sign-off, where
+top-signoff-4 had +0.337 ns on a segment stream path, and +0.088 ns in
+flat timing (flat-4: +0.273 ns). The path sits above the repair margin of
+0.15 ns in the flow's view, so no round touched it. Flat timing reads it
+0.12 ns later than sign-off because its port reference is the mean clock
+of both levels, which the lanes' registers move later. It is the worst
+path left, and it is listed below.
+
+The control survivor
+~~~~~~~~~~~~~~~~~~~~
+
+The bench's reset run now also asserts the core reset while bank 4 holds an
+update between its read and its write (run ``resets,inflight``): twelve
+trials over four lanes, three pipeline stages (E3, E4, E5) and three reset
+widths (between two edges, over one edge, over six), with residual reads, a
+held descriptor and an open LLR transfer running. After each reset it
+checks the handshake outputs low through the reset and the synchronizer, a
+descriptor and an LLR header taken exactly five cycles after release when
+offered in the first cycle after it, STATUS, DONE, BUSY and READY, and
+every unload sample against the reference model once the window is loaded
+again. The run fails with a DONE register left out of reset and with a
+reset synchronizer that releases after one edge (scratch copies, in the
+simulator).
+
+Bank 4's ``s3_valid`` without its reset still passes it, and the mutant
+run gives 19 of 20 again. No port can see that mutant. The bank's reset is
+the output of the core reset synchronizer, which asserts at once and
+releases only on the second rising edge of ``clk`` after ``rst_n`` rises,
+so every core reset holds the bank in reset across at least one edge. That
+edge reaches E3, because ``s3_valid`` is a term of the bank clock gate's
+enable. On it ``s3_valid`` loads ``req_valid``, which its own reset holds
+low, while ``s4_valid`` and the E5 flags stay low by theirs, so the
+operation goes no further and the flag is low at release, as in the
+design. The other E3 registers have no reset in either version. Only with
+``scan_mode`` high, where the synchronizer passes the port's reset, could a
+pulse between two edges leave the flag set, and functional runs hold
+``scan_mode`` low.
+
+Clean rebuild and release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran twice from clean clones with an empty home folder:
+on commit 8ed9d0b, which brought the ECO stage and the new allowance
+(lane-signoff-5, top-signoff-5, flat-5, 46 minutes), and on commit
+b147532, with everything since (lane-signoff-6, top-signoff-6, flat-6, 45
+minutes, with ``SIGNOFF_RECORD=--record``). Both built the same netlists
+and gave the same figures. The second renewed ``runs/signoff.csv``
+(verdict lines in ``runs/sic_lane_signoff.txt`` and
+``runs/sic_top_signoff.txt``). Its hand-off stopped once, as it should:
+the committed lane budget table was still that of flat-4. The table was
+renewed from flat-6 (``make lane-budgets``) and ``make handoff`` then
+passed.
+
+==============================  ===============  ===============
+figure                          top-signoff-4    top-signoff-6
+==============================  ===============  ===============
+setup slack, slow               +0.337 ns        +0.206 ns
+hold slack, fast                +0.102 ns        +0.100 ns
+clock insertion, skew (top)     2.41, 0.34 ns    2.37, 0.26 ns
+static IR drop                  0.094%           0.117%
+placed cells                    43,471           43,426
+standard-cell power, workload   48.5 mW          48.5 mW
+idle ratio, with four lanes     8.2%             8.2%
+mutants, all and control        30/30, 19/20     30/30, 19/20
+flat setup, slow                +0.273 ns        +0.088 ns
+flat hold, fast                 +0.069 ns        +0.069 ns
+flat insertion, skew            2.80, 0.36 ns    2.69, 0.27 ns
+least lane budget margin        0.24 ns          0.29 ns
+==============================  ===============  ===============
+
+The lane is unchanged (setup +0.335 ns, hold +0.083 ns, IR drop 0.051%,
+20.9 mW). Every own check and its bad input passed: reset and latency on
+the RTL, lane and top scan shift, the reset check on the routed netlists,
+the idle ratio (8.18%) and the new lane budget table with its late input.
+
+Sign-off with the release bars (``make release``) then ran at both levels on
+the same build, where nothing may be open: SIGNOFF PASS for the lane (29
+checks, lane-release-1) and the top (30 checks, top-release-1), verdict
+lines in ``runs/sic_lane_release.txt`` and ``runs/sic_top_release.txt``.
+Their lock check had no locked folder beside the clone to compare;
+``signoff lock`` passes in the working tree. The CI run (``.ci/run``) from a
+clean clone of commit 6f3c0a5 with an empty home folder passed in 9m49s.
+
+Left as they are, and why:
+
+* The worst setup path of the top is the scan data input in functional
+  mode described above (+0.206 ns at sign-off, +0.088 ns flat).
+* The control survivor above, which no port can see.
+* The in-flight reset trials take their moment from port timing and the
+  interface's latencies, and cannot tell by themselves that they hit the
+  stage they aim at.

@@ -2,7 +2,7 @@ Flat timing figures
 ===================
 
 The files here are written by ``scripts/flat_timing.tcl`` through ``make
-flat-timing`` and copied from ``build/flat/`` for run flat-4:
+flat-timing`` and copied from ``build/flat/`` for run flat-6:
 ``*.figures`` hold the slack, clock and boundary figures at each corner,
 and ``*_budgets.tsv`` the delay that each lane port sees in each of the
 four placed contexts, measured from that lane's mean register clock
@@ -13,4 +13,5 @@ through ``make flat-timing``. For each lane it gives the register clock
 arrival that the top's routing and ECO stages estimate from the lane's view
 (clock pin arrival plus the view's insertion delay, on sign-off's slow
 parasitics of the top) against flat timing's mean at the slow corner. The
-copy here was made on the layouts of flat-4, after that run.
+lane budget table that the same target writes is committed as
+``constraints/sic_lane_budgets.rst``.
