@@ -1,73 +1,21 @@
 # sic_lane ECO: repair on the extracted routes of the routed lane
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/lib/eco.tcl
 
 set clock_tree_built 1
 stage_open route
-set scenes [concat {*}[lmap {mode sdc} $modes { lmap corner $corners { string cat ${mode}_$corner } }]]
 
-# What still fails
-# Each corner reads the extracted wires at its own capacitance, as sign-off
-# does. The stage's targets keep 0.1 ns of setup and 0.05 ns of hold in
-# hand, because the flow's extraction and sign-off's differ by a few tens of
-# picoseconds.
-proc eco_judge {round} {
-    global results scenes kit_platform
-    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-    write_spef $results/eco_extracted.spef
-    stage_read_parasitics $results/eco_extracted.spef
-    set setup [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -max -scene $scene }]]
-    set hold [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -min -scene $scene }]]
+proc lane_failures {} {
     with_output_to_variable limits {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
-    set broken [regexp VIOLATED $limits]
-    set failures {}
-    if {$setup < 0.1} { lappend failures [format "setup %.3f ns" $setup] }
-    if {$hold < 0.05} { lappend failures [format "hold %.3f ns" $hold] }
-    if {$broken} { lappend failures "slew or load limits" }
-    puts [format "eco: extracted before round %d, setup %.3f ns, hold %.3f ns, limits %s" \
-              $round $setup $hold [expr {$broken ? "broken" : "met"}]]
-    return $failures
+    if {[regexp VIOLATED $limits]} { return [list "slew or load limits"] }
+    return {}
 }
 
-set failures [eco_judge 1]
-if {![llength $failures]} {
-    puts "eco: nothing fails, the routed database is kept unchanged"
-    # A copy keeps the source's time to the second, which make would
-    # take as older than the routed database.
-    file copy -force $results/route.odb $results/eco.odb
-    file copy -force $results/route.def $results/eco.def
-    exec touch $results/eco.odb $results/eco.def
-    stage_figures eco 1 1
-    exit
-}
-puts "eco: to repair: [join $failures {; }]"
-
-# Repair on extracted routes
-# The router finishes the nets that each round touched, up to three rounds.
-remove_fillers
-for {set round 1} {$round <= 3} {incr round} {
-    global_route -start_incremental
+proc lane_edits {round} {
     repair_design
-    repair_timing -setup -skip_pin_swap -setup_margin 0.15
-    repair_timing -hold -hold_margin 0.05
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-        -output_drc $reports/eco_drc.rpt
-    set failures [eco_judge [expr {$round + 1}]]
-    if {![llength $failures]} break
 }
-if {[llength $failures]} {
-    puts "eco: left after three rounds: [join $failures {; }]"
-}
-check_antennas -report_file $reports/eco_antennas.rpt
 
-# Fill
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
-stage_figures eco 1 1
-stage_save eco
+eco_stage {} lane_failures lane_edits
