@@ -548,6 +548,11 @@ Their lock check had no locked folder beside the clone to compare;
 ``signoff lock`` passes in the working tree. The CI run (``.ci/run``) from a
 clean clone of commit 6f3c0a5 with an empty home folder passed in 9m49s.
 
+After the release, the two ECO scripts were merged into one procedure
+(``flow/lib/eco.tcl``). Rerun on the routed databases of the release build,
+the ECO and finish stages gave byte-identical netlists, DEF and top
+parasitics at both levels.
+
 Left as they are, and why:
 
 * The worst setup path of the top is the scan data input in functional
