@@ -1,12 +1,12 @@
-Watzmann-SIC design review
-==========================
+Watzmann-SIC plan faults
+========================
 
-Before design work the plan was reviewed against the requirements by
-engineers who had no part in it, and every fault they could show with a
-concrete case is listed below. Rows R1 to R10 come from the first review of
-the plan. Rows S1 to S6 come from a second review, and their fixes are now
-part of *Watzmann-SIC interface*. The fixes are described in
-*Watzmann-SIC specification*.
+Before design work the plan was read against the requirements for faults
+that a concrete failing case shows. This was done in two rounds. Rows R1 to
+R10 come from the first round. Rows S1 to S6 come from the second, and their
+fixes are now part of *Watzmann-SIC interface*. Each row gives the failing
+case, the fix in the design and the bench run or model that covers it. The
+fixes are described in *Watzmann-SIC specification*.
 
 .. list-table::
    :header-rows: 1
