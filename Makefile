@@ -97,7 +97,7 @@ $(LANE_VIEWS)/sic_lane_slow.lib $(LANE_VIEWS)/sic_lane_fast.lib: $(LANE_VIEWS)/s
 	export VIEW_CORNER=$*; $(call layout,$(LANE_DIR),$<,views_$*)
 
 # The abstract is the same at every corner and comes with the typical view
-$(LANE_VIEWS)/sic_lane_typ.lib $(LANE_VIEWS)/sic_lane.lef &: flow/sic_lane/views.tcl $(LANE_DIR)/final.gds $(LANE_FLOW)
+$(LANE_VIEWS)/sic_lane_typ.lib $(LANE_VIEWS)/sic_lane_abstract.lef &: flow/sic_lane/views.tcl $(LANE_DIR)/final.gds $(LANE_FLOW)
 	export VIEW_CORNER=typ; $(call layout,$(LANE_DIR),$<,views_typ)
 
 # Top level
@@ -343,7 +343,7 @@ SIGNOFF_TOP := $(SIGNOFF_DIR)/sic_top
 FLAT_DIR := $(BUILD_DIR)/flat
 .PHONY: signoff signoff-lane signoff-top flat-timing test-flat-budgets handoff
 
-signoff: signoff-lane signoff-top flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed
+signoff: signoff-lane signoff-top flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-antenna-lef lane-pin-antennas
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from both whole runs.
 SIGNOFF_RECORD ?=
@@ -360,19 +360,19 @@ release:
 	$(SIGNOFF) run signoff/sic_lane.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_lane
 	$(SIGNOFF) run signoff/sic_top.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_top
 
-# Both levels flat, each lane with its own parasitics, at both corners, and
+# Both levels flat, each lane with its own parasitics, at every corner, and
 # the lanes' register clock as the top's flow estimates it from their view
 flat-timing:
 	mkdir -p $(FLAT_DIR)
-	for corner in slow fast; do \
-		case $$corner in slow) spef=slow_1p08V_125C ;; fast) spef=fast_1p32V_m40C ;; esac; \
+	for corner in slow typ fast; do \
+		spef=$$(case $$corner in slow) echo slow_1p08V_125C ;; typ) echo typ_1p20V_25C ;; fast) echo fast_1p32V_m40C ;; esac); \
 		CORNER=$$corner MODE=func LANE_NETLIST=$(LANE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
 		LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$$spef.spef TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
 		REPORT=$(FLAT_DIR)/$$corner.figures PATHS=$(FLAT_DIR)/$$corner.paths BUDGETS=$(FLAT_DIR)/$$corner.budgets.tsv \
 		$(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
 		grep -q setup_slack_ns $(FLAT_DIR)/$$corner.figures || exit 1; \
 	done
-	cat $(FLAT_DIR)/slow.figures $(FLAT_DIR)/fast.figures
+	cat $(FLAT_DIR)/slow.figures $(FLAT_DIR)/typ.figures $(FLAT_DIR)/fast.figures
 	LANE_VIEWS=$(LANE_VIEWS) TOP_DB=$(TOP_DIR)/final.odb TOP_SPEF=$(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef \
 	FLAT_FIGURES=$(FLAT_DIR)/slow.figures TABLE=$(FLAT_DIR)/lane_clocks.tsv \
 	RESULTS_DIR=$(FLAT_DIR)/lane_clocks REPORTS_DIR=$(FLAT_DIR)/lane_clocks \
@@ -389,6 +389,41 @@ test-flat-budgets:
 		--early $(FLAT_DIR)/fast.budgets.tsv --out $(FLAT_DIR)/lane_budgets_bad.rst 2> $(FLAT_DIR)/lane_budgets_bad.log
 	grep "1 budget lines missed" $(FLAT_DIR)/lane_budgets_bad.log
 	grep -E '^``rst_n``.* 9\.00 +u_lane1 +-[0-9.]+ miss' $(FLAT_DIR)/lane_budgets_bad.rst
+
+# What the antenna checker sees at the lanes' pins in the routed top, which
+# reads the lane abstract with its antenna values
+.PHONY: lane-pin-antennas
+lane-pin-antennas: $(TOP_DIR)/final.gds
+	mkdir -p $(CHECKS_DIR)
+	TOP_DB=$(TOP_DIR)/final.odb REPORT=$(CHECKS_DIR)/top_antennas_verbose.rpt $(PNR) scripts/lane_pin_antennas.tcl \
+		> $(CHECKS_DIR)/lane_pin_antennas.log 2>&1 || { tail -20 $(CHECKS_DIR)/lane_pin_antennas.log; exit 1; }
+	python3 scripts/lane_pin_antennas.py $(CHECKS_DIR)/top_antennas_verbose.rpt sic_lane | tee $(CHECKS_DIR)/lane_pin_antennas.txt
+	rm $(CHECKS_DIR)/top_antennas_verbose.rpt
+
+# Worst paths for the run record
+#
+# For each level and mode the worst setup path at the slow corner and the
+# worst hold path at the fast corner, as sign-off reported them, the top's
+# worst functional path beside its scan data paths, and the worst paths of
+# flat timing at each corner. PATH_SOURCE names the runs in the header.
+.PHONY: path-excerpts
+PATH_SOURCE ?= the last make signoff in $(BUILD_DIR)
+SLOW_SPEF_CORNER := slow_1p08V_125C
+FAST_SPEF_CORNER := fast_1p32V_m40C
+signoff_paths = $(foreach level,sic_lane sic_top,$(foreach mode,func shift,\
+	--excerpt "$(level) $(mode), setup at slow" $(SIGNOFF_DIR)/$(level)/timing/$(mode)/$(SLOW_SPEF_CORNER)/setup.rpt max - \
+	--excerpt "$(level) $(mode), hold at fast" $(SIGNOFF_DIR)/$(level)/timing/$(mode)/$(FAST_SPEF_CORNER)/hold.rpt min -))
+
+path-excerpts:
+	python3 scripts/path_excerpts.py --source "$(PATH_SOURCE)" $(signoff_paths) \
+		--excerpt "sic_top func, setup at slow, worst path not from a scan data input" \
+			$(SIGNOFF_TOP)/timing/func/$(SLOW_SPEF_CORNER)/setup.rpt max '^scan_in' \
+		$(foreach corner,slow typ fast,--excerpt "flat, setup at $(corner)" $(FLAT_DIR)/$(corner).paths max - \
+			--excerpt "flat, hold at $(corner)" $(FLAT_DIR)/$(corner).paths min -) \
+		--excerpt "flat, setup at slow, worst path not from a scan data input" $(FLAT_DIR)/slow.paths max '^scan_in' \
+		> runs/worst_paths.txt.new
+	mv runs/worst_paths.txt.new runs/worst_paths.txt
+	grep -E '^(==|   from)' runs/worst_paths.txt
 
 # Views for chip integration
 #
@@ -437,8 +472,50 @@ $(TOP_VIEWS)/sic_top_slow.lib $(TOP_VIEWS)/sic_top_fast.lib: $(TOP_VIEWS)/sic_to
 	$(call top_view,$*)
 
 # The abstract is the same at every corner and comes with the typical view
-$(TOP_VIEWS)/sic_top_typ.lib $(TOP_VIEWS)/sic_top.lef &: $(TOP_VIEW_INPUTS)
+$(TOP_VIEWS)/sic_top_typ.lib $(TOP_VIEWS)/sic_top_abstract.lef &: $(TOP_VIEW_INPUTS)
 	$(call top_view,typ)
+
+# Antenna values of the abstracts
+#
+# The layout tool writes each abstract as DESIGN_abstract.lef, with antenna
+# values that leave out most of a pin's routed metal. scripts/antenna_lef.py
+# sums each signal pin's whole routed net from the level's DEF and the LEFs of
+# its masters. The top reads the lane abstract that the lane's rule wrote,
+# which is left out of its inputs for the same reason as in the views above.
+.PHONY: test-antenna-lef
+
+KIT_CELL_LEF := $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+ANTENNA_LEFS := $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_CELL_LEF) \
+	$(addprefix $(KIT_REFS)/sg13g2_sram/lef/,RM_IHPSG13_1P_256x32_c2_bm_bist.lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
+
+# $(call antenna_lef,ABSTRACT,DEF,LEFS,LEF) writes LEF and its table LEF_antenna.tsv
+antenna_lef = python3 scripts/antenna_lef.py --abstract $(1) --def $(2) $(addprefix --lef ,$(3)) \
+	--out $(4) --table $(basename $(4))_antenna.tsv
+
+$(LANE_VIEWS)/sic_lane.lef: $(LANE_VIEWS)/sic_lane_abstract.lef scripts/antenna_lef.py
+	$(call antenna_lef,$<,$(LANE_DIR)/final.def,$(ANTENNA_LEFS),$@)
+
+# desc_data[0] carries no field, so nothing in the top reads its pin.
+$(TOP_VIEWS)/sic_top.lef: $(TOP_VIEWS)/sic_top_abstract.lef scripts/antenna_lef.py
+	$(call antenna_lef,$<,$(TOP_DIR)/final.def,$(ANTENNA_LEFS) $(LANE_VIEWS)/sic_lane.lef,$@) --unloaded 'desc_data[0]'
+
+# The lane's sums from a copy of the cell LEF without the gate area of
+# sg13g2_buf_1, and from a copy of the DEF without the net of desc_wvalid,
+# must fail on the pins that they leave without a value.
+ANTENNA_TESTS := $(LANE_DIR)/tests/antenna
+
+test-antenna-lef: $(LANE_VIEWS)/sic_lane_abstract.lef
+	rm -rf $(ANTENNA_TESTS) && mkdir -p $(ANTENNA_TESTS)
+	sed '/^MACRO sg13g2_buf_1$$/,/^END sg13g2_buf_1$$/{/ANTENNAGATEAREA/d}' $(KIT_CELL_LEF) > $(ANTENNA_TESTS)/cells_no_buf_1_gate.lef
+	! $(call antenna_lef,$<,$(LANE_DIR)/final.def,$(subst $(KIT_CELL_LEF),$(ANTENNA_TESTS)/cells_no_buf_1_gate.lef,$(ANTENNA_LEFS)),$(ANTENNA_TESTS)/no_buf_1_gate.lef) \
+		2> $(ANTENNA_TESTS)/no_buf_1_gate.log
+	grep -E 'FAIL: pin desc_wvalid: net desc_wvalid reaches [^ ]+/A, and sg13g2_buf_1 A has no antenna area' $(ANTENNA_TESTS)/no_buf_1_gate.log
+	tail -1 $(ANTENNA_TESTS)/no_buf_1_gate.log
+	sed '/^    - desc_wvalid (/,/;$$/d' $(LANE_DIR)/final.def > $(ANTENNA_TESTS)/no_desc_wvalid.def
+	! $(call antenna_lef,$<,$(ANTENNA_TESTS)/no_desc_wvalid.def,$(ANTENNA_LEFS),$(ANTENNA_TESTS)/no_desc_wvalid.lef) \
+		2> $(ANTENNA_TESTS)/no_desc_wvalid.log
+	grep -Fx 'antenna_lef: FAIL: pin desc_wvalid: no net in the DEF' $(ANTENNA_TESTS)/no_desc_wvalid.log
+	test ! -e $(ANTENNA_TESTS)/no_buf_1_gate.lef && test ! -e $(ANTENNA_TESTS)/no_desc_wvalid.lef
 
 # The committed lane budget table, renewed from the last flat run
 lane-budgets:
@@ -449,7 +526,8 @@ handoff: views-top
 	mkdir -p $(HANDOFF_DIR)/figures
 # Lane partition
 	@$(call deliver,$(LANE_DIR)/final.gds,sic_lane/sic_lane.gds,lane layout (make gds-lane))
-	@$(call deliver,$(LANE_VIEWS)/sic_lane.lef,sic_lane/sic_lane.lef,lane abstract (make views-lane))
+	@$(call deliver,$(LANE_VIEWS)/sic_lane.lef,sic_lane/sic_lane.lef,lane abstract with antenna values (make views-lane))
+	@$(call deliver,$(LANE_VIEWS)/sic_lane_antenna.tsv,sic_lane/sic_lane_antenna.tsv,antenna values of the lane abstract (scripts/antenna_lef.py))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(LANE_VIEWS)/sic_lane_$(corner).lib,sic_lane/sic_lane_$(corner).lib,lane timing view at $(corner) (make views-lane)) &&) true
 	@$(call deliver,$(LANE_DIR)/final.v,sic_lane/sic_lane.v,lane routed netlist (make gds-lane))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(SIGNOFF_LANE)/parasitics/$(call signoff_corner,$(corner)).spef,sic_lane/sic_lane_$(call signoff_corner,$(corner)).spef,lane parasitics at $(corner) (make signoff-lane)) &&) true
@@ -459,13 +537,14 @@ handoff: views-top
 	$(call same_table,$(LANE_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
 # Top with the lanes merged
 	@$(call deliver,$(TOP_DIR)/final.gds,sic_top/sic_top.gds,top layout with the lanes merged (make gds-top))
-	@$(call deliver,$(TOP_VIEWS)/sic_top.lef,sic_top/sic_top.lef,top abstract (make views-top))
+	@$(call deliver,$(TOP_VIEWS)/sic_top.lef,sic_top/sic_top.lef,top abstract with antenna values (make views-top))
+	@$(call deliver,$(TOP_VIEWS)/sic_top_antenna.tsv,sic_top/sic_top_antenna.tsv,antenna values of the top abstract (scripts/antenna_lef.py))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(TOP_VIEWS)/sic_top_$(corner).lib,sic_top/sic_top_$(corner).lib,top timing view at $(corner) (make views-top)) &&) true
 	@$(call deliver,$(TOP_DIR)/final.v,sic_top/sic_top.v,top routed netlist (make gds-top))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(corner)).spef,sic_top/sic_top_$(call signoff_corner,$(corner)).spef,top parasitics at $(corner) (make signoff-top)) &&) true
 	@$(foreach sdc,$(TOP_SDC),$(call deliver,$(sdc),sic_top/$(notdir $(sdc)),top constraints) &&) true
 # Flat timing, power and the idle figure
-	@$(foreach corner,slow fast,$(call deliver,$(FLAT_DIR)/$(corner).figures,figures/flat_$(corner).figures,flat timing at $(corner) (make flat-timing)) && \
+	@$(foreach corner,slow typ fast,$(call deliver,$(FLAT_DIR)/$(corner).figures,figures/flat_$(corner).figures,flat timing at $(corner) (make flat-timing)) && \
 		$(call deliver,$(FLAT_DIR)/$(corner).budgets.tsv,figures/flat_$(corner)_budgets.tsv,lane port delays at $(corner) (make flat-timing)) &&) true
 	python3 scripts/power_figures.py $(foreach run,$(POWER_RUNS),$(notdir $(run))=$(run)/report.json) > $(HANDOFF_DIR)/figures/power_runs.txt
 	@$(call written,figures/power_runs.txt,scripts/power_figures.py from the power runs (make power-runs))

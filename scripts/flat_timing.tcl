@@ -1,6 +1,6 @@
 # Flat timing of sic_top with its four lanes, at one corner, from each level's
 # final netlist and extracted parasitics.
-# Environment: CORNER (slow or fast), MODE (func or shift), LANE_NETLIST,
+# Environment: CORNER (slow, typ or fast), MODE (func or shift), LANE_NETLIST,
 # TOP_NETLIST, LANE_SPEF, TOP_SPEF, REPORT (file of figures), PATHS (paths),
 # BUDGETS (port delays seen by each lane).
 

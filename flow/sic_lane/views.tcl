@@ -30,7 +30,9 @@ write_timing_model -library_name sic_lane_$corner -cell_name $design $views/${de
 
 # Abstract
 # Metal1 to Metal5 are closed over the lane. The supply pins are the
-# TopMetal1 straps, which the top joins from TopMetal2.
+# TopMetal1 straps, which the top joins from TopMetal2. The antenna values
+# that the writer gives count only the metal on a pin's own layer, so
+# scripts/antenna_lef.py replaces them in the abstract that the top reads.
 if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/${design}_abstract.lef
 }

@@ -10,11 +10,11 @@ set core [$block getCoreArea]
 set half_height [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # Diodes at the lane edges
-# The lane abstract gives no antenna values, so the checker cannot see the
-# gates behind a lane's input pins, nor the driver behind its outputs. Every
-# net into a lane gets a diode just outside the lane beside its pin, and
-# every top gate that a lane drives gets one beside it. Legalization then
-# finds each a site nearby.
+# The top was first routed against a lane abstract whose antenna values left
+# out most of each pin's metal, so every net into a lane got a diode just
+# outside the lane beside its pin, and every top gate that a lane drives got
+# one beside it. They stay, now that the abstract carries whole-net values.
+# Legalization finds each a site nearby.
 set count 0
 proc add_diode {net x y} {
     global block diode count

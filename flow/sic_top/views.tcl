@@ -46,7 +46,8 @@ write_timing_model -library_name sic_top_$corner -cell_name $design $views/${des
 
 # Abstract
 # Every layer up to TopMetal1 is closed over the top. The supply pins are the
-# TopMetal2 straps, where the chip's grid joins.
+# TopMetal2 straps, where the chip's grid joins. Its antenna values are
+# replaced by scripts/antenna_lef.py, as in the lane.
 if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/${design}_abstract.lef
 }
