@@ -521,7 +521,7 @@ test-antenna-lef: $(LANE_VIEWS)/sic_lane_abstract.lef
 lane-budgets:
 	$(call lane_budget_table,$(LANE_BUDGETS))
 
-handoff: views-top
+handoff: views-top handoff-sdc-check test-handoff-sdc-check
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF_DIR)/figures
 # Lane partition
@@ -530,8 +530,9 @@ handoff: views-top
 	@$(call deliver,$(LANE_VIEWS)/sic_lane_antenna.tsv,sic_lane/sic_lane_antenna.tsv,antenna values of the lane abstract (scripts/antenna_lef.py))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(LANE_VIEWS)/sic_lane_$(corner).lib,sic_lane/sic_lane_$(corner).lib,lane timing view at $(corner) (make views-lane)) &&) true
 	@$(call deliver,$(LANE_DIR)/final.v,sic_lane/sic_lane.v,lane routed netlist (make gds-lane))
+	@$(call deliver,$(LANE_DIR)/final.def,sic_lane/sic_lane.def,lane routed layout as DEF (make gds-lane))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(SIGNOFF_LANE)/parasitics/$(call signoff_corner,$(corner)).spef,sic_lane/sic_lane_$(call signoff_corner,$(corner)).spef,lane parasitics at $(corner) (make signoff-lane)) &&) true
-	@$(foreach sdc,$(LANE_SDC),$(call deliver,$(sdc),sic_lane/$(notdir $(sdc)),lane constraints) &&) true
+	@$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(VIEW_CORNERS) pretree,$(call deliver,$(HANDOFF_SDC_DIR)/sic_lane_$(mode)_$(corner).sdc,sic_lane/sic_lane_$(mode)_$(corner).sdc,lane constraints without the helper (make handoff-sdc)) &&)) true
 	$(call lane_budget_table,$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
 	@$(call written,sic_lane/sic_lane_budgets.rst,scripts/lane_budgets.py from the lane constraints and the last flat run (make flat-timing))
 	$(call same_table,$(LANE_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
@@ -541,8 +542,10 @@ handoff: views-top
 	@$(call deliver,$(TOP_VIEWS)/sic_top_antenna.tsv,sic_top/sic_top_antenna.tsv,antenna values of the top abstract (scripts/antenna_lef.py))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(TOP_VIEWS)/sic_top_$(corner).lib,sic_top/sic_top_$(corner).lib,top timing view at $(corner) (make views-top)) &&) true
 	@$(call deliver,$(TOP_DIR)/final.v,sic_top/sic_top.v,top routed netlist (make gds-top))
+	@$(call deliver,$(TOP_DIR)/final.def,sic_top/sic_top.def,top routed layout as DEF (make gds-top))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(corner)).spef,sic_top/sic_top_$(call signoff_corner,$(corner)).spef,top parasitics at $(corner) (make signoff-top)) &&) true
-	@$(foreach sdc,$(TOP_SDC),$(call deliver,$(sdc),sic_top/$(notdir $(sdc)),top constraints) &&) true
+	@$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(VIEW_CORNERS) pretree,$(call deliver,$(HANDOFF_SDC_DIR)/sic_top_$(mode)_$(corner).sdc,sic_top/sic_top_$(mode)_$(corner).sdc,top constraints without the helper (make handoff-sdc)) &&)) true
+	@$(call deliver,$(HANDOFF_SDC_CHECKS)/summary.txt,figures/handoff_sdc_check.txt,hand-off constraints against the project's (make handoff-sdc-check))
 # Flat timing, power and the idle figure
 	@$(foreach corner,slow typ fast,$(call deliver,$(FLAT_DIR)/$(corner).figures,figures/flat_$(corner).figures,flat timing at $(corner) (make flat-timing)) && \
 		$(call deliver,$(FLAT_DIR)/$(corner).budgets.tsv,figures/flat_$(corner)_budgets.tsv,lane port delays at $(corner) (make flat-timing)) &&) true
@@ -558,3 +561,106 @@ handoff: views-top
 	@$(call deliver,doc/integration.rst,integration.rst,integration notes)
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --sources $(HANDOFF_SOURCES) $(addprefix --report ,$(SIGNOFF_REPORTS))
 	cd $(HANDOFF_DIR) && find . -type f -printf '%12s  %P\n' | sort -k 2
+
+# Hand-off constraints that load without the constraint helper
+#
+# One file per level, mode and corner with every port delay counted from the
+# reference pin that the helper chose, and one per level and mode against the
+# ideal clock for timing before the chip's tree. They are written from the
+# signed-off build as it stands and rebuild none of it.
+.PHONY: handoff-sdc handoff-sdc-check test-handoff-sdc-check
+
+# Sign-off's own timer, because the layout tool resolves other reference pins
+# (tools/README.rst)
+OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+
+HANDOFF_SDC_DIR := $(BUILD_DIR)/handoff_sdc
+HANDOFF_SDC_CHECKS := $(HANDOFF_SDC_DIR)/checks
+HANDOFF_SDC_TESTS := $(BUILD_DIR)/handoff_sdc_tests
+HANDOFF_SDC_LEVELS := sic_lane sic_top
+HANDOFF_SDC_MODES := func shift
+
+# $(call handoff_sdc_write,LEVEL,MODE,CORNER,FOLDER) writes FOLDER/LEVEL_MODE_CORNER.sdc, and with CORNER pretree the ideal clock file
+handoff_sdc_write = LEVEL=$(1) MODE=$(2) CORNER=$(3) LAYOUT=$(BUILD_DIR)/$(1)/final.def \
+	SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(3)).spef LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(4) \
+	$(OPENROAD) scripts/handoff_sdc.tcl > $(4)/logs/$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -20 $(4)/logs/$(1)_$(2)_$(3).log; exit 1; }
+
+# $(call handoff_sdc_session,LEVEL,MODE,CORNER,SDC,TREE,REPORT) times SDC on the hand-off netlist and sets failed if the session fails
+handoff_sdc_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) TREE=$(5) NETLIST=$(BUILD_DIR)/$(1)/final.v \
+	SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(3)).spef LANE_VIEWS=$(LANE_VIEWS) REPORT=$(6).tsv \
+	$(OPENROAD) scripts/handoff_sdc_check.tcl > $(6).log 2>&1 || { tail -20 $(6).log; failed=1; }
+
+# $(call handoff_sdc_case,LEVEL,MODE,CORNER,HANDOFF_SDC,TREE,NAME) compares the project's SDC with a hand-off SDC
+handoff_sdc_case = $(call handoff_sdc_session,$(1),$(2),$(3),constraints/$(1)_$(2).sdc,$(5),$(HANDOFF_SDC_CHECKS)/$(6)_project); \
+	$(call handoff_sdc_session,$(1),$(2),$(3),$(4),$(5),$(HANDOFF_SDC_CHECKS)/$(6)_handoff); \
+	python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_CHECKS)/$(6)_project.tsv \
+		--handoff $(HANDOFF_SDC_CHECKS)/$(6)_handoff.tsv >> $(HANDOFF_SDC_CHECKS)/summary.txt || failed=1;
+
+# The ideal clock files take the mean arrivals from the files of the three corners, so those come first.
+handoff-sdc:
+	rm -rf $(HANDOFF_SDC_DIR)
+	mkdir -p $(HANDOFF_SDC_DIR)/logs
+	@$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(VIEW_CORNERS) pretree,\
+		echo "handoff-sdc: $(level)_$(mode)_$(corner).sdc" && $(call handoff_sdc_write,$(level),$(mode),$(corner),$(HANDOFF_SDC_DIR)) &&))) true
+	grep -h '^FIGURE' $(HANDOFF_SDC_DIR)/logs/*.log
+
+# Every hand-off SDC against the project's own, in sessions of their own on the
+# hand-off netlist: each corner's file after the tree, and the ideal clock file
+# at every corner before it. Every port group must agree within 1 ps.
+handoff-sdc-check: handoff-sdc
+	rm -rf $(HANDOFF_SDC_CHECKS)
+	mkdir -p $(HANDOFF_SDC_CHECKS)
+	@failed=0; \
+	$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		echo "handoff-sdc-check: $(level) $(mode) $(corner)"; \
+		$(call handoff_sdc_case,$(level),$(mode),$(corner),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc,built,$(level)_$(mode)_$(corner)) \
+		$(call handoff_sdc_case,$(level),$(mode),$(corner),$(HANDOFF_SDC_DIR)/$(level)_$(mode)_pretree.sdc,ideal,$(level)_$(mode)_pretree_$(corner))))) \
+	cat $(HANDOFF_SDC_CHECKS)/summary.txt; \
+	exit $$failed
+
+# The same check on a lane file whose desc_wvalid late input delay is raised by
+# 0.1 ns must fail. The comparison must also fail on a missing group, an
+# unparsed slack, a session that did not finish or left no report, a hand-off
+# session that loaded the helper, and a report without a constrained path.
+test-handoff-sdc-check:
+	rm -rf $(HANDOFF_SDC_TESTS)
+	mkdir -p $(HANDOFF_SDC_TESTS)/logs
+	$(call handoff_sdc_write,sic_lane,func,slow,$(HANDOFF_SDC_TESTS))
+	sed '/-max .*\[get_ports {desc_wvalid}\]$$/ s/^set_input_delay 4\.9000 /set_input_delay 5.0000 /' \
+		$(HANDOFF_SDC_TESTS)/sic_lane_func_slow.sdc > $(HANDOFF_SDC_TESTS)/late_input.sdc
+	test "$$(diff $(HANDOFF_SDC_TESTS)/sic_lane_func_slow.sdc $(HANDOFF_SDC_TESTS)/late_input.sdc | grep -c '^>')" = 1
+	failed=0; \
+	$(call handoff_sdc_session,sic_lane,func,slow,constraints/sic_lane_func.sdc,built,$(HANDOFF_SDC_TESTS)/project); \
+	$(call handoff_sdc_session,sic_lane,func,slow,$(HANDOFF_SDC_TESTS)/sic_lane_func_slow.sdc,built,$(HANDOFF_SDC_TESTS)/handoff); \
+	$(call handoff_sdc_session,sic_lane,func,slow,$(HANDOFF_SDC_TESTS)/late_input.sdc,built,$(HANDOFF_SDC_TESTS)/late_input); \
+	exit $$failed
+	python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/handoff.tsv
+	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/late_input.tsv \
+		2> $(HANDOFF_SDC_TESTS)/late_input.compare
+	grep -E 'desc_wvalid input setup: .* 100\.0 ps apart' $(HANDOFF_SDC_TESTS)/late_input.compare
+	awk -F '\t' -v OFS='\t' '$$1 == "desc_wvalid" { next } $$1 == "groups" { $$2 = $$2 - 1 } { print }' \
+		$(HANDOFF_SDC_TESTS)/handoff.tsv > $(HANDOFF_SDC_TESTS)/no_group.tsv
+	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/no_group.tsv \
+		2> $(HANDOFF_SDC_TESTS)/no_group.compare
+	grep 'desc_wvalid: missing under the hand-off SDC' $(HANDOFF_SDC_TESTS)/no_group.compare
+	awk -F '\t' -v OFS='\t' '$$1 == "desc_wvalid" { $$4 = "n/a" } { print }' \
+		$(HANDOFF_SDC_TESTS)/handoff.tsv > $(HANDOFF_SDC_TESTS)/unparsed.tsv
+	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/unparsed.tsv \
+		2> $(HANDOFF_SDC_TESTS)/unparsed.compare
+	grep 'unparsed setup slack: n/a' $(HANDOFF_SDC_TESTS)/unparsed.compare
+	head -n -1 $(HANDOFF_SDC_TESTS)/handoff.tsv > $(HANDOFF_SDC_TESTS)/unfinished.tsv
+	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/unfinished.tsv \
+		2> $(HANDOFF_SDC_TESTS)/unfinished.compare
+	grep 'session did not finish' $(HANDOFF_SDC_TESTS)/unfinished.compare
+	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/absent.tsv \
+		2> $(HANDOFF_SDC_TESTS)/absent.compare
+	grep 'missing, so its session failed' $(HANDOFF_SDC_TESTS)/absent.compare
+	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/project.tsv \
+		2> $(HANDOFF_SDC_TESTS)/helper.compare
+	grep 'the helper is sourced, not none' $(HANDOFF_SDC_TESTS)/helper.compare
+	awk -F '\t' -v OFS='\t' '$$2 == "input" || $$2 == "output" { $$4 = "none"; $$5 = "none" } { print }' \
+		$(HANDOFF_SDC_TESTS)/handoff.tsv > $(HANDOFF_SDC_TESTS)/unconstrained.tsv
+	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/unconstrained.tsv \
+		2> $(HANDOFF_SDC_TESTS)/unconstrained.compare
+	grep 'no port group has a constrained path' $(HANDOFF_SDC_TESTS)/unconstrained.compare

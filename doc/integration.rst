@@ -57,13 +57,19 @@ TopMetal2 straps described under Supplies.
 The top's abstract (``sic_top.lef``) closes every layer from Metal1 to
 TopMetal2 over the whole outline, apart from the pins, so the chip routes
 nothing across the block. The core starts 4.32 um inside the west and east
-edges and 7.56 um inside the north and south edges. The abstract has no
-antenna values, so the chip's antenna check cannot see the port buffers
-behind the block's inputs nor the drivers behind its outputs. The top met
-the same gap at its lanes by putting an antenna diode beside each lane input
-and beside each gate that a lane drives, and the chip should do the same at
-the block's pins. The views were made for an R0 placement, and a mirrored
-one swaps the pin edges above.
+edges and 7.56 um inside the north and south edges. Every signal pin of the abstract carries antenna values for the whole
+net behind it inside the block: the gate area it reaches
+(``ANTENNAGATEAREA``, 0 on outputs), the diffusion of its driver and
+diodes (``ANTENNADIFFAREA``), and its routed metal and cut area per layer
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). They are summed
+from the routed layout by ``scripts/antenna_lef.py``, and the table
+``sic_top_antenna.tsv`` beside the abstract lists them. The maximum
+cumulative ratios (``ANTENNAMAX*CAR``) are those of the router's own check
+of the routed block. A chip antenna check that reads the abstract therefore
+sees the port buffers behind the inputs and the drivers behind the outputs,
+and needs no diode at the block's pins for them. ``desc_data[0]`` is not
+connected inside and carries gate and diffusion areas of 0. The views were
+made for an R0 placement, and a mirrored one swaps the pin edges above.
 
 What the chip provides
 ----------------------
@@ -126,15 +132,28 @@ all ports            shift mode, 40 ns period                           --     b
 All figures are in ns. In functional mode ``scan_en`` and ``scan_mode`` must
 be held low.
 
-The constraint files source ``/opt/signoff/sdc.tcl``, the sign-off tool's
-helper that defines ``at_mean_arrival``, and that file is not part of the
-hand-off. Before a clock tree is built the helper gives the plain clock,
-and after it the clock arrival at the register nearest the mean as a
-reference pin. A chip flow without the helper can set the variables that
-hold its result (``core_edge`` and ``apb_edge`` in the top, ``outside`` in
-the lane) to ``-clock`` and the clock's name. Once the tree is built, the
-mean arrival given below must then be added to every input delay and taken
-off every output delay.
+The hand-off carries each level's constraints in two forms, both written
+from the signed-off layout by ``scripts/handoff_sdc.tcl`` and loadable by
+any OpenSTA-based timer as they stand:
+
+* ``LEVEL_MODE_CORNER.sdc`` (corner ``slow``, ``typ`` or ``fast``) times the
+  block from its netlist and parasitics. Every port delay counts from the
+  clock pin of the register nearest the mean clock arrival at that corner,
+  written out as ``-reference_pin``, so the budgets follow the block's own
+  tree. The header names the pin and the mean.
+* ``LEVEL_MODE_pretree.sdc`` is for a chip that times the block before its
+  own clock tree is built. The delays count from the ideal clock edge, and
+  the header gives the block's mean register clock arrival at each corner,
+  which the chip's tree builder takes as the insertion delay of the block's
+  clock pin.
+
+``make handoff-sdc-check`` reads each corner file, and each pretree file
+at every corner, in a session of its own on the hand-off netlist and
+parasitics, and compares the worst setup and hold slack of every port group
+with the same session reading the project's own constraints. Every group
+agrees within 1 ps, or the hand-off stops. The project's constraints, which
+sign-off reads, use a helper of the sign-off command to find the reference
+pin, and that helper is not part of the hand-off.
 
 Clock entry and insertion delay
 -------------------------------
@@ -281,29 +300,37 @@ and the commit.
      - files
      - made by
    * - ``sic_top``
-     - ``sic_top.gds`` with the lanes merged, ``sic_top.v``
+     - ``sic_top.gds`` with the lanes merged, ``sic_top.def``, ``sic_top.v``
      - ``make gds-top``, signed off in top-signoff-6
    * - ``sic_top``
-     - ``sic_top.lef``, ``sic_top_*.lib`` at three corners
-     - ``make views-top``
+     - ``sic_top.lef`` with antenna values and their table
+       ``sic_top_antenna.tsv``, ``sic_top_*.lib`` at three corners
+     - ``make views-top``, ``scripts/antenna_lef.py``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
      - top-signoff-6
    * - ``sic_top``
-     - ``sic_top_func.sdc``, ``sic_top_shift.sdc``
-     - the project's constraints
+     - ``sic_top_MODE_CORNER.sdc`` and ``sic_top_MODE_pretree.sdc`` for
+       both modes
+     - ``make handoff-sdc``
    * - ``sic_lane``
-     - ``sic_lane.gds``, ``sic_lane.v``
+     - ``sic_lane.gds``, ``sic_lane.def``, ``sic_lane.v``
      - ``make gds-lane``, signed off in lane-signoff-6
    * - ``sic_lane``
-     - ``sic_lane.lef``, ``sic_lane_*.lib`` at three corners
-     - ``make views-lane``
+     - ``sic_lane.lef`` with antenna values and their table
+       ``sic_lane_antenna.tsv``, ``sic_lane_*.lib`` at three corners
+     - ``make views-lane``, ``scripts/antenna_lef.py``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
      - lane-signoff-6
    * - ``sic_lane``
-     - ``sic_lane_func.sdc``, ``sic_lane_shift.sdc``, ``sic_lane_budgets.rst``
-     - the project's constraints, and ``scripts/lane_budgets.py``
+     - ``sic_lane_MODE_CORNER.sdc`` and ``sic_lane_MODE_pretree.sdc`` for
+       both modes, ``sic_lane_budgets.rst``
+     - ``make handoff-sdc``, and ``scripts/lane_budgets.py``
+   * - ``figures``
+     - ``handoff_sdc_check.txt``, the comparison of every hand-off SDC
+       with the project's
+     - ``make handoff-sdc-check``
    * - ``figures``
      - ``flat_*.figures``, ``flat_*_budgets.tsv``
      - ``make flat-timing`` (flat-6)
@@ -356,8 +383,12 @@ The new top must do what ``sic_top`` does around it:
   corner and early at the fast one, with hold into the lane fixed inside the
   lane (minimum input delay -0.55 ns) and hold out of the lane fixed at the
   top's registers (minimum output delay 0.0 ns);
-* put an antenna diode beside each lane input and each gate that a lane
-  drives, because the abstract has no antenna values;
+* run its antenna check with the lane abstract, whose pins carry the
+  antenna values of the lane's nets behind them (``sic_lane_antenna.tsv``
+  lists them). ``sic_top`` still puts an antenna diode beside each lane
+  input and each gate that a lane drives, which it first needed when the
+  abstract counted only each pin's own layer, and its check then sees every
+  lane input at 6.8% of its limit or less;
 * route the scan ports to its own chain ends, two chains of 1,565 flops.
 
 The lane's constraint set holds the revised budgets. The generated table
