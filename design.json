@@ -74,12 +74,12 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=smoke",
+   "+test=smoke,bounds",
    "+test=windows",
-   "+test=order",
+   "+test=order,params",
    "+test=tail",
    "+test=rate",
-   "+test=gate",
+   "+test=gate,credits",
    "+test=resets,inflight",
    "+test=saturate",
    "+test=backpressure",

@@ -63,13 +63,13 @@
   "seconds": 40,
   "instance": "dut.u_lane0",
   "plusargs": [
-   "+test=smoke",
+   "+test=smoke,bounds",
    "+test=windows",
-   "+test=order",
+   "+test=order,params",
    "+test=tail",
    "+test=rate",
-   "+test=gate",
-   "+test=resets",
+   "+test=gate,credits",
+   "+test=resets,inflight",
    "+test=saturate",
    "+test=backpressure",
    "+test=workload",

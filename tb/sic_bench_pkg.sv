@@ -2602,6 +2602,281 @@ package sic_bench_pkg;
       unload_window();
     endtask
 
+    // Window edges
+
+    // Window samples that a packet of the given words covers when it starts offset samples after
+    // the window base, the offset taken as a signed 20-bit distance
+    function int covered_samples(int offset, int words);
+      int first;
+      int stop;
+      offset = sign_extend(longint'(offset), 20);
+      first = offset > 0 ? offset : 0;
+      stop = offset + 2048 * words;
+      if (stop > WINDOW)
+        stop = WINDOW;
+      return stop > first ? stop - first : 0;
+    endfunction
+
+    // Lane 0 runs passes whose packets touch the window's edges or miss them by one sample, by a
+    // few thousand or by half the range of sample numbers, with buffers of no word, one word and
+    // a whole slot. Each pass gives exactly the samples that the interface counts, and a pass
+    // with none still finishes.
+    task test_bounds();
+      int base;
+      int full;
+      int reads_before;
+      int past_end;
+      int far_past;
+      int empty_at;
+      int whole_from;
+      int inside_from;
+      int offsets[2][7];
+      int words[2][7];
+      logic [31:0] done_bits;
+      replica_job job;
+
+      write_codes();
+      make_window(2000);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+      full = slot_words;
+      past_end = WINDOW + rng.range(1, WINDOW - 1);
+      far_past = 2 * WINDOW + rng.range(0, WINDOW - 1);
+      empty_at = rng.range(-2048, 2047);
+      whole_from = -rng.range(0, 2048 * full - WINDOW);
+      inside_from = rng.range(1, WINDOW - 1);
+
+      // Edges of the window
+      offsets[0] = '{-2048, -2047, 1 - 2048 * full, -2048 * full, WINDOW - 1, WINDOW, past_end};
+      words[0] = '{1, 1, full, full, 1, 1, 2};
+
+      // Far away, across the sign of the distance, an empty buffer and whole slots
+      offsets[1] = '{far_past, 20'h7FFFF, 20'h80000, 20'h80001, empty_at, whole_from, inside_from};
+      words[1] = '{full, full, full, full, 0, full, full};
+
+      for (int batch = 0; batch < 2; batch++) begin
+        clear_done();
+        for (int k = 0; k < 7; k++) begin
+          int expected;
+          expected = covered_samples(offsets[batch][k], words[batch][k]);
+          send_descriptor(0, k, make_params(base + offsets[batch][k], rng.range(4, 12), rng.range(16, 48)));
+          send_llrs(0, k, 0, words[batch][k], 1);
+          wait_queue_space(0);
+          write_job(0, k, 1, 1, base, job);
+          check(job != null && job.count() == expected,
+                $sformatf("bounds: packet of %0d words from %0d samples after the window base gives %0d samples, expected %0d",
+                          words[batch][k], offsets[batch][k], job == null ? -1 : job.count(), expected));
+        end
+
+        // An add-back of a slot that holds no replica is empty too
+        if (batch == 0)
+          post_job(0, 7, 0, 0, base);
+        wait_idle();
+        read_register(REG_DONE, done_bits);
+        check(done_bits[6:0] == 7'h7F && (batch != 0 || done_bits[7]),
+              $sformatf("bounds: DONE of lane 0 reads 0x%08h after batch %0d", done_bits, batch));
+        unload_window();
+
+        // The add-backs restore the window
+        for (int k = 0; k < 7; k++)
+          queue_job(0, k, 0, 0, base);
+        flush_jobs();
+        reads_before = reads_checked;
+        open_read_pass();
+        read_beats(0, BEATS);
+        close_read_pass();
+        check(reads_checked - reads_before == BEATS,
+              $sformatf("bounds: %0d of %0d reads after batch %0d were fixed", reads_checked - reads_before, BEATS, batch));
+        check_restored($sformatf("bounds batch %0d", batch));
+      end
+      unload_window();
+    endtask
+
+    // Parameter sets around a running pass
+
+    // Lane 0 holds a short packet at the window's end in slot 2 and a long one over most of the
+    // window in slot 1. Both subtracts wait for their headers, so the short pass runs first and
+    // its commit reaches the lane while the long pass sets up. While the long pass runs, other
+    // slots get new parameter sets and LLRs, the slot just committed gets a new set, and a
+    // descriptor for the running slot waits. The add-backs must still restore exactly what the
+    // subtracts took, so every pass kept the set it started with, and a descriptor offered
+    // during an add-back of its slot waits for it as well.
+    task test_params();
+      int base;
+      int first;
+      int taken;
+      int reads_before;
+      longint header;
+      logic [31:0] value;
+
+      write_codes();
+      make_window(2000);
+      load_window();
+      base = rng.range(0, 20'hFFFFF);
+
+      send_descriptor(0, 2, make_params(base + WINDOW - 64, 12, 30));
+      send_llrs(0, 2, 0, 1, 0);
+      first = rng.range(0, 1000);
+      send_descriptor(0, 1, make_params(base - first, 10, 30));
+      send_llrs(0, 1, 0, 2, 0);
+      post_job(0, 2, 1, 1, base);
+      post_job(0, 1, 1, 1, base);
+      taken = llr_taken;
+      post_header_only(0, 2, 1);
+      post_header_only(0, 1, 2);
+      wait_llr_taken(taken + 2);
+      header = llr_header_cycle;
+
+      // Writes beside the long pass, which runs for about 4,000 cycles from here
+      stage = "writing parameter sets beside a pass";
+      wait (cycle >= header + 200);
+      post_descriptor(0, 3, make_params(base + rng.range(0, 2047), 9, rng.range(16, 48)));
+      post_llrs(0, 3, 0, 1, 1);
+      post_descriptor(0, 4, make_params(base + rng.range(0, 2047), 9, 30));
+      post_descriptor(0, 2, make_params(base + rng.range(0, 4000), 14, 40));
+      wait_ports_drained();
+      read_register(REG_BUSY, value);
+      check(value[1] && !value[2], $sformatf("params: BUSY of lane 0 reads 0x%08h beside the long pass", value));
+      taken = desc_taken;
+      post_descriptor(0, 1, make_params(base + rng.range(0, 2047), 11, 33));
+      watch_hold(0, 1, 0, taken, "descriptor for the running subtract");
+      wait_ports_drained();
+
+      // Add-backs with the committed sets, and a descriptor offered during the long one
+      post_job(0, 2, 0, 0, base);
+      post_job(0, 1, 0, 0, base);
+      taken = desc_taken;
+      post_descriptor(0, 1, make_params(base + rng.range(0, 2047), 13, 35));
+      watch_hold(0, 1, 0, taken, "descriptor for the running add-back");
+      wait_ports_drained();
+
+      // Slot 3 with the set and LLRs written beside the long pass
+      post_job(0, 3, 1, 1, base);
+      post_job(0, 3, 0, 0, base);
+      reads_before = reads_checked;
+      open_read_pass();
+      read_beats(0, BEATS);
+      close_read_pass();
+      check(reads_checked - reads_before == BEATS,
+            $sformatf("params: %0d of %0d reads were fixed", reads_checked - reads_before, BEATS));
+      check_restored("params");
+      unload_window();
+    endtask
+
+    // Core reset of lane 0 in mid-pass
+
+    // Residual reads drained within the given number of cycles; a run that misses ends here
+    task wait_reads_drained_within(input int limit, input string where, output bit drained);
+      longint start;
+      start = cycle;
+      stage = "waiting for residual reads";
+      do begin
+        drained = res_req_queue.size() == 0 && !vif.res_req_valid && read_expect.size() == 0;
+        if (!drained)
+          wait_cycles(1);
+      end while (!drained && cycle - start < limit);
+      if (!drained) begin
+        fail($sformatf("%s: residual reads still waiting after %0d cycles", where, limit));
+        abort_requested = 1;
+      end
+    endtask
+
+    // Every lane runs a two-word subtract on the same bank sequence as lane 0, and the core reset
+    // then cuts the passes, between two edges, over one edge or over six. Lane 0 has most of its
+    // credits out at that moment, its last stage holds a sample, and its output may be waiting
+    // for a credit. Nothing from before the reset may finish. Lane 0 then runs a subtract and its
+    // add-back alone, and the read pass behind them is released exactly when two passes at one
+    // update a cycle allow, which needs all six credits back and an empty pipeline.
+    task test_credits();
+      int base;
+      int first;
+      int taken;
+      int last;
+      int expected;
+      bit drained;
+      longint header;
+      logic [31:0] value;
+      string where;
+
+      for (int trial = 0; trial < 3; trial++) begin
+        where = $sformatf("credits trial %0d", trial);
+        write_codes();
+        make_window(1500);
+        load_window();
+        base = rng.range(0, 20'hFFFFF);
+
+        // Headers three cycles apart start the lanes on one bank sequence
+        first = rng.range(0, 1023);
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_descriptor(lane, 1, make_params(base + first + HEADER_CYCLES * lane, 10, 30));
+          send_llrs(lane, 1, 0, 2, 0);
+          post_job(lane, 1, 1, 1, base);
+        end
+        open_read_pass();
+        read_beats(rng.range(0, BEATS - 1), 800);
+        taken = llr_taken;
+        for (int lane = 0; lane < LANES; lane++)
+          post_header_only(lane, 1, 2);
+        wait_llr_taken(taken + 1);
+        header = llr_header_cycle;
+
+        // Reset in the middle of a cycle while the passes run
+        stage = "waiting for the middle of the passes";
+        wait (cycle >= header + HEADER_TO_START + START_TO_FIRST_UPDATE + rng.range(40, 1500));
+        @(negedge vif.clk);
+        #(rng.range(200, 1500) / 1000.0);
+        core_reset_assert();
+        if (trial == 0) begin
+          #2.0;
+          vif.rst_n = 1;
+          release_cycle = cycle;
+        end else begin
+          wait_cycles(trial == 1 ? 1 : 6);
+          core_reset_release();
+        end
+        check_ports_held(where);
+
+        wait_cycles(10);
+        read_status(value);
+        check(value[STATUS_IDLE] && value[11:0] == 0 && !value[STATUS_READ_OPEN],
+              $sformatf("%s: STATUS reads 0x%08h after the core reset", where, value));
+        for (int lane = 0; lane < LANES; lane++) begin
+          read_register(REG_DONE + 12'(4 * lane), value);
+          check(value == 0, $sformatf("%s: DONE of lane %0d reads 0x%08h after the core reset", where, lane, value));
+          read_register(REG_BUSY + 12'(4 * lane), value);
+          check(value == 0, $sformatf("%s: BUSY of lane %0d reads 0x%08h after the core reset", where, lane, value));
+        end
+
+        // Lane 0 alone after the reset
+        write_codes();
+        make_window(1500);
+        load_window();
+        first = rng.range(0, WINDOW - 2048);
+        last = first + 2047;
+        send_descriptor(0, 2, make_params(base + first, 14, 32));
+        send_llrs(0, 2, 0, 1, 0);
+        post_job(0, 2, 1, 1, base);
+        post_job(0, 2, 0, 0, base);
+        open_read_pass();
+        for (int k = 0; k < 4; k++)
+          res_req_queue.push_back(11'((last >> 1) - k));
+        taken = llr_taken;
+        post_header_only(0, 2, 1);
+        wait_llr_taken(taken + 1);
+        header = llr_header_cycle;
+        expected = chain_release_cycles(2048);
+        wait_reads_drained_within(expected + 2000, where, drained);
+        if (!drained)
+          return;
+        check(read_release_cycle - header == expected,
+              $sformatf("%s: lane 0 alone after the reset: reads released %0d cycles after the header, expected %0d",
+                        where, read_release_cycle - header, expected));
+        wait_idle();
+        close_read_pass();
+        unload_window();
+      end
+    endtask
+
     task run();
       string names[$];
       fork
@@ -2640,6 +2915,9 @@ package sic_bench_pkg;
           "workload": test_workload();
           "idle": test_idle();
           "collide": test_collide();
+          "bounds": test_bounds();
+          "params": test_params();
+          "credits": test_credits();
           default: fail($sformatf("unknown test %s", names[n]));
         endcase
       end
