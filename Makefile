@@ -545,7 +545,7 @@ handoff: views-top handoff-sdc-check test-handoff-sdc-check
 	@$(call deliver,$(TOP_DIR)/final.def,sic_top/sic_top.def,top routed layout as DEF (make gds-top))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(corner)).spef,sic_top/sic_top_$(call signoff_corner,$(corner)).spef,top parasitics at $(corner) (make signoff-top)) &&) true
 	@$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(VIEW_CORNERS) pretree,$(call deliver,$(HANDOFF_SDC_DIR)/sic_top_$(mode)_$(corner).sdc,sic_top/sic_top_$(mode)_$(corner).sdc,top constraints without the helper (make handoff-sdc)) &&)) true
-	@$(call deliver,$(HANDOFF_SDC_CHECKS)/summary.txt,figures/handoff_sdc_check.txt,hand-off constraints against the project's (make handoff-sdc-check))
+	@$(call deliver,$(HANDOFF_SDC_CHECKS)/summary.txt,figures/handoff_sdc_check.txt,hand-off constraints against the project constraints (make handoff-sdc-check))
 # Flat timing, power and the idle figure
 	@$(foreach corner,slow typ fast,$(call deliver,$(FLAT_DIR)/$(corner).figures,figures/flat_$(corner).figures,flat timing at $(corner) (make flat-timing)) && \
 		$(call deliver,$(FLAT_DIR)/$(corner).budgets.tsv,figures/flat_$(corner)_budgets.tsv,lane port delays at $(corner) (make flat-timing)) &&) true

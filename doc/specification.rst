@@ -557,7 +557,22 @@ backpressure  full-rate residual reads, ``seg_out_ready`` and ``res_rsp_ready``
 workload      the sustained workload, which prints ``FIGURE updates_per_cycle``,
               checks the residual read rate and gives the activity for power
 idle          a loaded window with no packet scheduled, activity for idle power
+collide       each lane's long subtract and add-back met by the others' short passes
+              near its end, so that lane queues fill and up to four lanes contend
+bounds        packets at, one sample off and far from the window's edges, across
+              the sign of the distance, with empty, one-word and full buffers, and
+              an add-back of a slot without a replica (run ``smoke,bounds``)
+params        parameter sets and LLRs written for other slots while a pass runs, a
+              commit arriving as the next pass sets up, descriptors for the
+              running slot held through its subtract and add-back (run
+              ``order,params``)
+credits       core resets across four lanes' passes, then lane 0 alone, whose
+              read pass must be released exactly when the interface latencies
+              give it (run ``gate,credits``)
 ============  ======================================================================
+
+Sign-off takes twelve runs, so ``bounds``, ``params`` and ``credits`` run
+after another test in the same simulation, as the run names show.
 
 The sustained workload keeps every lane's queue full on a loaded window,
 with passes of 512 to 4,096 samples at random starts and residual reads at
