@@ -400,6 +400,29 @@ lane-pin-antennas: $(TOP_DIR)/final.gds
 	python3 scripts/lane_pin_antennas.py $(CHECKS_DIR)/top_antennas_verbose.rpt sic_lane | tee $(CHECKS_DIR)/lane_pin_antennas.txt
 	rm $(CHECKS_DIR)/top_antennas_verbose.rpt
 
+# Final layouts against those of an earlier build, such as a previous
+# release: DEF and netlists by checksum, GDS as streams with their time
+# stamps set aside and shape by shape. REFERENCE_BUILD names the other build.
+.PHONY: compare-layouts test-compare-layouts
+REFERENCE_BUILD ?=
+compare-layouts:
+	test -n "$(REFERENCE_BUILD)" || { echo "compare-layouts: name REFERENCE_BUILD" >&2; exit 1; }
+	@for level in sic_lane sic_top; do for file in final.def final.v; do \
+		a=$$(sha256sum < $(REFERENCE_BUILD)/$$level/$$file) && b=$$(sha256sum < $(BUILD_DIR)/$$level/$$file) || exit 1; \
+		if [ "$$a" = "$$b" ]; then echo "compare-layouts: $$level/$$file identical"; else echo "compare-layouts: $$level/$$file DIFFERENT"; fail=1; fi; \
+	done; done; exit $${fail:-0}
+	for level in sic_lane sic_top; do \
+		$(PYTHON_EXE) scripts/compare_layouts.py $(REFERENCE_BUILD)/$$level/final.gds $(BUILD_DIR)/$$level/final.gds || exit 1; \
+	done
+
+# The lane's GDS against a copy without one shape must differ
+test-compare-layouts: $(LANE_DIR)/final.gds
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/cases/drop_shape.py $(LANE_DIR)/final.gds $(CHECKS_DIR)/lane_one_shape_less.gds
+	! $(PYTHON_EXE) scripts/compare_layouts.py $(LANE_DIR)/final.gds $(CHECKS_DIR)/lane_one_shape_less.gds > $(CHECKS_DIR)/compare_bad.log 2>&1
+	grep "streams DIFFERENT" $(CHECKS_DIR)/compare_bad.log
+	grep "shapes DIFFERENT" $(CHECKS_DIR)/compare_bad.log
+
 # Worst paths for the run record
 #
 # For each level and mode the worst setup path at the slow corner and the

@@ -12,7 +12,7 @@ are specified in *Watzmann-SIC interface*, and the design behind them in
 
 ``make handoff`` collects the views into ``build/handoff`` from the
 signed-off build as it stands. The figures below come from the sign-off
-runs lane-signoff-6 and top-signoff-6, the flat run flat-6 and the make
+runs lane-signoff-7 and top-signoff-7, the flat run flat-7 and the make
 target named beside them. Figures marked *(est.)* are estimates.
 
 Outline and pins
@@ -25,13 +25,13 @@ block                 die (um)                core (um)               placed
 ``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
 ====================  ======================  ======================  ==============================
 
-Both sizes are from top-signoff-6 and lane-signoff-6. Inside the top, lanes
+Both sizes are from top-signoff-7 and lane-signoff-7. Inside the top, lanes
 0 and 1 stand in R0 on the north edge of the core, with their lower left
 corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
 mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
 
 Every signal pin of the top lies on the die edge. The counts and places
-below are those of the top-signoff-6 layout.
+below are those of the top-signoff-7 layout.
 
 =====  ======================================  ====  ==================  ==================================
 edge   ports                                   pins  layers              place along the edge (um)
@@ -170,11 +170,11 @@ between the two comes out of the port budgets.
    :header-rows: 1
 
    * - corner
-     - both levels, every register (flat-6)
-     - skew, both levels (flat-6)
-     - top's registers, mean (top-signoff-6)
-     - inside a lane from its pin, mean (lane-signoff-6)
-     - ``apb_clk``, mean (top-signoff-6)
+     - both levels, every register (flat-7)
+     - skew, both levels (flat-7)
+     - top's registers, mean (top-signoff-7)
+     - inside a lane from its pin, mean (lane-signoff-7)
+     - ``apb_clk``, mean (top-signoff-7)
    * - slow
      - 2.43 to 2.69
      - 0.27
@@ -182,8 +182,8 @@ between the two comes out of the port budgets.
      - 0.91
      - 1.03
    * - typical
-     - not run
-     - not run
+     - 1.51 to 1.66
+     - 0.15
      - 1.47
      - 0.58
      - 0.62
@@ -197,12 +197,13 @@ between the two comes out of the port budgets.
 All figures are in ns from the clock pin driven by ``sg13g2_buf_2``. The
 flat figures are the latest arrival with the 5% late derate, over the
 18,730 core clock registers of both levels, and each lane's registers have
-their mean at 2.53 to 2.58 ns (slow) and 1.02 to 1.07 ns (fast). The
+their mean at 2.53 to 2.58 ns (slow), 1.57 to 1.62 ns (typical) and 1.02
+to 1.07 ns (fast). The
 sign-off means lie midway between early and late arrival and count only
 the top's own registers, because the top's run times each lane by its
 abstract. The top's registers on port paths lie within 0.16 ns of that mean
-(top-signoff-6). The limits across both levels are 5.1 ns of insertion
-and 0.8 ns of skew. Typical-corner flat timing was not run. The Liberty
+(top-signoff-7). The limits across both levels are 5.1 ns of insertion
+and 0.8 ns of skew. The Liberty
 views of the top carry clock tree paths for the top's own registers only,
 so the chip should balance to this table rather than to the views.
 
@@ -222,8 +223,8 @@ which the TopMetal2 straps cross and join.
 The static IR drop limit is 3% per rail across the block, shared as 1%
 inside a lane and 2% in the top. Fed at ideal sources on its supply pins,
 the sustained workload at the typical corner drops 0.12% (1.40 mV) in the
-top, from its TopMetal2 straps (top-signoff-6), and 0.05% (0.61 mV) in a
-lane, from its TopMetal1 straps (lane-signoff-6).
+top, from its TopMetal2 straps (top-signoff-7), and 0.05% (0.61 mV) in a
+lane, from its TopMetal1 straps (lane-signoff-7).
 The block thus uses 0.17% (2.01 mV at 1.2 V) of the 3%, and the drop in the
 chip's grid up to the straps adds to it.
 
@@ -232,8 +233,8 @@ Scan
 
 Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
 own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
-lengths are those that the stitching reported for the top-signoff-6 and
-lane-signoff-6 layouts. ``make scan-top``, which shifts through all twelve
+lengths are those that the stitching reported for the top-signoff-7 and
+lane-signoff-7 layouts. ``make scan-top``, which shifts through all twelve
 on the routed netlists, passed on these layouts (*Runs*, section "Idle
 gates and closure of the top").
 
@@ -278,7 +279,7 @@ block in all                             150.4            10.8
 =======================================  ===============  ========
 
 The figures are in mW, from the sign-off power check on the sustained
-workload and on the idle bench run of the top-signoff-6 and lane-signoff-6
+workload and on the idle bench run of the top-signoff-7 and lane-signoff-7
 layouts (``make power-runs``). Idle standard-cell power is 8.2% of full
 load (10.8 of 132.2 mW, ``make idle-ratio``), against the limit of 15%. The
 bank figures are the top's macro power less the four lanes, which the top's
@@ -301,28 +302,28 @@ and the commit.
      - made by
    * - ``sic_top``
      - ``sic_top.gds`` with the lanes merged, ``sic_top.def``, ``sic_top.v``
-     - ``make gds-top``, signed off in top-signoff-6
+     - ``make gds-top``, signed off in top-signoff-7
    * - ``sic_top``
      - ``sic_top.lef`` with antenna values and their table
        ``sic_top_antenna.tsv``, ``sic_top_*.lib`` at three corners
      - ``make views-top``, ``scripts/antenna_lef.py``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
-     - top-signoff-6
+     - top-signoff-7
    * - ``sic_top``
      - ``sic_top_MODE_CORNER.sdc`` and ``sic_top_MODE_pretree.sdc`` for
        both modes
      - ``make handoff-sdc``
    * - ``sic_lane``
      - ``sic_lane.gds``, ``sic_lane.def``, ``sic_lane.v``
-     - ``make gds-lane``, signed off in lane-signoff-6
+     - ``make gds-lane``, signed off in lane-signoff-7
    * - ``sic_lane``
      - ``sic_lane.lef`` with antenna values and their table
        ``sic_lane_antenna.tsv``, ``sic_lane_*.lib`` at three corners
      - ``make views-lane``, ``scripts/antenna_lef.py``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
-     - lane-signoff-6
+     - lane-signoff-7
    * - ``sic_lane``
      - ``sic_lane_MODE_CORNER.sdc`` and ``sic_lane_MODE_pretree.sdc`` for
        both modes, ``sic_lane_budgets.rst``
@@ -333,7 +334,7 @@ and the commit.
      - ``make handoff-sdc-check``
    * - ``figures``
      - ``flat_*.figures``, ``flat_*_budgets.tsv``
-     - ``make flat-timing`` (flat-6)
+     - ``make flat-timing`` (flat-7)
    * - ``figures``
      - ``power_runs.txt``, ``idle_ratio.txt``
      - ``make power-runs``, ``make idle-ratio``
@@ -352,11 +353,11 @@ capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off reports setup
 and hold at all three corners, and the targets hold at the slow corner for
 setup and at the slow and fast corners for hold.
 
-The top's sign-off timing (setup +0.206 ns, hold +0.100 ns in top-signoff-6)
+The top's sign-off timing (setup +0.206 ns, hold +0.100 ns in top-signoff-7)
 times each lane by its Liberty abstract, so it is an estimate *(est.)*, and
 the same holds for any chip timing through the views. Flat timing times
 both levels from their netlists and parasitics and gives setup +0.088 ns
-(slow) and hold +0.069 ns (fast) (flat-6). No figure here rests on a
+(slow) and hold +0.069 ns (fast) (flat-7). No figure here rests on a
 typical-only SRAM model, because both SRAM macros have slow, typical and
 fast views in the PDK. Power and IR drop are at the typical corner only.
 
@@ -376,7 +377,7 @@ The new top must do what ``sic_top`` does around it:
 * drive ``clk`` with a gated core clock whose branch is balanced so that the
   top's registers at the lane's ports are clocked at the lane's mean register
   arrival, which lies 0.91, 0.58 and 0.39 ns inside the lane's clock pin at
-  slow, typical and fast (lane-signoff-6);
+  slow, typical and fast (lane-signoff-7);
 * drive ``rst_n`` from its own synchronized core reset, as the lane has no
   synchronizer;
 * meet every lane port's budget in every placed context, late at the slow
@@ -388,16 +389,17 @@ The new top must do what ``sic_top`` does around it:
   lists them). ``sic_top`` still puts an antenna diode beside each lane
   input and each gate that a lane drives, which it first needed when the
   abstract counted only each pin's own layer, and its check then sees every
-  lane input at 6.8% of its limit or less;
+  lane input at 6.8% of its limit or less (``make lane-pin-antennas`` on
+  the top-signoff-7 layout);
 * route the scan ports to its own chain ends, two chains of 1,565 flops.
 
 The lane's constraint set holds the revised budgets. The generated table
 *Lane port budgets*, which stands beside the constraints and in the
 hand-off, gives for every budget line its first and revised value, how far
-it moved and the worst context and margin in the last flat run. In flat-6
+it moved and the worst context and margin in the last flat run. In flat-7
 the least late margin is 0.29 ns, on ``upd_i`` out of ``u_lane2``, and the
 least early margin 0.14 ns, on ``pass_end`` out of ``u_lane3``. A new top
-should be checked the same way: flat timing of both levels at both corners
+should be checked the same way: flat timing of both levels at every corner
 (``scripts/flat_timing.tcl`` through ``make flat-timing``), then
 ``make lane-budgets`` to renew the table. A budget that any context misses
 shows in the table as a miss, and ``make flat-timing`` then fails. Such a budget can only be revised together

@@ -39,6 +39,11 @@ top-signoff-6          sic_top   sign-off   +0.21   0       +0.10  0         0  
 flat-6                 both      flat       +0.09   --      +0.07  --        --   --       `Closure at RTL freeze`_
 lane-release-1         sic_lane  release    +0.34   0       +0.08  0         0    355,481  `Closure at RTL freeze`_
 top-release-1          sic_top   release    +0.21   0       +0.10  0         0    724,958  `Closure at RTL freeze`_
+lane-signoff-7         sic_lane  sign-off   +0.34   0       +0.08  0         0    355,481  `Release 1.1`_
+top-signoff-7          sic_top   sign-off   +0.21   0       +0.10  0         0    724,958  `Release 1.1`_
+flat-7                 both      flat       +0.09   --      +0.07  --        --   --       `Release 1.1`_
+lane-release-2         sic_lane  release    +0.34   0       +0.08  0         0    355,481  `Release 1.1`_
+top-release-2          sic_top   release    +0.21   0       +0.10  0         0    724,958  `Release 1.1`_
 =====================  ========  =========  ======  ======  =====  ========  ===  =======  ==============================
 
 The lane rows come from commit ded4b1b. Lane slack after routing is the
@@ -561,3 +566,260 @@ Left as they are, and why:
 * The in-flight reset trials take their moment from port timing and the
   interface's latencies, and cannot tell by themselves that they hit the
   stage they aim at.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the layouts of 1.0 and changes what chip integration
+reads: the abstracts' antenna values, constraints that load without the
+sign-off command's helper, the lane's bench, flat timing at the typical
+corner and the worst paths in this record.
+
+Antenna values of the abstracts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract writer of the router puts antenna values on every pin, but it
+counts only the metal of the pin's own layer. The lane's ``desc_wvalid``
+got 0.441 um2 of Metal4, while its routed net inside the lane also runs
+on Metal1, Metal2 and Metal3 (4.67 um2 in all). Gate and diffusion areas
+were right, and output pins had no gate area. A chip check that reads
+such an abstract sees too little metal behind each pin.
+
+``scripts/antenna_lef.py`` now replaces those values. For every signal pin
+it sums from the level's routed DEF and the LEFs of its masters the gate
+area that the pin's net reaches, the diffusion of its drivers and diodes,
+and the metal and cut area of the net per layer (segments at their width
+with half-width ends, patches, via pads and the pin's own shapes). It
+keeps the router's ``ANTENNAMAX*CAR`` lines, which come from the router's
+check of the same routed block. It fails when a pin gets no value: no net,
+a master or pin without antenna data, an input that reaches no gate, a net
+without wires. ``make test-antenna-lef`` shows it fail on a cell LEF
+without ``sg13g2_buf_1``'s gate area (179 of 234 pins without a value) and
+on a DEF without the net of ``desc_wvalid``. The top's ``desc_data[0]``,
+which carries no field and is not connected inside, is named to the
+script as unloaded and gets zero areas.
+
+===========================  ================  ================
+figure                       ``sic_lane.lef``  ``sic_top.lef``
+===========================  ================  ================
+signal pins                  234 (184 in)      425 (244 in)
+routed metal, all pins       719 um2           23,060 um2
+the writer's value           425 um2           13,369 um2
+median pin, new and old      2.92, 1.78 um2    5.49, 2.63 um2
+gate and diffusion areas     same as before    same as before
+===========================  ================  ================
+
+The top's flow reads the lane abstract, so the top was built again with the
+new one. Its routing stage inserted the same diodes and found the same
+antenna figures, and its final DEF and netlist are byte for byte those of
+release 1.0, so no line of the DEF changed. The top's 1,846 diodes at the
+lane edges stay in this release. Sign-off's antenna check passes in
+top-signoff-7. The router's own check on the routed top now counts each
+lane input as a gate of the lane's area: ``make lane-pin-antennas`` lists
+all 736 lane inputs of the four lanes (``runs/lane_pin_antennas.txt``),
+none over its limit and the highest at 6.8% of it
+(``u_lane2/llr_wdata[9]``, a cumulative ratio of 6,470 on TopMetal1
+against a limit of 94,752 that the diodes' diffusion raises). Without the
+diodes the limit there would be the plain ratio of 200, so the diodes stay
+needed and are not a leftover.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The project's SDCs find their port reference with the sign-off command's
+helper, which picks the register nearest the mean clock arrival after the
+tree. ``scripts/handoff_sdc.tcl`` writes, from each level's signed-off
+layout and sign-off's parasitics, one SDC per mode and corner with that
+reference written out as ``-reference_pin``, and one per mode against the
+ideal clock whose header gives the mean arrival at each corner. With the
+cell library that sign-off reads, the script picks the same pin as
+sign-off at all nine pairs of clock and corner. With the kit's own copy,
+whose pin capacitances differ a little, it picked another pin at five of
+them, and the top's port slacks against those pins differed from sign-off's
+by up to 4.5 ps, so the script reads sign-off's copy. It runs in the open timer that sign-off uses, because the router's
+build takes a simpler branch of the helper that counts the SRAMs' clock
+pins as registers (tools/README.rst).
+
+``make handoff-sdc-check`` times every file in a session without the helper
+on the hand-off netlist and parasitics, and the same session with the
+project's SDC, and compares the worst setup and hold slack of each port
+group (32 in the lane, 35 in the top). All 24 cases, both levels, both
+modes, each corner file after the tree and each ideal clock file at every
+corner, agree to 0.0 ps on the release build
+(``runs/handoff_sdc_check.txt``). ``make test-handoff-sdc-check`` raises
+``desc_wvalid``'s late budget by 0.1 ns and sees the comparison fail 100
+ps apart, and also fails it on a missing group, an unparsed slack, an
+unfinished or missing session, a hand-off session that loaded the helper
+and a report without constrained paths.
+
+======================  ========  ========  ========
+mean register arrival   slow      typ       fast
+======================  ========  ========  ========
+lane ``core_clk``       0.915     0.578     0.389
+top ``core_clk``        2.368     1.472     0.964
+top ``apb_clk``         1.027     0.620     0.386
+======================  ========  ========  ========
+
+``write_sdc`` leaves out the project SDCs' comments and merges the four
+derate lines into two, so the reasons for the exceptions stay in the
+project's files, which the headers name. The check compares the worst
+slack of each group, so a wrong delay on one bit that is not the group's
+worst would pass it.
+
+The lane's surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's draw holds four mutants that earlier runs reported as
+survivors: 13 (``count[13]`` stuck at 0 in the pass control's empty test),
+25 (``send`` stuck at 1 for ``upd_index``), 28 (the ``LOAD`` match stuck at
+1 for ``freq``) and 91 (``rotated_valid`` without its reset). In
+lane-signoff-7 the mutants check lists 13 and 91 as equivalent and 25 and
+28 as survived (``mutants.csv`` of the run). The runs that reported 13 and
+91 as survivors had not finished their proofs of equivalence in the time
+allowed. Three bench runs were added, each after an
+existing test, since sign-off takes twelve runs: ``bounds`` (packets at,
+one sample off and far from the window's edges, with empty, one-word and
+full buffers), ``params`` (parameter sets and descriptors around a
+running pass and its add-back) and ``credits`` (core resets across four
+lanes' passes, then lane 0 alone against the interface latencies). The
+lane's draw now also runs the in-flight reset trials. Each new run fails
+on a scratch copy with its fault: the window clamp removed (``bounds``),
+the descriptor hold without its busy term (``params``, the only run that
+sees it), and the credit counter set at power-on instead of by reset
+(``credits``, which the other runs all passed).
+
+All four mutants still pass every bench run, seeds 1 to 3, judged one by
+one, and the lane's draw gives 28 of 30 and 20 of 20 (lane-signoff-7). No
+port can see them:
+
+* 13: the pass takes its first and end window index from one offset in
+  the same state. The first is the packet's lead clamped at the window,
+  and the end is the lead plus 2,048 samples a word with the same clamp,
+  or 0 for a packet that ends before the window. The end is never below
+  the first, so their difference never sets bit 13. An enumeration of
+  every 20-bit offset with every length of 0 to 31 words, run outside the
+  bench and not committed, found no case that sets it.
+* 25: only ``upd_index`` changes, and only while ``upd_valid`` is low. Its
+  one reader, the top's lane queue, loads an entry only with ``upd_valid``,
+  and the interface gives the index no meaning without it.
+* 28: ``freq`` then reloads from the parameter read port in every state.
+  During a pass that port reads the slot and set latched at the job's
+  start, and the top holds that set unchanged while a job of the slot is
+  queued, running or unfinished, so the register holds its ``LOAD`` value
+  in every cycle it is read.
+* 91: in reset the credits sit at six and ``r3_valid`` is low, so the
+  rotator steps and the first edge inside the reset clears the flag. Every
+  core reset gives the lane that edge, because the synchronizer releases
+  on the second rising edge and the lane's clock gate is open in reset.
+
+The bench's credit waits are rare: lane 0 waits for a credit in 34 cycles
+of ``collide`` and one of ``backpressure``, so the state behind 25 is
+barely reached. The top's draw stays at 30 of 30 and 19 of 20 with bank 4's
+``s3_valid``.
+
+Worst paths
+~~~~~~~~~~~
+
+``runs/worst_paths.txt`` holds, from the release build, the worst setup
+path at the slow corner and the worst hold path at the fast corner of
+each level and mode as sign-off reported them, and the worst paths of
+flat timing at each corner (flat-7), written by ``make path-excerpts``.
+
+===========================================  =============================================  ========
+excerpt                                      start and end                                  slack ns
+===========================================  =============================================  ========
+lane func, setup at slow                     ``rst_n`` to ``u_chips.code[167]`` (recovery)  +0.335
+lane func, hold at fast                      ``u_mapper.write_data[2]`` to its SRAM         +0.083
+lane shift, setup at slow                    ``scan_en`` to ``u_control.high_word[20]``     +21.655
+lane shift, hold at fast                     ``u_mapper.write_data[2]`` to its SRAM         +0.083
+top func, setup at slow                      ``scan_in[4]`` to lane 0's chain               +0.206
+top func, setup at slow, not from scan data  lane 2's queue head to bank 3's request row    +0.364
+top func, hold at fast                       ``u_dp.u_bank1.sum[20]`` to its SRAM           +0.100
+top shift, setup at slow                     ``scan_in[4]`` to lane 0's chain               +25.866
+top shift, hold at fast                      ``u_dp.u_bank1.sum[20]`` to its SRAM           +0.100
+flat, setup at slow                          ``scan_in[4]`` to ``u_lane0/cfg_data_r[7]``    +0.088
+flat, setup at slow, not from scan data      lane 2's queue head to bank 3's request row    +0.284
+flat, setup at typical                       ``scan_in[4]`` to ``u_lane0/cfg_data_r[7]``    +1.635
+flat, setup at fast                          ``seg_out_ready`` to the unload register       +2.469
+flat, hold at slow                           lane 1's ``write_data[19]`` to its SRAM        +0.226
+flat, hold at typical                        lane 2's ``write_data[19]`` to its SRAM        +0.129
+flat, hold at fast                           lane 0's ``write_data[2]`` to its SRAM         +0.069
+===========================================  =============================================  ========
+
+The top's worst functional path is +0.364 ns, from lane 2's queue head
+(``u_dp.g_lane[2].u_queue.head[43]``) to bank 3's request row register,
+beside the scan data path at +0.206 ns. Distance limits it. The queue
+register sits by lane 2 in the south-west (459, 771 um) and bank 3's
+request register at (2,569, 1,376 um), 2.7 mm apart in x and y. Of its
+7.07 ns of data delay, 3.2 ns are in the four ``sg13g2_inv_1`` stages at its
+start, two of which drive about 140 fF each with 0.87 ns of slew, and the
+rest in a chain of buffers across the bank rows and the long net north into
+bank 3's band. Flat timing reads it at +0.284 ns. It lies above the flow's
+repair margin, so no round resized those inverters, and a stronger driver
+there is the first step if this path ever needs margin.
+
+Flat timing at the typical corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` now runs the typical corner too, from sign-off's
+typical parasitics of both levels: setup +1.635 ns and hold +0.129 ns,
+insertion 1.51 to 1.66 ns and skew 0.15 ns over the 18,730 core clock
+registers (flat-7). The integration notes take their typical row of
+the insertion table from it.
+
+Clean run and comparison with release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff``, ``make handoff`` and ``make release`` ran once, in that
+order, from a clean clone of commit 86c4d8f with an empty home folder (30,
+11 and 14 minutes). ``make signoff`` gave SIGNOFF PASS for the lane
+(lane-signoff-7) and the top (top-signoff-7) with every figure of release
+1.0 to its last digit, so ``--record`` left ``runs/signoff.csv`` unchanged.
+Flat timing ran at all three corners (flat-7), the idle ratio is 8.18%, and
+every own check passed with its bad input, the antenna generator's two
+among them. ``make handoff`` passed with the SDC check at 24 of 24 and its
+bad input (``runs/handoff_sdc_check.txt``). ``make release`` gave SIGNOFF
+PASS for the lane (29 checks, lane-release-2) and the top (30
+checks, top-release-2), verdict lines in ``runs/sic_lane_release.txt`` and
+``runs/sic_top_release.txt``. Their lock check had no locked folder beside
+the clone to compare, and ``signoff lock`` passes in the working tree.
+
+An earlier clean run, of commit 1ef3213, was stopped after the lane's
+sign-off. A trial hand-off of the rebuilt layouts had shown that ``make
+handoff`` would stop on the note of one delivered file, whose apostrophe
+ended the shell's quoting, and 86c4d8f fixes that line.
+
+The final layouts were then compared with those of the release 1.0 build
+(``make compare-layouts REFERENCE_BUILD=...``, written after the clean run).
+The DEF files and netlists are byte for byte the same. The GDS checksums
+differ, because the stream records the time of writing in the library and
+in every cell, and nothing else differs: with those stamps set aside the
+streams are the same, and so are all shapes in every cell and layer. On a
+copy of the lane GDS with one shape removed the comparison fails on both
+counts (``make test-compare-layouts``).
+
+==================  ===============================  ===============================  =============
+file                release 1.0 (sha256)             release 1.1 (sha256)             how it compares
+==================  ===============================  ===============================  =============
+``sic_lane.def``    98d7293fc727b676...              98d7293fc727b676...              same bytes
+``sic_top.def``     91426cf144160ff0...              91426cf144160ff0...              same bytes
+``sic_lane.gds``    b42686136dd02696...              9c6433e11ec5f1dd...              204 stamps
+``sic_top.gds``     b343ea3e7f244531...              8b6558f6382e2b2c...              356 stamps
+==================  ===============================  ===============================  =============
+
+The abstracts differ from 1.0 by their antenna lines and header only, and
+the hand-off SDCs are new files.
+
+Left as they are, and why:
+
+* The top's worst setup path is still the scan data input in functional
+  mode (+0.206 ns at sign-off, +0.088 ns flat), and its worst functional
+  path the crossbar path above (+0.364 ns, +0.284 ns flat).
+* Mutants 25 and 28 of the lane and bank 4's ``s3_valid`` of the top
+  survive and cannot be seen at the ports. Mutants 13 and 91 are reported
+  as survivors only when the equivalence proof runs out of time.
+* The antenna values put a pin's gates and metal at the pin's layer, with
+  no connectivity per layer, and the top keeps its diodes at the lane
+  edges.
+* The hand-off SDCs carry no comments, and their check compares the worst
+  slack of each port group rather than each bit.
