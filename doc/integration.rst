@@ -67,7 +67,8 @@ from the routed layout by ``scripts/antenna_lef.py``, and the table
 cumulative ratios (``ANTENNAMAX*CAR``) are those of the router's own check
 of the routed block. A chip antenna check that reads the abstract therefore
 sees the port buffers behind the inputs and the drivers behind the outputs,
-and needs no diode at the block's pins for them. ``desc_data[0]`` is not
+so the chip's own antenna repair can judge each net to the block's pins,
+and a diode at every pin is not needed. ``desc_data[0]`` is not
 connected inside and carries gate and diffusion areas of 0. The views were
 made for an R0 placement, and a mirrored one swaps the pin edges above.
 

@@ -783,6 +783,10 @@ PASS for the lane (29 checks, lane-release-2) and the top (30
 checks, top-release-2), verdict lines in ``runs/sic_lane_release.txt`` and
 ``runs/sic_top_release.txt``. Their lock check had no locked folder beside
 the clone to compare, and ``signoff lock`` passes in the working tree.
+The integration notes in that hand-off are those of 86c4d8f. The commits
+after it give them the typical row of the insertion table and the run
+names of this release, and ``make handoff`` delivers the notes as they
+stand.
 
 An earlier clean run, of commit 1ef3213, was stopped after the lane's
 sign-off. A trial hand-off of the rebuilt layouts had shown that ``make
