@@ -364,8 +364,8 @@ release:
 # the lanes' register clock as the top's flow estimates it from their view
 flat-timing:
 	mkdir -p $(FLAT_DIR)
-	for corner in slow typ fast; do \
-		spef=$$(case $$corner in slow) echo slow_1p08V_125C ;; typ) echo typ_1p20V_25C ;; fast) echo fast_1p32V_m40C ;; esac); \
+	for pair in $(foreach corner,slow typ fast,$(corner)=$(call signoff_corner,$(corner))); do \
+		corner=$${pair%%=*}; spef=$${pair#*=}; \
 		CORNER=$$corner MODE=func LANE_NETLIST=$(LANE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
 		LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$$spef.spef TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
 		REPORT=$(FLAT_DIR)/$$corner.figures PATHS=$(FLAT_DIR)/$$corner.paths BUDGETS=$(FLAT_DIR)/$$corner.budgets.tsv \
@@ -431,16 +431,14 @@ test-compare-layouts: $(LANE_DIR)/final.gds
 # flat timing at each corner. PATH_SOURCE names the runs in the header.
 .PHONY: path-excerpts
 PATH_SOURCE ?= the last make signoff in $(BUILD_DIR)
-SLOW_SPEF_CORNER := slow_1p08V_125C
-FAST_SPEF_CORNER := fast_1p32V_m40C
 signoff_paths = $(foreach level,sic_lane sic_top,$(foreach mode,func shift,\
-	--excerpt "$(level) $(mode), setup at slow" $(SIGNOFF_DIR)/$(level)/timing/$(mode)/$(SLOW_SPEF_CORNER)/setup.rpt max - \
-	--excerpt "$(level) $(mode), hold at fast" $(SIGNOFF_DIR)/$(level)/timing/$(mode)/$(FAST_SPEF_CORNER)/hold.rpt min -))
+	--excerpt "$(level) $(mode), setup at slow" $(SIGNOFF_DIR)/$(level)/timing/$(mode)/$(call signoff_corner,slow)/setup.rpt max - \
+	--excerpt "$(level) $(mode), hold at fast" $(SIGNOFF_DIR)/$(level)/timing/$(mode)/$(call signoff_corner,fast)/hold.rpt min -))
 
 path-excerpts:
 	python3 scripts/path_excerpts.py --source "$(PATH_SOURCE)" $(signoff_paths) \
 		--excerpt "sic_top func, setup at slow, worst path not from a scan data input" \
-			$(SIGNOFF_TOP)/timing/func/$(SLOW_SPEF_CORNER)/setup.rpt max '^scan_in' \
+			$(SIGNOFF_TOP)/timing/func/$(call signoff_corner,slow)/setup.rpt max '^scan_in' \
 		$(foreach corner,slow typ fast,--excerpt "flat, setup at $(corner)" $(FLAT_DIR)/$(corner).paths max - \
 			--excerpt "flat, hold at $(corner)" $(FLAT_DIR)/$(corner).paths min -) \
 		--excerpt "flat, setup at slow, worst path not from a scan data input" $(FLAT_DIR)/slow.paths max '^scan_in' \

@@ -16,16 +16,7 @@ set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
 set project [file normalize [file join [file dirname [info script]] ..]]
 source $project/flow/$level/setup.tcl
-
-# Cell timing as sign-off reads it: the flow platform's copy of the cell
-# library, whose pin capacitances differ a little from the kit's own copy,
-# and the kit's SRAM views. With the kit's copy the helper picks another
-# reference pin at five of nine clocks and corners.
-proc timing_liberty {corner macros} {
-    global kit_platform kit_cell_corners
-    set files [lrange [kit_liberty $corner $macros] 1 end]
-    return [linsert $files 0 $kit_platform/lib/[dict get $kit_cell_corners $corner].lib]
-}
+source $project/scripts/handoff_views.tcl
 set sdc [file normalize [dict get $modes $mode]]
 set name ${level}_${mode}_$corner
 file mkdir $out_dir
@@ -34,16 +25,7 @@ file mkdir $out_dir
 # Before the tree no delay is computed, so any corner's Liberty serves.
 set tree_built [expr {$corner ne "pretree"}]
 set liberty_corner [expr {$tree_built ? $corner : "slow"}]
-foreach file [kit_lef $macros] {
-    read_lef $file
-}
-foreach file [timing_liberty $liberty_corner $macros] {
-    read_liberty $file
-}
-if {$level eq "sic_top"} {
-    read_lef $lane_views/sic_lane.lef
-    read_liberty $lane_views/sic_lane_$liberty_corner.lib
-}
+read_timing_views $level $liberty_corner
 read_def $::env(LAYOUT)
 
 # Constraints as sign-off reads them

@@ -13,28 +13,10 @@ set tree $::env(TREE)
 set project [file normalize [file join [file dirname [info script]] ..]]
 file delete $::env(REPORT)
 source $project/flow/$level/setup.tcl
-
-# Cell timing as sign-off reads it: the flow platform's copy of the cell
-# library, whose pin capacitances differ a little from the kit's own copy,
-# and the kit's SRAM views. With the kit's copy the helper picks another
-# reference pin at five of nine clocks and corners.
-proc timing_liberty {corner macros} {
-    global kit_platform kit_cell_corners
-    set files [lrange [kit_liberty $corner $macros] 1 end]
-    return [linsert $files 0 $kit_platform/lib/[dict get $kit_cell_corners $corner].lib]
-}
+source $project/scripts/handoff_views.tcl
 
 # Netlist and views
-foreach file [kit_lef $macros] {
-    read_lef $file
-}
-foreach file [timing_liberty $corner $macros] {
-    read_liberty $file
-}
-if {$level eq "sic_top"} {
-    read_lef $lane_views/sic_lane.lef
-    read_liberty $lane_views/sic_lane_$corner.lib
-}
+read_timing_views $level $corner
 read_verilog $::env(NETLIST)
 link_design $design
 read_spef $::env(SPEF)
