@@ -814,6 +814,14 @@ file                release 1.0 (sha256)             release 1.1 (sha256)       
 The abstracts differ from 1.0 by their antenna lines and header only, and
 the hand-off SDCs are new files.
 
+After the run, the writer and the check of the hand-off SDCs were given one
+procedure for reading views (``scripts/handoff_views.tcl``), and the flat
+timing loop and the path excerpts take the corner names from the
+Makefile's one list. Rerun on the release build's inputs, the 16 SDCs came
+out the same apart from the build folder named in their first line, the
+24-case comparison and its bad input gave the same results, and flat timing
+and the path excerpts wrote the same files.
+
 Left as they are, and why:
 
 * The top's worst setup path is still the scan data input in functional
