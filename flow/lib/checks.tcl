@@ -8,16 +8,41 @@ proc check_constraints {} {
         set_mode $mode
         with_output_to_variable found {
             set clean [check_setup -verbose -unconstrained_endpoints -no_output_delay \
-                           -no_clock -multiple_clock -loops -generated_clocks]
+                           -multiple_clock -loops -generated_clocks]
         }
         if {!$clean} {
             lappend faults "mode $mode: [string trim $found]"
+        }
+        foreach fault [check_clocked] {
+            lappend faults "mode $mode: $fault"
         }
         foreach fault [check_input_delays] {
             lappend faults "mode $mode: $fault"
         }
     }
     set_mode [lindex $modes 0]
+    return $faults
+}
+
+# Register clock pins without a clock
+# Spare flops have their clock pin tied off until a fix takes them into use,
+# so only their pins may be listed.
+proc check_clocked {} {
+    with_output_to_variable found {
+        set clean [check_setup -verbose -no_clock]
+    }
+    if {$clean} { return {} }
+    if {![regexp {There (?:are|is) (\d+) unclocked register/latch pins?\.\n((?:\s+\S+\n?)*)} $found -> count list]} {
+        return [list "unparsed clock check: [string trim $found]"]
+    }
+    set pins [regexp -all -inline {\S+} $list]
+    if {[llength $pins] != $count} {
+        return [list "clock check lists [llength $pins] of $count unclocked pins"]
+    }
+    set faults {}
+    foreach pin $pins {
+        if {![string match spare_*_dfrbp*/CLK $pin]} { lappend faults "unclocked register pin $pin" }
+    }
     return $faults
 }
 

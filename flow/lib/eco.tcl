@@ -1,9 +1,10 @@
 # ECO stage on a routed database
 #
-# A level's eco.tcl opens the routed database and runs eco_stage with three
+# A level's eco.tcl opens the routed database and runs eco_stage with four
 # scripts of its own: constraints that the judgement adds, checks beyond
-# setup and hold (each returns a list of what fails), and the edits of one
-# repair round ahead of timing repair, which take the round's number.
+# setup and hold (each returns a list of what fails), the edits of one
+# repair round ahead of timing repair, which take the round's number, and
+# the repair of slew and load limits that follows the setup repair.
 
 # What still fails
 # Each corner reads the extracted wires at its own capacitance, as sign-off
@@ -28,7 +29,7 @@ proc eco_judge {round constrain checks} {
     return $failures
 }
 
-proc eco_stage {constrain checks edits} {
+proc eco_stage {constrain checks edits limits} {
     global results reports signal_layers
     set failures [eco_judge 1 $constrain $checks]
     if {![llength $failures]} {
@@ -45,28 +46,25 @@ proc eco_stage {constrain checks edits} {
 
     # Repair on extracted routes
     # The router finishes the nets that each round touched, up to three rounds.
-    remove_fillers
+    # Decap and fill come out for the repair's new cells, and go back into
+    # the gaps that are left before the routes are finished.
     for {set round 1} {$round <= 3} {incr round} {
+        remove_fillers
         global_route -start_incremental
         uplevel #0 [list {*}$edits $round]
         repair_timing -setup -skip_pin_swap -setup_margin 0.15
+        uplevel #0 $limits
         repair_timing -hold -hold_margin 0.05
         detailed_placement
         global_route -end_incremental
-        detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-            -output_drc $reports/eco_drc.rpt
+        route_details eco
         set failures [eco_judge [expr {$round + 1}] $constrain $checks]
         if {![llength $failures]} break
     }
     if {[llength $failures]} {
         puts "eco: left after three rounds: [join $failures {; }]"
     }
-    check_antennas -report_file $reports/eco_antennas.rpt
 
-    # Fill
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement
 
     stage_figures eco 1 1
     stage_save eco

@@ -18,4 +18,4 @@ proc lane_edits {round} {
     repair_design
 }
 
-eco_stage {} lane_failures lane_edits
+eco_stage {} lane_failures lane_edits repair_design

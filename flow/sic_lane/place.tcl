@@ -20,6 +20,10 @@ buffer_ports -inputs -outputs
 repair_design -case_ports
 repair_tie_fanout
 detailed_placement
+
+# Spares: 2.5% of the logic cells, up to 3% where a register is still far
+spare_insert 0.025 0.03 120.0 $reports/spares.tsv
+check_placement
 estimate_parasitics -placement
 
 stage_figures place

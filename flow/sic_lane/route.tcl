@@ -1,4 +1,4 @@
-# sic_lane routing: input diodes, global route with repair, detailed route, fill
+# sic_lane routing: input diodes, global route with repair, decap and fill, detailed route
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -49,6 +49,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+repair_design
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -60,16 +61,8 @@ stage_report groute
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.rpt
 stage_save groute
 
-# Detailed route
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $reports/route_drc.rpt
-check_antennas -report_file $reports/route_antennas.rpt
-
-# Fill
-# Plain fill cells only, because the kit's decap cells break a Metal1 spacing rule.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+# Decap, fill and detailed routes
+route_details route
 
 stage_figures route 0
 stage_save route

@@ -63,6 +63,10 @@ estimate_parasitics -placement
 repair_timing -setup
 region_members_only
 detailed_placement
+
+# Spares: 2.5% of the logic cells, up to 3% where a register is still far
+spare_insert 0.025 0.03 120.0 $reports/spares.tsv
+check_placement
 estimate_parasitics -placement
 
 stage_figures place

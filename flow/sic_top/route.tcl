@@ -1,54 +1,12 @@
-# sic_top routing: diodes at the lane edges, global route with repair, detailed route, fill
+# sic_top routing: global route with repair, antennas, decap and fill, detailed route
 
 source [file join [file dirname [info script]] setup.tcl]
 
 set clock_tree_built 1
 stage_open cts
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 set half_height [expr {([$core yMin] + [$core yMax]) / 2}]
-
-# Diodes at the lane edges
-# The top was first routed against a lane abstract whose antenna values left
-# out most of each pin's metal, so every net into a lane got a diode just
-# outside the lane beside its pin, and every top gate that a lane drives got
-# one beside it. They stay, now that the abstract carries whole-net values.
-# Legalization finds each a site nearby.
-set count 0
-proc add_diode {net x y} {
-    global block diode count
-    set inst [odb::dbInst_create $block $diode lane_diode_$count]
-    [$inst findITerm A] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr count
-}
-
-foreach cell [get_cells -filter "ref_name == sic_lane"] {
-    set lane [$block findInst [get_full_name $cell]]
-    set box [$lane getBBox]
-    set north [expr {[$box yMin] > $half_height}]
-    foreach iterm [$lane getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[$iterm isInputSignal]} {
-            set pin [$iterm getBBox]
-            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-            set y [expr {$north ? [$box yMin] - 2 * [$diode getHeight] : [$box yMax] + [$diode getHeight]}]
-            add_diode $net $x $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                set gate [$load getInst]
-                if {![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
-                add_diode $net {*}[$gate getLocation]
-            }
-        }
-    }
-}
-puts "route: $count diodes at the lane edges"
-detailed_placement
-global_connect
 
 source [file join [file dirname [info script]] repair.tcl]
 
@@ -76,7 +34,10 @@ global_route
 # nanosecond, so the repair runs again on the new routes, up to three
 # rounds, until 0.1 ns of setup and 0.05 ns of hold are left. Setup is
 # repaired to 0.2 ns in hand, about what extraction of the detailed routes
-# takes from the input and crossbar paths.
+# takes from the input and crossbar paths. The setup repair restructures
+# and rebuffers with small cells, some of which come to drive a long wire
+# (a nand2_1 with 0.4 pF and a 3.9 ns slew on one crossbar path), so the
+# limits are repaired again after it.
 set scenes [concat {*}[lmap {mode sdc} $modes { lmap corner $corners { string cat ${mode}_$corner } }]]
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
@@ -84,6 +45,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_limits
     hold_lane_budgets
     repair_timing -setup -skip_pin_swap -setup_margin 0.2
+    repair_limits
     repair_timing -hold -hold_margin 0.1
     detailed_placement
     global_route -end_incremental
@@ -100,17 +62,8 @@ stage_report groute
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.rpt
 stage_save groute
 
-# Detailed route
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $reports/route_drc.rpt
-
-check_antennas -report_file $reports/route_antennas.rpt
-
-# Fill
-# Plain fill cells only, because the kit's decap cells break a Metal1 spacing rule.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+# Decap, fill and detailed routes
+route_details route
 
 stage_figures route 0
 stage_save route

@@ -2,7 +2,7 @@
 
 set design sic_top
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
-foreach part {kit stage scan checks} {
+foreach part {kit stage scan checks spares fill detail} {
     source $flow_root/lib/$part.tcl
 }
 if {[info exists ::env(RESULTS_DIR)]} {
