@@ -335,6 +335,30 @@ test-idle-ratio:
 		--lane-workload tests/cases/idle_ratio/lane_no_macro.json --lane-idle tests/cases/idle_ratio/lane_idle.json > $(BUILD_DIR)/idle_ratio_missing.log
 	grep "no macro_power_mw" $(BUILD_DIR)/idle_ratio_missing.log
 
+# Power and IR drop at the corner of peak supply current, lane first. The top
+# counts each lane with the lane's own run at that corner. Its run must read
+# the lane's GDS (lvs does), or the top does not take it for that lane's run.
+PEAK_LANE := $(SIGNOFF_DIR)/sic_lane_peak
+PEAK_TOP := $(SIGNOFF_DIR)/sic_top_peak
+.PHONY: signoff-peak
+
+signoff-peak:
+	$(SIGNOFF) run signoff/sic_lane_peak.toml --only power,ir,lvs -j $(SIGNOFF_JOBS) --out $(PEAK_LANE)
+	$(SIGNOFF) run signoff/sic_top_peak.toml --only power,ir -D lane_report=$(PEAK_LANE)/report.json -j $(SIGNOFF_JOBS) --out $(PEAK_TOP)
+
+# Capacitance of the kit's decap cells between VDD and VSS at each corner
+.PHONY: decap-cap test-decap-cap
+
+decap-cap:
+	python3 scripts/decap_cap.py --out $(BUILD_DIR)/decap_cap.tsv
+
+# A cell that the kit's netlist does not hold must fail the measurement
+test-decap-cap:
+	mkdir -p $(BUILD_DIR)
+	! python3 scripts/decap_cap.py --cells sg13g2_decap_5 --out $(BUILD_DIR)/decap_cap_bad.tsv > $(BUILD_DIR)/decap_cap_bad.log 2>&1
+	grep "decap_cap: FAIL: sg13g2_decap_5 .*unknown subckt" $(BUILD_DIR)/decap_cap_bad.log
+	test ! -e $(BUILD_DIR)/decap_cap_bad.tsv
+
 # Sign-off of every level, then the own checks that it does not cover
 # The lane's whole run stands at its default folder, where the top's check of
 # its levels finds it. Flat timing reads the parasitics of both runs.
@@ -343,7 +367,8 @@ SIGNOFF_TOP := $(SIGNOFF_DIR)/sic_top
 FLAT_DIR := $(BUILD_DIR)/flat
 .PHONY: signoff signoff-lane signoff-top flat-timing test-flat-budgets handoff
 
-signoff: signoff-lane signoff-top flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-antenna-lef lane-pin-antennas
+signoff: signoff-lane signoff-top flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-antenna-lef lane-pin-antennas \
+	signoff-peak spare-report test-spare-report fill-report test-decap-cap
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from both whole runs.
 SIGNOFF_RECORD ?=
@@ -422,6 +447,44 @@ test-compare-layouts: $(LANE_DIR)/final.gds
 	! $(PYTHON_EXE) scripts/compare_layouts.py $(LANE_DIR)/final.gds $(CHECKS_DIR)/lane_one_shape_less.gds > $(CHECKS_DIR)/compare_bad.log 2>&1
 	grep "streams DIFFERENT" $(CHECKS_DIR)/compare_bad.log
 	grep "shapes DIFFERENT" $(CHECKS_DIR)/compare_bad.log
+
+# Spare clusters of each routed level against the plan that placement wrote:
+# mix, ties, share of the logic cells and distance from every register. The
+# rules read the DEF as it stands and rebuild no layout.
+.PHONY: spare-report test-spare-report
+SPARE_TEST_DIR := $(CHECKS_DIR)/spares
+
+# $(call spare_report,DEF,PLAN,REPORT)
+spare_report = python3 scripts/spare_report.py --def $(1) --plan $(2) --lef $(KIT_CELL_LEF) --out $(3)
+
+spare-report:
+	for level in sic_lane sic_top; do \
+		$(call spare_report,$(BUILD_DIR)/$$level/final.def,$(BUILD_DIR)/$$level/reports/spares.tsv,$(BUILD_DIR)/$$level/reports/spare_report.txt) \
+			|| fail=1; \
+	done; exit $${fail:-0}
+
+# The lane as routed must pass, and the same DEF without the cluster that
+# most registers have nearest must fail on that cluster
+test-spare-report:
+	mkdir -p $(SPARE_TEST_DIR)
+	$(call spare_report,$(LANE_DIR)/final.def,$(LANE_DIR)/reports/spares.tsv,$(SPARE_TEST_DIR)/lane.txt) > $(SPARE_TEST_DIR)/lane.log \
+		|| { cat $(SPARE_TEST_DIR)/lane.log; exit 1; }
+	tail -1 $(SPARE_TEST_DIR)/lane.log
+	python3 tests/cases/drop_spare_cluster.py --def $(LANE_DIR)/final.def --out $(SPARE_TEST_DIR)/lane_cluster_less.def \
+		> $(SPARE_TEST_DIR)/dropped_cluster.txt
+	! $(call spare_report,$(SPARE_TEST_DIR)/lane_cluster_less.def,$(LANE_DIR)/reports/spares.tsv,$(SPARE_TEST_DIR)/lane_cluster_less.txt) \
+		> $(SPARE_TEST_DIR)/lane_cluster_less.log
+	grep "^  cluster $$(cat $(SPARE_TEST_DIR)/dropped_cluster.txt) of the plan is missing from the DEF" $(SPARE_TEST_DIR)/lane_cluster_less.log
+	rm $(SPARE_TEST_DIR)/lane_cluster_less.def
+
+# Decap, fill and diodes of each routed level, with the decap's capacitance
+.PHONY: fill-report
+
+fill-report: decap-cap
+	for level in sic_lane sic_top; do \
+		python3 scripts/fill_report.py --def $(BUILD_DIR)/$$level/final.def --lef $(KIT_CELL_LEF) \
+			--capacitance $(BUILD_DIR)/decap_cap.tsv --level $$level --out $(BUILD_DIR)/$$level/reports/fill_report.txt || exit 1; \
+	done
 
 # Worst paths for the run record
 #

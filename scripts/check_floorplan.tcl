@@ -194,8 +194,11 @@ proc source_port {net} {
 if {$stage eq "place"} {
     set plain {}
     set twins {}
+    # Spare flops stay off the chains, their clock tied off until a fix
+    # takes them into use.
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
+        if {[string match spare_*_dfrbp* [$inst getName]]} continue
         if {[dict exists $scan_twins $master]} { lappend plain [$inst getName] }
         if {$master in [dict values $scan_twins]} { lappend twins $inst }
     }
