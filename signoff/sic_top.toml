@@ -5,10 +5,12 @@ patience = 4
 
 # The lane's views: those of the routed lane, or its early views from
 # placement (-D lane_views=build/sic_lane/early_views). The power run is the
-# sustained workload; the idle figure comes from -D power_run=idle.
+# sustained workload; the idle figure comes from -D power_run=idle. Each lane
+# counts with the power of the lane run that lane_report names.
 [vars]
 lane_views = "build/sic_lane/views"
 power_run = "workload"
+lane_report = "build/signoff/sic_lane/report.json"
 
 [files]
 synth = "build/sic_top/synth.v"
@@ -34,6 +36,7 @@ name = "sic_lane"
 lef = "$lane_views/sic_lane.lef"
 gds = "build/sic_lane/final.gds"
 lib = { slow = "$lane_views/sic_lane_slow.lib", typical = "$lane_views/sic_lane_typ.lib", fast = "$lane_views/sic_lane_fast.lib" }
+report = "$lane_report"
 
 [[mode]]
 name = "func"
