@@ -13,18 +13,18 @@ sic_lane,bench_unload_cycles,2341
 sic_lane,bench_updates_per_cycle,3.8527
 sic_lane,bench_workload_end_ns,257403
 sic_lane,bench_workload_start_ns,27607.7
-sic_lane,cell_area_um2,355481
+sic_lane,cell_area_um2,363902
 sic_lane,core_area_um2,815645
 sic_lane,die_area_um2,828401
 sic_lane,excepted_endpoints,0
 sic_lane,exceptions,1
-sic_lane,hold_slack_ns,0.082532
+sic_lane,hold_slack_ns,0.092938
 sic_lane,period_ns,8.68
-sic_lane,power_mw,20.9305
-sic_lane,setup_slack_ns,0.335322
+sic_lane,power_mw,20.9473
+sic_lane,setup_slack_ns,0.350958
 sic_lane,synth_cells,16422
 sic_lane,timed_endpoints,19870
-sic_lane,wire_length_um,914723
+sic_lane,wire_length_um,918730
 sic_top,bench_cycles,26474
 sic_top,bench_forced_read_rate,0.5074
 sic_top,bench_four_lane_rate,3.9597
@@ -39,16 +39,16 @@ sic_top,bench_unload_cycles,2341
 sic_top,bench_updates_per_cycle,3.8527
 sic_top,bench_workload_end_ns,257403
 sic_top,bench_workload_start_ns,27607.7
-sic_top,cell_area_um2,724958
+sic_top,cell_area_um2,734202
 sic_top,core_area_um2,6.87607e+06
 sic_top,die_area_um2,6.9419e+06
-sic_top,excepted_endpoints,316
+sic_top,excepted_endpoints,292
 sic_top,exceptions,9
-sic_top,hold_slack_ns,0.100224
+sic_top,hold_slack_ns,0.110018
 sic_top,max_delays_ns,8.68
 sic_top,period_ns,8.68
-sic_top,power_mw,150.367
-sic_top,setup_slack_ns,0.205893
-sic_top,synth_cells,27178
+sic_top,power_mw,150.09
+sic_top,setup_slack_ns,0.307226
+sic_top,synth_cells,27133
 sic_top,timed_endpoints,28976
-sic_top,wire_length_um,5.30492e+06
+sic_top,wire_length_um,5.12239e+06
