@@ -42,6 +42,16 @@ figure hold_slack_ns [format %.3f [worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(PATHS)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $::env(PATHS)
 
+# Worst setup through the crossbar, from the lane queues to the banks, whose
+# wires cross the channels between the bank columns
+set queues [get_cells -hierarchical u_dp.g_lane*u_queue*]
+set banks [get_cells -hierarchical u_dp.u_bank*]
+if {![llength $queues] || ![llength $banks]} { error "flat_timing: no lane queue or bank registers found" }
+set crossbar [find_timing_paths -from $queues -to $banks -path_delay max]
+if {![llength $crossbar]} { error "flat_timing: no path from the lane queues to the banks" }
+figure crossbar_setup_slack_ns [format %.3f [get_property [lindex $crossbar 0] slack]]
+report_checks -from $queues -to $banks -path_delay max -format full_clock_expanded -digits 3 >> $::env(PATHS)
+
 # Clock arrival at every flip-flop on the core clock, in both levels; the
 # banks' SRAMs are clocked early on purpose and are left out
 set latest 0.0

@@ -32,4 +32,4 @@ proc top_edits {round} {
     hold_lane_budgets
 }
 
-eco_stage hold_lane_budgets top_failures top_edits repair_limits
+eco_stage hold_lane_budgets top_failures top_edits repair_drivers

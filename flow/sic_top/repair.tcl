@@ -27,6 +27,46 @@ proc repair_limits {} {
     }
 }
 
+# Weak drivers on long wires
+# The limit repair meets its slew margin with the smallest cell that does, so
+# buf_1, inv_1 and other x1 gates still drove 70 to 150 fF of crossbar wire
+# at slews of 0.6 to 1.0 ns. A tighter margin (80%) made the repair buffer
+# so many nets that the routes detoured and the ECO ended 0.6 ns short.
+# Instead, each x1 gate whose output slew passes 0.5 ns takes the strongest
+# cell of its function, which adds no cell and no wire. Clock buffers and
+# spares stay as they are.
+proc size_weak_drivers {} {
+    set sized 0
+    foreach cell [get_cells -filter "ref_name =~ sg13g2_*_1"] {
+        set name [get_full_name $cell]
+        if {[string match clk* $name] || [string match spare_* $name] || [string match *_clock $name]} continue
+        set master [get_property $cell ref_name]
+        set stem [string range $master 0 end-2]
+        set target ""
+        foreach drive {4 2} {
+            if {[llength [get_lib_cells -quiet */${stem}_$drive]]} {
+                set target ${stem}_$drive
+                break
+            }
+        }
+        if {$target eq ""} continue
+        set slew 0.0
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            foreach edge {rise fall} {
+                set value [get_property $pin slew_max_$edge]
+                if {$value ni {"" INF -INF}} { set slew [expr {max($slew, $value)}] }
+            }
+        }
+        if {$slew > 0.5 && [replace_cell $name $target]} { incr sized }
+    }
+    puts "route: $sized weak drivers sized up"
+}
+
+proc repair_drivers {} {
+    repair_limits
+    size_weak_drivers
+}
+
 proc limits_broken {} {
     without_test_cases {
         with_output_to_variable found {

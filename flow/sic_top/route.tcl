@@ -37,7 +37,7 @@ global_route
 # takes from the input and crossbar paths. The setup repair restructures
 # and rebuffers with small cells, some of which come to drive a long wire
 # (a nand2_1 with 0.4 pF and a 3.9 ns slew on one crossbar path), so the
-# limits are repaired again after it.
+# limits are repaired again after it, and weak drivers sized up.
 set scenes [concat {*}[lmap {mode sdc} $modes { lmap corner $corners { string cat ${mode}_$corner } }]]
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 3} {incr round} {
@@ -45,7 +45,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_limits
     hold_lane_budgets
     repair_timing -setup -skip_pin_swap -setup_margin 0.2
-    repair_limits
+    repair_drivers
     repair_timing -hold -hold_margin 0.1
     detailed_placement
     global_route -end_incremental
