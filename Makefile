@@ -426,19 +426,21 @@ lane-pin-antennas: $(TOP_DIR)/final.gds
 	rm $(CHECKS_DIR)/top_antennas_verbose.rpt
 
 # Final layouts against those of an earlier build, such as a previous
-# release: DEF and netlists by checksum, GDS as streams with their time
-# stamps set aside and shape by shape. REFERENCE_BUILD names the other build.
+# release: databases, DEF and netlists by checksum, cells by kind, and GDS
+# as streams with their time stamps set aside and shape by shape.
+# REFERENCE_BUILD names the other build.
 .PHONY: compare-layouts test-compare-layouts
 REFERENCE_BUILD ?=
 compare-layouts:
 	test -n "$(REFERENCE_BUILD)" || { echo "compare-layouts: name REFERENCE_BUILD" >&2; exit 1; }
-	@for level in sic_lane sic_top; do for file in final.def final.v; do \
+	@for level in sic_lane sic_top; do for file in final.odb final.def final.v; do \
 		a=$$(sha256sum < $(REFERENCE_BUILD)/$$level/$$file) && b=$$(sha256sum < $(BUILD_DIR)/$$level/$$file) || exit 1; \
 		if [ "$$a" = "$$b" ]; then echo "compare-layouts: $$level/$$file identical"; else echo "compare-layouts: $$level/$$file DIFFERENT"; fail=1; fi; \
-	done; done; exit $${fail:-0}
+	done; done; \
 	for level in sic_lane sic_top; do \
-		$(PYTHON_EXE) scripts/compare_layouts.py $(REFERENCE_BUILD)/$$level/final.gds $(BUILD_DIR)/$$level/final.gds || exit 1; \
-	done
+		python3 scripts/def_mix.py $$level $(REFERENCE_BUILD)/$$level/final.def $(BUILD_DIR)/$$level/final.def || exit 1; \
+		$(PYTHON_EXE) scripts/compare_layouts.py $(REFERENCE_BUILD)/$$level/final.gds $(BUILD_DIR)/$$level/final.gds || fail=1; \
+	done; exit $${fail:-0}
 
 # The lane's GDS against a copy without one shape must differ
 test-compare-layouts: $(LANE_DIR)/final.gds
