@@ -10,6 +10,8 @@ COMPONENTS header.
 import fnmatch
 import sys
 
+from layout_files import def_components
+
 KINDS = (
     ("spares", lambda name, master: name.startswith("spare_")),
     ("decap", lambda name, master: fnmatch.fnmatchcase(master, "sg13g2_decap_*")),
@@ -25,29 +27,12 @@ KINDS = (
 
 
 def count(path):
-    counts = dict.fromkeys(name for name, test in KINDS)
-    counts = {name: 0 for name in counts}
-    expected = None
-    seen = 0
-    with open(path) as text:
-        inside = False
-        for line in text:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "COMPONENTS":
-                expected = int(words[1])
-                inside = True
-            elif inside and words[0] == "END":
+    counts = {name: 0 for name, test in KINDS}
+    for instance, master in def_components(path, "def_mix"):
+        for name, test in KINDS:
+            if test(instance, master):
+                counts[name] += 1
                 break
-            elif inside and words[0] == "-":
-                seen += 1
-                for name, test in KINDS:
-                    if test(words[1], words[2]):
-                        counts[name] += 1
-                        break
-    if expected is None or seen != expected:
-        sys.exit(f"def_mix: {path}: read {seen} components, header says {expected}")
     return counts
 
 

@@ -13,6 +13,8 @@ import csv
 import fnmatch
 import sys
 
+from layout_files import def_components, lef_areas
+
 DECAP = "sg13g2_decap_*"
 FILL = "sg13g2_fill_*"
 DIODE = "sg13g2_antennanp"
@@ -22,39 +24,10 @@ def fail(message):
     sys.exit(f"fill_report: FAIL: {message}")
 
 
-def read_sizes(lef):
-    sizes = {}
-    macro = None
-    with open(lef) as text:
-        for line in text:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = float(words[1]) * float(words[3])
-    return sizes
-
-
 def read_masters(def_path):
     counts = {}
-    expected = None
-    section = False
-    with open(def_path) as text:
-        for line in text:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "COMPONENTS":
-                expected = int(words[1])
-                section = True
-            elif words[0] == "END" and words[1:2] == ["COMPONENTS"]:
-                break
-            elif section and words[0] == "-":
-                counts[words[2]] = counts.get(words[2], 0) + 1
-    if expected is None:
-        fail(f"{def_path} has no COMPONENTS section")
-    if sum(counts.values()) != expected:
-        fail(f"{def_path}: read {sum(counts.values())} of {expected} components")
+    for instance, master in def_components(def_path, "fill_report"):
+        counts[master] = counts.get(master, 0) + 1
     return counts
 
 
@@ -78,7 +51,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
+    sizes = lef_areas(args.lef)
     counts = read_masters(args.def_path)
     capacitance = read_capacitance(args.capacitance)
     corners = sorted({corner for cell, corner in capacitance})
