@@ -11,9 +11,11 @@ are specified in *Watzmann-SIC interface*, and the design behind them in
 *Watzmann-SIC specification*.
 
 ``make handoff`` collects the views into ``build/handoff`` from the
-signed-off build as it stands. The figures below come from the sign-off
-runs lane-signoff-7 and top-signoff-7, the flat run flat-7 and the make
-target named beside them. Figures marked *(est.)* are estimates.
+signed-off build as it stands. The figures below are those of release
+1.2. They come from the sign-off runs lane-signoff-8 and top-signoff-8, the
+flat run flat-8, the power and IR drop runs at the fast corner lane-peak-1
+and top-peak-1 (``make signoff-peak``), and the make target named beside
+them. Figures marked *(est.)* are estimates.
 
 Outline and pins
 ----------------
@@ -25,13 +27,13 @@ block                 die (um)                core (um)               placed
 ``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
 ====================  ======================  ======================  ==============================
 
-Both sizes are from top-signoff-7 and lane-signoff-7. Inside the top, lanes
+Both sizes are from top-signoff-8 and lane-signoff-8. Inside the top, lanes
 0 and 1 stand in R0 on the north edge of the core, with their lower left
 corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
 mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
 
 Every signal pin of the top lies on the die edge. The counts and places
-below are those of the top-signoff-7 layout.
+below are those of the top-signoff-8 layout.
 
 =====  ======================================  ====  ==================  ==================================
 edge   ports                                   pins  layers              place along the edge (um)
@@ -40,28 +42,29 @@ west   ``seg_in_*``                            67    Metal3 34, Metal5   y 1,606
                                                      33
 west   ``seg_out_*``                           67    Metal3 33, Metal5   y 640.1 to 653.9
                                                      34
-east   ``desc_*``, ``llr_*``                   101   Metal3 59, Metal5   y 1,606.5 to 1,674.1, and
-                                                     42                  ``desc_data[0]`` at 2,257.5
-east   ``res_*``                               79    Metal3 40, Metal5   y 632.1 to 653.5
-                                                     39
-north  ``clk``, ``rst_n``, ``apb_*``,          111   Metal2 61, Metal4   x 1,515.8 to 1,555.2
-       ``scan_*``                                    50
+east   ``desc_*``, ``llr_*``                   101   Metal3 50, Metal5   y 1,606.5 to 1,675.0, and
+                                                     51                  ``desc_data[0]`` at 2,257.5
+east   ``res_*``                               79    Metal3 39, Metal5   y 637.1 to 653.5
+                                                     40
+north  ``clk``, ``rst_n``, ``apb_*``,          111   Metal2 65, Metal4   x 1,515.8 to 1,555.2
+       ``scan_*``                                    46
 =====  ======================================  ====  ==================  ==================================
 
 ``desc_data[0]`` carries no field and is not read. The north pins sit in the
-40 um gap between lanes 0 and 1, with ``clk`` on Metal4 at x = 1,539.84 um
-and ``apb_clk`` next to it at x = 1,538.88 um, so the chip should route the
-two clocks apart as soon as they leave the pins. The supply pins are the
-TopMetal2 straps described under Supplies.
+40 um gap between lanes 0 and 1, with ``clk`` on Metal2 at x = 1,541.28 um
+and ``apb_clk`` next to it on Metal2 at x = 1,540.80 um, so the chip should
+route the two clocks apart as soon as they leave the pins. The supply pins
+are the TopMetal2 straps described under Supplies.
 
 The top's abstract (``sic_top.lef``) closes every layer from Metal1 to
 TopMetal2 over the whole outline, apart from the pins, so the chip routes
 nothing across the block. The core starts 4.32 um inside the west and east
-edges and 7.56 um inside the north and south edges. Every signal pin of the abstract carries antenna values for the whole
-net behind it inside the block: the gate area it reaches
-(``ANTENNAGATEAREA``, 0 on outputs), the diffusion of its driver and
-diodes (``ANTENNADIFFAREA``), and its routed metal and cut area per layer
-(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). They are summed
+edges and 7.56 um inside the north and south edges. Every signal pin of
+the abstract carries antenna values for the whole net behind it inside the
+block: the gate area it reaches (``ANTENNAGATEAREA``, 0 on outputs), the
+diffusion of its driver and diodes (``ANTENNADIFFAREA``), and its routed
+metal and cut area per layer (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALCUTAREA``). They are summed
 from the routed layout by ``scripts/antenna_lef.py``, and the table
 ``sic_top_antenna.tsv`` beside the abstract lists them. The maximum
 cumulative ratios (``ANTENNAMAX*CAR``) are those of the router's own check
@@ -171,40 +174,40 @@ between the two comes out of the port budgets.
    :header-rows: 1
 
    * - corner
-     - both levels, every register (flat-7)
-     - skew, both levels (flat-7)
-     - top's registers, mean (top-signoff-7)
-     - inside a lane from its pin, mean (lane-signoff-7)
-     - ``apb_clk``, mean (top-signoff-7)
+     - both levels, every register (flat-8)
+     - skew, both levels (flat-8)
+     - top's registers, mean (top-signoff-8)
+     - inside a lane from its pin, mean (lane-signoff-8)
+     - ``apb_clk``, mean (top-signoff-8)
    * - slow
-     - 2.43 to 2.69
-     - 0.27
-     - 2.37
-     - 0.91
-     - 1.03
+     - 2.55 to 2.92
+     - 0.37
+     - 2.56
+     - 0.92
+     - 1.00
    * - typical
-     - 1.51 to 1.66
-     - 0.15
-     - 1.47
+     - 1.58 to 1.84
+     - 0.26
+     - 1.59
      - 0.58
-     - 0.62
+     - 0.60
    * - fast
-     - 0.98 to 1.09
-     - 0.11
-     - 0.96
+     - 1.03 to 1.21
+     - 0.18
+     - 1.03
      - 0.39
-     - 0.39
+     - 0.38
 
 All figures are in ns from the clock pin driven by ``sg13g2_buf_2``. The
 flat figures are the latest arrival with the 5% late derate, over the
 18,730 core clock registers of both levels, and each lane's registers have
-their mean at 2.53 to 2.58 ns (slow), 1.57 to 1.62 ns (typical) and 1.02
-to 1.07 ns (fast). The
-sign-off means lie midway between early and late arrival and count only
-the top's own registers, because the top's run times each lane by its
-abstract. The top's registers on port paths lie within 0.16 ns of that mean
-(top-signoff-7). The limits across both levels are 5.1 ns of insertion
-and 0.8 ns of skew. The Liberty
+their mean at 2.74 to 2.78 ns (slow), 1.70 to 1.74 ns (typical) and 1.10
+to 1.14 ns (fast). The spare flops are on no clock tree and are not
+counted. The sign-off means lie midway between early and late arrival and
+count only the top's own registers, because the top's run times each lane
+by its abstract. The top's registers on port paths lie within 0.20 ns of
+that mean (top-signoff-8). The limits across both levels are 5.1 ns of
+insertion and 0.8 ns of skew. The Liberty
 views of the top carry clock tree paths for the top's own registers only,
 so the chip should balance to this table rather than to the views.
 
@@ -222,28 +225,155 @@ TopMetal1 straps, 4 um wide, VDD and VSS 30 um apart (each net every 60 um),
 which the TopMetal2 straps cross and join.
 
 The static IR drop limit is 3% per rail across the block, shared as 1%
-inside a lane and 2% in the top. Fed at ideal sources on its supply pins,
-the sustained workload at the typical corner drops 0.12% (1.40 mV) in the
-top, from its TopMetal2 straps (top-signoff-7), and 0.05% (0.61 mV) in a
-lane, from its TopMetal1 straps (lane-signoff-7).
-The block thus uses 0.17% (2.01 mV at 1.2 V) of the 3%, and the drop in the
-chip's grid up to the straps adds to it.
+inside a lane and 2% in the top. Each level was fed at ideal sources on its
+own supply pins (the top on its TopMetal2 straps, a lane on its TopMetal1
+straps) and run on the sustained workload at the typical corner and at the
+fast corner (1.32 V, -40 C), where the supply current is highest. VDD is
+the worse rail at both levels and both corners, and the table gives its
+drop.
+
+=====  =======  ==============  ==========  =============  ============
+level  corner   run             power (mW)  IR drop (%)    IR drop (mV)
+=====  =======  ==============  ==========  =============  ============
+lane   typical  lane-signoff-8  20.9        0.053          0.64
+lane   fast     lane-peak-1     25.6        0.054          0.72
+top    typical  top-signoff-8   150.5       0.151          1.81
+top    fast     top-peak-1      184.5       0.142          1.87
+=====  =======  ==============  ==========  =============  ============
+
+The top's power holds its own cells, the eight banks and the four lanes,
+each lane counted with its own run at the same corner. Across both levels
+the drop is thus 0.20% (2.45 mV of 1.20 V) at typical and 0.20% (2.59 mV of
+1.32 V) at fast, and the drop in the chip's grid up to the straps adds to
+it. In the top the fast corner gives the smaller share, because the supply
+rises by more than the drop does.
+
+The decap cells described below hold 0.81 nF between VDD and VSS in each
+lane and 3.37 nF in the top at the typical corner, 6.63 nF for the block
+(6.31 nF at slow, 6.89 nF at fast, ``make fill-report`` on the
+lane-signoff-8 and top-signoff-8 layouts). They do not enter the static
+figures above, but the chip's dynamic analysis can count on them.
+
+Spare cells, decap and diodes
+-----------------------------
+
+Both levels are laid out so that a later fix can change metal and vias
+alone and keep the base layers of this release. Each level holds clusters
+of spare cells, fills its free row space with decap, and keeps only the
+antenna diodes that it needs. The figures are those of
+``make spare-report`` and ``make fill-report`` on the lane-signoff-8 and
+top-signoff-8 layouts.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds 13 spare cells and the four ``sg13g2_tielo`` cells that
+hold their inputs low, each driving at most seven inputs. The cluster
+centres follow the registers of the placed design, and each cluster sits as
+close to its centre as the rows allow.
+
+=================  ==================  ===========  ============  ===========
+kind               cell                per cluster  ``sic_lane``  ``sic_top``
+=================  ==================  ===========  ============  ===========
+inverter           ``sg13g2_inv_2``    2            72            136
+buffer             ``sg13g2_buf_2``    1            36            68
+NAND               ``sg13g2_nand2_1``  2            72            136
+NOR                ``sg13g2_nor2_1``   2            72            136
+AND-OR-invert      ``sg13g2_a21oi_1``  1            36            68
+OR-AND-invert      ``sg13g2_o21ai_1``  1            36            68
+multiplexer        ``sg13g2_mux2_1``   1            36            68
+XNOR               ``sg13g2_xnor2_1``  1            36            68
+flop with reset    ``sg13g2_dfrbp_1``  2            72            136
+tie low            ``sg13g2_tielo``    4            144           272
+=================  ==================  ===========  ============  ===========
+
+=========================================  ============  ===========
+figure                                     ``sic_lane``  ``sic_top``
+=========================================  ============  ===========
+clusters                                   36            68
+logic cells                                19,815        41,141
+spares, share of the logic cells           2.36%         2.15%
+spares with their ties                     3.09%         2.81%
+register to its nearest cluster, largest   116.0 um      132.7 um
+register to its nearest cluster, mean      61.6 um       61.6 um
+=========================================  ============  ===========
+
+Logic cells are the placed standard cells other than spares, fill, decap
+and diodes. The distance from a register to a cluster is taken between cell
+centres, to the farthest cell of the cluster, ties apart. The report fails
+if any register is more than 150 um from a complete cluster, or if a
+cluster of the placement plan (``reports/spares.tsv`` of each level) is
+missing or incomplete.
+
+Every spare input is tied low through its cluster's tie cells, and every
+output is left open. The spare gates, the ties and the tie nets are
+dont_touch, so no repair step resizes or removes them. A fix takes a gate
+by moving its inputs from the tie net to the logic and wiring its output
+to the load. The spare flops have their clock, data and reset pins tied
+low, so they sit in reset, and they are on no clock tree and no scan chain.
+They are not dont_touch, because the clock tree builder stops on a register
+that it may not touch. A fix that needs a spare flop must therefore also
+bring a clock to it, from a leaf of the nearest branch, connect its reset,
+and check the new branch for skew and hold like any other register. Spare
+cells are named after their cluster and kind in the DEF and netlist
+(``spare_c00_dfrbp0`` is the first flop of cluster 0).
+
+Decap
+~~~~~
+
+Decap cells go into the free row space before detailed routing, so the
+router sees their Metal1 and keeps its spacing to it. Plain fill takes only
+the gaps too narrow for a decap cell.
+
+==========================  ============  ============
+figure                      ``sic_lane``  ``sic_top``
+==========================  ============  ============
+``sg13g2_decap_8``          20,915        91,845
+``sg13g2_decap_4``          3,954         6,415
+plain fill cells            9,677         16,440
+decap area (um2)            294,334       1,213,062
+share of the filler area    91.8%         96.5%
+capacitance, slow (nF)      0.774         3.211
+capacitance, typical (nF)   0.813         3.373
+capacitance, fast (nF)      0.845         3.506
+==========================  ============  ============
+
+The capacitance is the cell count times the capacitance of each cell
+between VDD and VSS, which ``scripts/decap_cap.py`` (``make decap-cap``)
+measures in ngspice by an AC analysis at 1 MHz of the kit's netlist of the
+cell, biased at the corner's supply. At the typical corner a
+``sg13g2_decap_8`` gives 35.5 fF and a ``sg13g2_decap_4`` 17.9 fF
+(``runs/decap_cap.tsv``).
+
+Diodes
+~~~~~~
+
+The lane has one antenna diode (``sg13g2_antennanp``) at each of its 184
+input pins, which covers whatever wire a top brings to the pin. Its own
+antenna repair needed no further diode, as metal bridges cured every net.
+The top puts no diode at the lane pins. Its antenna check after detailed
+routing reads the lane abstract's values, and its repair adds a bridge or
+a diode only where a net breaks a rule. That left 14 diodes in the top, 11
+from the routing stage and 3 from the ECO rounds, and none of them is on a
+net to a lane pin. A metal fix changes wire lengths, so it must pass the
+same antenna check. It can cure a failing net with a metal bridge only,
+because a new diode changes the base layers.
 
 Scan
 ----
 
 Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
 own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
-lengths are those that the stitching reported for the top-signoff-7 and
-lane-signoff-7 layouts. ``make scan-top``, which shifts through all twelve
-on the routed netlists, passed on these layouts (*Runs*, section "Idle
-gates and closure of the top").
+lengths are those that the stitching reported for the top-signoff-8 and
+lane-signoff-8 layouts. ``make scan-top``, which shifts through all twelve
+on the routed netlists, passed on these layouts, with all 18,825 scan flops
+shifted through.
 
 ======================  ====================================  =====
 chain                   scan_in and scan_out bit              flops
 ======================  ====================================  =====
-0                       0 (top)                               1,577
-1, 2, 3                 1, 2, 3 (top)                         1,576
+0, 2, 3                 0, 2, 3 (top)                         1,576
+1                       1 (top)                               1,577
 4, 6, 8, 10             4+2l, lane l's chain 0                1,565
 5, 7, 9, 11             5+2l, lane l's chain 1                1,565
 ======================  ====================================  =====
@@ -252,9 +382,10 @@ That is 6,305 flops in the top and 3,130 in each lane. Shift runs at
 25 MHz, with ``clk`` and ``apb_clk`` driven from one 40 ns tester clock,
 ``scan_en`` and ``scan_mode`` high and both resets held high. The longest
 chain loads in 1,577 cycles, 63 us. ``scan_mode`` opens every clock gate and
-passes both resets from their ports. Every chain ends on a flop with a
-reset, never on a synchronizer's first stage, so every ``scan_out`` is known
-after a functional reset. The constraints cover functional mode and shift
+passes both resets from their ports. Every chain ends on a core clock flop
+with a reset, never on a synchronizer's first stage or an APB clock flop,
+so every ``scan_out`` is known after a functional reset and its path stays
+in the core clock domain. The constraints cover functional mode and shift
 mode only, so capture is not timed.
 
 Idle carriers
@@ -272,17 +403,17 @@ itself is not covered by the specification and was not simulated.
 =======================================  ===============  ========
 power, typical corner                    workload         idle
 =======================================  ===============  ========
-standard cells, top                      48.5             10.8
-standard cells, each lane                20.9             0.004
-standard cells, block                    132.2            10.8
+standard cells, top                      48.5             10.7
+standard cells, each lane                20.9             0.02
+standard cells, block                    132.3            10.8
 residual banks (SRAM)                    18.1             0.02
-block in all                             150.4            10.8
+block in all                             150.5            10.8
 =======================================  ===============  ========
 
 The figures are in mW, from the sign-off power check on the sustained
-workload and on the idle bench run of the top-signoff-7 and lane-signoff-7
+workload and on the idle bench run of the top-signoff-8 and lane-signoff-8
 layouts (``make power-runs``). Idle standard-cell power is 8.2% of full
-load (10.8 of 132.2 mW, ``make idle-ratio``), against the limit of 15%. The
+load (10.8 of 132.3 mW, ``make idle-ratio``), against the limit of 15%. The
 bank figures are the top's macro power less the four lanes, which the top's
 run counts at their own run's 20.9 mW each. Activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -303,28 +434,28 @@ and the commit.
      - made by
    * - ``sic_top``
      - ``sic_top.gds`` with the lanes merged, ``sic_top.def``, ``sic_top.v``
-     - ``make gds-top``, signed off in top-signoff-7
+     - ``make gds-top``, signed off in top-signoff-8
    * - ``sic_top``
      - ``sic_top.lef`` with antenna values and their table
        ``sic_top_antenna.tsv``, ``sic_top_*.lib`` at three corners
      - ``make views-top``, ``scripts/antenna_lef.py``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
-     - top-signoff-7
+     - top-signoff-8
    * - ``sic_top``
      - ``sic_top_MODE_CORNER.sdc`` and ``sic_top_MODE_pretree.sdc`` for
        both modes
      - ``make handoff-sdc``
    * - ``sic_lane``
      - ``sic_lane.gds``, ``sic_lane.def``, ``sic_lane.v``
-     - ``make gds-lane``, signed off in lane-signoff-7
+     - ``make gds-lane``, signed off in lane-signoff-8
    * - ``sic_lane``
      - ``sic_lane.lef`` with antenna values and their table
        ``sic_lane_antenna.tsv``, ``sic_lane_*.lib`` at three corners
      - ``make views-lane``, ``scripts/antenna_lef.py``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
-     - lane-signoff-7
+     - lane-signoff-8
    * - ``sic_lane``
      - ``sic_lane_MODE_CORNER.sdc`` and ``sic_lane_MODE_pretree.sdc`` for
        both modes, ``sic_lane_budgets.rst``
@@ -335,7 +466,7 @@ and the commit.
      - ``make handoff-sdc-check``
    * - ``figures``
      - ``flat_*.figures``, ``flat_*_budgets.tsv``
-     - ``make flat-timing`` (flat-7)
+     - ``make flat-timing`` (flat-8)
    * - ``figures``
      - ``power_runs.txt``, ``idle_ratio.txt``
      - ``make power-runs``, ``make idle-ratio``
@@ -354,54 +485,60 @@ capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off reports setup
 and hold at all three corners, and the targets hold at the slow corner for
 setup and at the slow and fast corners for hold.
 
-The top's sign-off timing (setup +0.206 ns, hold +0.100 ns in top-signoff-7)
+The top's sign-off timing (setup +0.445 ns, hold +0.107 ns in top-signoff-8)
 times each lane by its Liberty abstract, so it is an estimate *(est.)*, and
 the same holds for any chip timing through the views. Flat timing times
-both levels from their netlists and parasitics and gives setup +0.088 ns
-(slow) and hold +0.069 ns (fast) (flat-7). No figure here rests on a
+both levels from their netlists and parasitics and gives setup +0.303 ns
+(slow) and hold +0.081 ns (fast) (flat-8). No figure here rests on a
 typical-only SRAM model, because both SRAM macros have slow, typical and
-fast views in the PDK. Power and IR drop are at the typical corner only.
+fast views in the PDK. Power and IR drop are signed off at the typical
+corner and at the fast corner (lane-peak-1 and top-peak-1), where the
+supply current peaks, but not at slow.
 
 Reusing the lane
 ----------------
 
 The lane partition can be placed in another top from its abstract, its
 timing views and its constraint set, without a new layout, as long as the
-new top meets the lane's port budgets. The abstract is 1,281.6 x 646.38 um,
-closes Metal1 to TopMetal1 over the whole outline and has all 234 signal
-pins on its south edge (181 on Metal2, 53 on Metal4). Its supply pins are
-its TopMetal1 straps, which the new top joins from TopMetal2 with a macro
-grid of connections only. The lane may be placed in R0 or MX, as in ``sic_top``.
+new top meets the lane's port budgets. The abstract of lane-signoff-8 is
+1,281.6 x 646.38 um, closes Metal1 to TopMetal1 over the whole outline and
+has all 234 signal pins on its south edge (181 on Metal2, 53 on Metal4).
+Its supply pins are its TopMetal1 straps, which the new top joins from
+TopMetal2 with a macro grid of connections only. The lane may be placed in
+R0 or MX, as in ``sic_top``.
 
 The new top must do what ``sic_top`` does around it:
 
 * drive ``clk`` with a gated core clock whose branch is balanced so that the
   top's registers at the lane's ports are clocked at the lane's mean register
-  arrival, which lies 0.91, 0.58 and 0.39 ns inside the lane's clock pin at
-  slow, typical and fast (lane-signoff-7);
+  arrival, which lies 0.92, 0.58 and 0.39 ns inside the lane's clock pin at
+  slow, typical and fast (lane-signoff-8);
 * drive ``rst_n`` from its own synchronized core reset, as the lane has no
   synchronizer;
 * meet every lane port's budget in every placed context, late at the slow
   corner and early at the fast one, with hold into the lane fixed inside the
   lane (minimum input delay -0.55 ns) and hold out of the lane fixed at the
   top's registers (minimum output delay 0.0 ns);
-* run its antenna check with the lane abstract, whose pins carry the
-  antenna values of the lane's nets behind them (``sic_lane_antenna.tsv``
-  lists them). ``sic_top`` still puts an antenna diode beside each lane
-  input and each gate that a lane drives, which it first needed when the
-  abstract counted only each pin's own layer, and its check then sees every
-  lane input at 6.8% of its limit or less (``make lane-pin-antennas`` on
-  the top-signoff-7 layout);
+* run its antenna check after detailed routing with the lane abstract,
+  whose pins carry the antenna values of the lane's nets behind them
+  (``sic_lane_antenna.tsv`` lists them), and repair only the nets that the
+  check finds. ``sic_top`` does so and places no diode at the lane pins.
+  Its repair left 14 diodes in the whole top, none on a net to a lane
+  pin, and its check sees all 736 lane input pins (184 in each lane) at
+  11.8% of their limit or less (``make lane-pin-antennas`` on the
+  top-signoff-8 layout). Each lane input also has the lane's own diode at
+  the pin;
 * route the scan ports to its own chain ends, two chains of 1,565 flops.
 
 The lane's constraint set holds the revised budgets. The generated table
 *Lane port budgets*, which stands beside the constraints and in the
 hand-off, gives for every budget line its first and revised value, how far
-it moved and the worst context and margin in the last flat run. In flat-7
-the least late margin is 0.29 ns, on ``upd_i`` out of ``u_lane2``, and the
-least early margin 0.14 ns, on ``pass_end`` out of ``u_lane3``. A new top
+it moved and the worst context and margin in the last flat run. In flat-8
+the least late margin is 0.10 ns, on ``upd_last`` out of ``u_lane0``, and the
+least early margin 0.15 ns, on ``upd_i`` out of ``u_lane3``. A new top
 should be checked the same way: flat timing of both levels at every corner
 (``scripts/flat_timing.tcl`` through ``make flat-timing``), then
 ``make lane-budgets`` to renew the table. A budget that any context misses
-shows in the table as a miss, and ``make flat-timing`` then fails. Such a budget can only be revised together
-with a new lane sign-off run against the changed constraints.
+shows in the table as a miss, and ``make flat-timing`` then fails. Such a
+budget can only be revised together with a new lane sign-off run against
+the changed constraints.

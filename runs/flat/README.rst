@@ -2,11 +2,13 @@ Flat timing figures
 ===================
 
 The files here are written by ``scripts/flat_timing.tcl`` through ``make
-flat-timing`` and copied from ``build/flat/`` for run flat-7:
-``*.figures`` hold the slack, clock and boundary figures at each corner
-(slow, typ and fast), and ``*_budgets.tsv`` the delay that each lane port sees in each of the
-four placed contexts, measured from that lane's mean register clock
-arrival (see *Runs*, section "Flat timing and lane budgets").
+flat-timing`` and copied from ``build/flat/`` for run flat-8: ``*.figures``
+hold the slack, clock and boundary figures at each corner (slow, typ and
+fast), with the worst setup from the lane queues to the banks
+(``crossbar_setup_slack_ns``), and ``*_budgets.tsv`` the delay that each
+lane port sees in each of the four placed contexts, measured from that
+lane's mean register clock arrival (see *Runs*, section "Flat timing and
+lane budgets").
 
 ``lane_clocks.tsv`` is written by ``scripts/lane_clock_views.tcl``, also
 through ``make flat-timing``. For each lane it gives the register clock
