@@ -30,7 +30,7 @@ proc eco_judge {round constrain checks} {
 }
 
 proc eco_stage {constrain checks edits limits} {
-    global results reports signal_layers
+    global results
     set failures [eco_judge 1 $constrain $checks]
     if {![llength $failures]} {
         puts "eco: nothing fails, the routed database is kept unchanged"
@@ -64,7 +64,6 @@ proc eco_stage {constrain checks edits limits} {
     if {[llength $failures]} {
         puts "eco: left after three rounds: [join $failures {; }]"
     }
-
 
     stage_figures eco 1 1
     stage_save eco

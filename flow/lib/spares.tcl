@@ -34,7 +34,7 @@ proc spare_cluster_size {} {
     return $size
 }
 
-# Centres of the register locations, in microns
+# Index of the nearest centre to each point, and its distance
 proc spare_nearest {points centres} {
     set nearest {}
     foreach p $points {
@@ -222,7 +222,6 @@ proc spare_insert {share most reach plan} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set logic 0
-    set registers {}
     set points {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -230,7 +229,6 @@ proc spare_insert {share most reach plan} {
         incr logic
         if {[spare_is_register $inst]} {
             set box [$inst getBBox]
-            lappend registers $inst
             lappend points [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
         }
