@@ -8,6 +8,11 @@ lane partition ``sic_lane``, with the outcome wherever two requests can meet
 on one address or resource. The bench and the reference model are written
 from it.
 
+It describes release 1.3, which adds the clip flag ``STICKY.clip`` and
+revision 02 of ``ID`` to release 1.2 and changes nothing else; the RTL of
+the change is the patch eco/rtl.patch on the release 1.2 RTL in rtl/, which
+``make eco-sources`` applies to a copy under the build folder.
+
 Clocks and resets
 -----------------
 
@@ -337,12 +342,12 @@ a read then returns 0.
 ================  =======  ===  ===========================================================================
 address           name     acc  fields
 ================  =======  ===  ===========================================================================
-0x000             ID       RO   0x5349_4301
+0x000             ID       RO   0x5349_4302 (revision 02; release 1.2 reads 0x5349_4301)
 0x004             CONFIG   RO   [4:0] ``DESC_ENTRIES``, [12:8] ``SLOT_WORDS`` (0 for 32), [17:16] lanes-1
 0x008             CONTROL  RW   [0] load, [1] unload, [2] read_open; load and unload clear themselves
 0x00C             STATUS   RO   see below
 0x010             JOB      WO   [1:0] lane, [6:2] slot, [7] subtract, [8] last window, [28:9] window base
-0x014             STICKY   W1C  [0] desc_error, [1] seg_error, [2] job_error
+0x014             STICKY   W1C  [0] desc_error, [1] seg_error, [2] job_error, [3] clip
 0x040 + 4l        DONE     W1C  bit ``s``: a job of slot ``s`` of lane ``l`` finished
 0x060 + 4l        BUSY     RO   bit ``s``: slot ``s`` of lane ``l`` has a job queued, running or unfinished
 0x080 + 4l        READY    RO   bit ``s``: the new buffer of slot ``s`` of lane ``l`` is complete
@@ -358,6 +363,41 @@ A ``JOB`` write to a lane with four jobs waiting to start, or with a slot of
 ``DESC_ENTRIES`` or more, completes with ``apb_slverr``, sets
 ``STICKY.job_error`` and has no effect. The last-window flag of an add-back
 is ignored.
+
+Every ``STICKY`` bit is write-1-to-clear: a write clears the bits where its
+data has a 1 and leaves the others. A set wins over a clear in the same
+cycle. A core reset clears every bit, and an APB reset alone leaves them.
+
+``STICKY.clip`` is set by an update, add-back or subtract, in any bank whose
+I or Q sum left the range -32,768 to +32,767 and was clipped to it (see
+Replica samples). Segment loads and residual or unload reads never set it,
+whatever values they carry, and neither does an update whose exact sum is
++32,767 (0x7FFF) or -32,768 (0x8000).
+
+Its latency counts core cycles from the update's E5 cycle, the cycle in which
+the update's result stands in the bank's sum register (E4 and E5 as in the
+bank pipeline of *Watzmann-SIC specification*, section "Bank pipeline"; E6,
+the bank write, is the cycle after E5). The register block decodes each
+APB access in one core cycle, the cycle after the one in which it first sees
+the synchronized request, and takes a read's data and performs a write's
+effect in that cycle. With the clipping update's E5 cycle as cycle ``n``:
+
+* a ``STICKY`` read decoded in cycle ``n+1`` or later returns bit 3 as 1,
+  unless a clear decoded between ``n+1`` and the read has cleared it since;
+  one decoded in cycle ``n`` or earlier does not see this update;
+* a clear of bit 3 decoded in cycle ``n`` or earlier leaves the bit set from
+  cycle ``n+1`` (in cycle ``n`` the set wins); one decoded in cycle ``n+1``
+  or later clears it.
+
+So the bit is set one cycle after E5, in the update's bank write cycle, and
+two cycles before a job whose last update clipped finishes: a read that
+starts after the ``DONE`` bit of a job is seen returns 1 if any update of
+that job clipped since the last clear. Seen from the APB side the decode
+cycle is not fixed, since the request crosses a synchronizer: a read or a
+clear whose access, from the setup phase to ``apb_ready``, overlaps cycles
+``n`` or ``n+1`` of a clipping update may show either outcome for that
+update, a read returning 0 or 1 and a clear leaving the bit 0 or 1. Every
+other outcome is as listed above.
 
 Lane partition boundary
 -----------------------
