@@ -750,3 +750,4 @@ test-handoff-sdc-check:
 	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/unconstrained.tsv \
 		2> $(HANDOFF_SDC_TESTS)/unconstrained.compare
 	grep 'no port group has a constrained path' $(HANDOFF_SDC_TESTS)/unconstrained.compare
+include eco/eco.mk

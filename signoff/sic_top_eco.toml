@@ -1,0 +1,113 @@
+# Watzmann-SIC top level, release 1.3: the clip flag and revision 02 as a
+# metal-only ECO of the release 1.2 top. The same locked limits and the same
+# modes, crossings and lane views as signoff/sic_top.toml; the design list,
+# the synthesized netlist and the layout are the ECO's.
+include = "signoff/sic_top.limits.toml"
+design = "build/eco/src/design.json"
+patience = 4
+
+[vars]
+lane_views = "build/sic_lane/views"
+power_run = "workload"
+lane_report = "build/signoff/sic_lane/report.json"
+
+[files]
+synth = "build/sic_top_eco/synth.v"
+def = "build/sic_top_eco/final.def"
+gds = "build/sic_top_eco/final.gds"
+
+# Only the router's layers may change: the cells, their places, fill, decap
+# and diodes stay as the release 1.2 top's final database has them
+[frozen]
+start = "build/sic_top/final.odb"
+keep = ["base_layers", "pins", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
+
+# The ECO's own targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[decks]
+extra_rules = false
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "sic_lane"
+lef = "$lane_views/sic_lane.lef"
+gds = "build/sic_lane/final.gds"
+lib = { slow = "$lane_views/sic_lane_slow.lib", typical = "$lane_views/sic_lane_typ.lib", fast = "$lane_views/sic_lane_fast.lib" }
+report = "$lane_report"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_top_shift.sdc"]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 4.34]
+output_ns = [0.0, 4.34]
+
+[[inserted]]
+ports = ["scan_en", "scan_in", "scan_out"]
+hold = { scan_en = 0, scan_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan_mode only opens the clock gates and bypasses the reset synchronizers for test, so functional runs hold it low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through their own synchronizer"
+
+[power]
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.apb_ack"]
+reason = "the APB request and its acknowledge cross as a four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata"]
+to = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "direction, address and data are held while the request is up, and the core takes them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_slverr", "u_regs.apb_rdata"]
+to = ["u_apb.apb_slverr", "u_apb.apb_rdata"]
+reason = "the response is set before the acknowledge rises and held until the request falls, and the APB side takes it on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[0]"]
+reason = "bit 0 of the descriptor word carries no field"
