@@ -116,6 +116,13 @@ TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/sic_lane.lef),$(LANE_VIEWS),$(LA
 TOP_LANE_LEF = $(TOP_LANE_VIEWS)/sic_lane.lef
 TOP_LANE_LIB = $(TOP_LANE_VIEWS)/sic_lane_slow.lib $(TOP_LANE_VIEWS)/sic_lane_fast.lib
 
+# Release 1.3 is a metal-only ECO of this top (eco/eco.mk). That ECO's
+# layout and sign-off run are the delivered top, which the system checks,
+# the hand-off views and the release bars take.
+include eco/eco.mk
+DELIVERED_TOP_DIR := $(ECO_DIR)
+DELIVERED_TOP_TOML := signoff/sic_top_eco.toml
+
 .PHONY: early-views-lane synth-top floorplan-top pdn-top place-top early-top early-top-synth
 
 early-views-lane: $(LANE_EARLY_VIEWS)/sic_lane.lef $(foreach corner,slow typ fast,$(LANE_EARLY_VIEWS)/sic_lane_$(corner).lib)
@@ -209,7 +216,7 @@ ci: function-lane function-top ci-lane early-lane early-top-synth checks test-ch
 # after reset, the update latency, and scan shift through the lane's chains.
 # Each test-* target gives its check a bad input from tests/cases, which must
 # fail it with the expected message.
-.PHONY: checks test-checks reset-x test-reset-x reset-x-routed latency test-latency scan-lane test-scan-lane
+.PHONY: checks test-checks reset-x test-reset-x reset-x-routed test-reset-x-routed latency test-latency scan-lane test-scan-lane
 
 CHECKS_DIR := $(BUILD_DIR)/checks
 SIM_MODELS := $(addprefix $(KIT_REFS)/,sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -240,8 +247,16 @@ reset-x:
 # The same on the routed netlists of the top and the lane, with the kit's
 # cell models. Its first run failed on the scan outputs, whose chains ended
 # on flops without reset; the stitching now ends every chain on a flop with one.
-reset-x-routed: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
-	$(call own_check,reset_x_routed,reset_x_tb,$(SIM_MODELS) $(TOP_DIR)/final.v $(LANE_DIR)/final.v tests/reset_x_tb.sv)
+# The delivered top is release 1.3's, whose banks' clip flags and STICKY.clip
+# are checked too (CLIP_FLAGS).
+reset-x-routed: $(DELIVERED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
+	$(call own_check,reset_x_routed,reset_x_tb,+define+CLIP_FLAGS $(SIM_MODELS) $(DELIVERED_TOP_DIR)/final.v $(LANE_DIR)/final.v tests/reset_x_tb.sv)
+
+# The same with bank 0's clip flag left out of reset
+test-reset-x-routed: $(DELIVERED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
+	mkdir -p $(CHECKS_DIR)/reset_x_routed_bad
+	python3 tests/cases/unreset_register.py $(DELIVERED_TOP_DIR)/final.v 'u_dp.u_bank0.sum_clip' $(CHECKS_DIR)/reset_x_routed_bad/sic_top.v
+	$(call own_check_fails,reset_x_routed_bad,reset_x_tb,+define+CLIP_FLAGS $(SIM_MODELS) $(CHECKS_DIR)/reset_x_routed_bad/sic_top.v $(LANE_DIR)/final.v tests/reset_x_tb.sv,,u_dp.u_bank0.sum_clip is unknown)
 
 # The same with one valid register of the stream ports left out of reset
 test-reset-x:
@@ -280,24 +295,30 @@ test-scan-lane: $(LANE_DIR)/place.odb
 # nor fill or decap cells, so the kit's models are all they need.
 .PHONY: scan-top test-scan-top
 
-SCAN_TOP_NETLIST := $(TOP_DIR)/final.v
+SCAN_TOP_NETLIST := $(DELIVERED_TOP_DIR)/final.v
 SCAN_TOP_LANE_NETLIST := $(LANE_DIR)/final.v
 SCAN_TOP_REPORT := $(TOP_DIR)/reports/scan_chains.txt
 scan_top_lengths = $$(awk '/^chain / { printf "+chain%s_length=%s ", $$2, $$3 }' $(SCAN_TOP_REPORT)) \
 	$$(awk '/^chain / { for (lane = 0; lane < 4; lane++) printf "+chain%s_length=%s ", 4 + 2 * lane + $$2, $$3 }' $(SCAN_LANE_REPORT)) \
 	+scan_flops=$$(( $$(grep -c '^ *sg13g2_sdf' $(1)) + $$(grep -c '^ *sic_lane ' $(1)) * $$(grep -c '^ *sg13g2_sdf' $(2)) ))
 
-scan-top: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
+# Clocked flip-flops on no chain must each stand in eco/offchain_flops.tsv
+# with its reason: the spare flops of the release 1.3 ECO.
+scan-top: $(DELIVERED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
+	python3 scripts/offchain_flops.py $(SCAN_TOP_NETLIST) eco/offchain_flops.tsv
 	$(call own_check,scan_top,scan_shift_top_tb,$(SIM_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_LANE_NETLIST) tests/scan_shift_check.sv tests/scan_shift_top_tb.sv,$(call scan_top_lengths,$(SCAN_TOP_NETLIST),$(SCAN_TOP_LANE_NETLIST)))
 
 # The same with the middle flop of top chain 3 and of lane chain 1 left open,
 # which must break chain 3 and the second chain of every lane
-test-scan-top: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
+test-scan-top: $(DELIVERED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 	mkdir -p $(CHECKS_DIR)/scan_top_bad
 	tclsh tests/cases/scan_break.tcl $(SCAN_TOP_NETLIST) $(SCAN_TOP_REPORT) 3 788 $(CHECKS_DIR)/scan_top_bad/sic_top.v
 	tclsh tests/cases/scan_break.tcl $(SCAN_TOP_LANE_NETLIST) $(SCAN_LANE_REPORT) 1 782 $(CHECKS_DIR)/scan_top_bad/sic_lane.v
 	$(call own_check_fails,scan_top_bad,scan_shift_top_tb,$(SIM_MODELS) $(CHECKS_DIR)/scan_top_bad/sic_top.v $(CHECKS_DIR)/scan_top_bad/sic_lane.v tests/scan_shift_check.sv tests/scan_shift_top_tb.sv,$(call scan_top_lengths,$(SCAN_TOP_NETLIST),$(SCAN_TOP_LANE_NETLIST)),chain 3 gives no known bit)
 	for chain in 5 7 9 11; do grep "chain $$chain gives no known bit" $(CHECKS_DIR)/scan_top_bad.log || exit 1; done
+	sed '$$d' eco/offchain_flops.tsv > $(CHECKS_DIR)/scan_top_bad/offchain_short.tsv
+	! python3 scripts/offchain_flops.py $(SCAN_TOP_NETLIST) $(CHECKS_DIR)/scan_top_bad/offchain_short.tsv > $(CHECKS_DIR)/scan_top_bad/offchain.log
+	grep 'offchain: FAIL: .* is clocked and on no scan chain, and not listed' $(CHECKS_DIR)/scan_top_bad/offchain.log
 
 # Murphi models of the scheduler's messages and the bank pipeline, outside CI
 .PHONY: model test-model model-tools
@@ -320,8 +341,8 @@ POWER_RUNS := $(foreach level,lane top,$(foreach run,workload idle,$(SIGNOFF_DIR
 power-runs:
 	$(SIGNOFF) run signoff/sic_lane.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_lane_workload
 	$(SIGNOFF) run signoff/sic_lane.toml --only power -D power_run=idle -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_lane_idle
-	$(SIGNOFF) run signoff/sic_top.toml --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_top_workload
-	$(SIGNOFF) run signoff/sic_top.toml --only power -D power_run=idle -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_top_idle
+	$(SIGNOFF) run $(DELIVERED_TOP_TOML) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_top_workload
+	$(SIGNOFF) run $(DELIVERED_TOP_TOML) --only power -D power_run=idle -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_top_idle
 
 idle-ratio:
 	python3 scripts/idle_ratio.py $(foreach level,lane top,$(foreach run,workload idle,--$(level)-$(run) $(SIGNOFF_DIR)/power_$(level)_$(run)/report.json))
@@ -344,7 +365,7 @@ PEAK_TOP := $(SIGNOFF_DIR)/sic_top_peak
 
 signoff-peak:
 	$(SIGNOFF) run signoff/sic_lane_peak.toml --only power,ir,lvs -j $(SIGNOFF_JOBS) --out $(PEAK_LANE)
-	$(SIGNOFF) run signoff/sic_top_peak.toml --only power,ir -D lane_report=$(PEAK_LANE)/report.json -j $(SIGNOFF_JOBS) --out $(PEAK_TOP)
+	$(SIGNOFF) run signoff/sic_top_eco_peak.toml --only power,ir -D lane_report=$(PEAK_LANE)/report.json -j $(SIGNOFF_JOBS) --out $(PEAK_TOP)
 
 # Capacitance of the kit's decap cells between VDD and VSS at each corner
 .PHONY: decap-cap test-decap-cap
@@ -364,10 +385,11 @@ test-decap-cap:
 # its levels finds it. Flat timing reads the parasitics of both runs.
 SIGNOFF_LANE := $(SIGNOFF_DIR)/sic_lane
 SIGNOFF_TOP := $(SIGNOFF_DIR)/sic_top
+DELIVERED_TOP_SIGNOFF := $(SIGNOFF_DIR)/sic_top_eco
 FLAT_DIR := $(BUILD_DIR)/flat
 .PHONY: signoff signoff-lane signoff-top flat-timing test-flat-budgets handoff
 
-signoff: signoff-lane signoff-top flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-antenna-lef lane-pin-antennas \
+signoff: signoff-lane signoff-top signoff-eco flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-reset-x-routed test-antenna-lef lane-pin-antennas \
 	signoff-peak spare-report test-spare-report fill-report test-decap-cap
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from both whole runs.
@@ -384,6 +406,7 @@ signoff-top: $(TOP_DIR)/final.gds signoff-lane
 release:
 	$(SIGNOFF) run signoff/sic_lane.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_lane
 	$(SIGNOFF) run signoff/sic_top.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_top
+	$(SIGNOFF) run signoff/sic_top_eco.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_eco
 
 # Both levels flat, each lane with its own parasitics, at every corner, and
 # the lanes' register clock as the top's flow estimates it from their view
@@ -391,14 +414,14 @@ flat-timing:
 	mkdir -p $(FLAT_DIR)
 	for pair in $(foreach corner,slow typ fast,$(corner)=$(call signoff_corner,$(corner))); do \
 		corner=$${pair%%=*}; spef=$${pair#*=}; \
-		CORNER=$$corner MODE=func LANE_NETLIST=$(LANE_DIR)/final.v TOP_NETLIST=$(TOP_DIR)/final.v \
-		LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$$spef.spef TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$spef.spef \
+		CORNER=$$corner MODE=func LANE_NETLIST=$(LANE_DIR)/final.v TOP_NETLIST=$(DELIVERED_TOP_DIR)/final.v \
+		LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$$spef.spef TOP_SPEF=$(DELIVERED_TOP_SIGNOFF)/parasitics/$$spef.spef \
 		REPORT=$(FLAT_DIR)/$$corner.figures PATHS=$(FLAT_DIR)/$$corner.paths BUDGETS=$(FLAT_DIR)/$$corner.budgets.tsv \
 		$(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
 		grep -q setup_slack_ns $(FLAT_DIR)/$$corner.figures || exit 1; \
 	done
 	cat $(FLAT_DIR)/slow.figures $(FLAT_DIR)/typ.figures $(FLAT_DIR)/fast.figures
-	LANE_VIEWS=$(LANE_VIEWS) TOP_DB=$(TOP_DIR)/final.odb TOP_SPEF=$(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef \
+	LANE_VIEWS=$(LANE_VIEWS) TOP_DB=$(DELIVERED_TOP_DIR)/final.odb TOP_SPEF=$(DELIVERED_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	FLAT_FIGURES=$(FLAT_DIR)/slow.figures TABLE=$(FLAT_DIR)/lane_clocks.tsv \
 	RESULTS_DIR=$(FLAT_DIR)/lane_clocks REPORTS_DIR=$(FLAT_DIR)/lane_clocks \
 	$(PNR) scripts/lane_clock_views.tcl > $(FLAT_DIR)/lane_clocks.log 2>&1 || { tail -20 $(FLAT_DIR)/lane_clocks.log; exit 1; }
@@ -418,9 +441,9 @@ test-flat-budgets:
 # What the antenna checker sees at the lanes' pins in the routed top, which
 # reads the lane abstract with its antenna values
 .PHONY: lane-pin-antennas
-lane-pin-antennas: $(TOP_DIR)/final.gds
+lane-pin-antennas: $(DELIVERED_TOP_DIR)/final.gds
 	mkdir -p $(CHECKS_DIR)
-	TOP_DB=$(TOP_DIR)/final.odb REPORT=$(CHECKS_DIR)/top_antennas_verbose.rpt $(PNR) scripts/lane_pin_antennas.tcl \
+	TOP_DB=$(DELIVERED_TOP_DIR)/final.odb REPORT=$(CHECKS_DIR)/top_antennas_verbose.rpt $(PNR) scripts/lane_pin_antennas.tcl \
 		> $(CHECKS_DIR)/lane_pin_antennas.log 2>&1 || { tail -20 $(CHECKS_DIR)/lane_pin_antennas.log; exit 1; }
 	python3 scripts/lane_pin_antennas.py $(CHECKS_DIR)/top_antennas_verbose.rpt sic_lane | tee $(CHECKS_DIR)/lane_pin_antennas.txt
 	rm $(CHECKS_DIR)/top_antennas_verbose.rpt
@@ -503,7 +526,7 @@ signoff_paths = $(foreach level,sic_lane sic_top,$(foreach mode,func shift,\
 path-excerpts:
 	python3 scripts/path_excerpts.py --source "$(PATH_SOURCE)" $(signoff_paths) \
 		--excerpt "sic_top func, setup at slow, worst path not from a scan data input" \
-			$(SIGNOFF_TOP)/timing/func/$(call signoff_corner,slow)/setup.rpt max '^scan_in' \
+			$(DELIVERED_TOP_SIGNOFF)/timing/func/$(call signoff_corner,slow)/setup.rpt max '^scan_in' \
 		$(foreach corner,slow typ fast,--excerpt "flat, setup at $(corner)" $(FLAT_DIR)/$(corner).paths max - \
 			--excerpt "flat, hold at $(corner)" $(FLAT_DIR)/$(corner).paths min -) \
 		--excerpt "flat, setup at slow, worst path not from a scan data input" $(FLAT_DIR)/slow.paths max '^scan_in' \
@@ -519,10 +542,10 @@ path-excerpts:
 # for the manifest.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_SOURCES := $(BUILD_DIR)/handoff_sources.tsv
-TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEWS := $(DELIVERED_TOP_DIR)/views
 VIEW_CORNERS := slow typ fast
 LANE_BUDGETS := constraints/sic_lane_budgets.rst
-SIGNOFF_REPORTS := $(SIGNOFF_LANE)/report.json $(SIGNOFF_TOP)/report.json $(POWER_RUNS:%=%/report.json)
+SIGNOFF_REPORTS := $(SIGNOFF_LANE)/report.json $(DELIVERED_TOP_SIGNOFF)/report.json $(POWER_RUNS:%=%/report.json)
 .PHONY: views-top lane-budgets
 
 # Sign-off's name of a corner
@@ -550,9 +573,9 @@ same_table = diff -u $(1) $(2) || { echo "handoff: $(1) differs from the last fl
 # out, so that make rebuilds no layout for the views.
 views-top: $(TOP_VIEWS)/sic_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/sic_top_$(corner).lib)
 
-TOP_VIEW_INPUTS := flow/sic_top/views.tcl $(TOP_DIR)/final.odb $(SIGNOFF_TOP)/report.json $(TOP_FLOW)
-top_view = export VIEW_CORNER=$(1) LANE_VIEWS=$(LANE_VIEWS) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(1)).spef; \
-	$(call layout,$(TOP_DIR),flow/sic_top/views.tcl,views_$(1))
+TOP_VIEW_INPUTS := flow/sic_top/views.tcl $(DELIVERED_TOP_DIR)/final.odb $(DELIVERED_TOP_SIGNOFF)/report.json $(TOP_FLOW)
+top_view = export VIEW_CORNER=$(1) LANE_VIEWS=$(LANE_VIEWS) TOP_SPEF=$(DELIVERED_TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(1)).spef; \
+	$(call layout,$(DELIVERED_TOP_DIR),flow/sic_top/views.tcl,views_$(1))
 
 $(TOP_VIEWS)/sic_top_slow.lib $(TOP_VIEWS)/sic_top_fast.lib: $(TOP_VIEWS)/sic_top_%.lib: $(TOP_VIEW_INPUTS)
 	$(call top_view,$*)
@@ -583,7 +606,7 @@ $(LANE_VIEWS)/sic_lane.lef: $(LANE_VIEWS)/sic_lane_abstract.lef scripts/antenna_
 
 # desc_data[0] carries no field, so nothing in the top reads its pin.
 $(TOP_VIEWS)/sic_top.lef: $(TOP_VIEWS)/sic_top_abstract.lef scripts/antenna_lef.py
-	$(call antenna_lef,$<,$(TOP_DIR)/final.def,$(ANTENNA_LEFS) $(LANE_VIEWS)/sic_lane.lef,$@) --unloaded 'desc_data[0]'
+	$(call antenna_lef,$<,$(DELIVERED_TOP_DIR)/final.def,$(ANTENNA_LEFS) $(LANE_VIEWS)/sic_lane.lef,$@) --unloaded 'desc_data[0]'
 
 # The lane's sums from a copy of the cell LEF without the gate area of
 # sg13g2_buf_1, and from a copy of the DEF without the net of desc_wvalid,
@@ -623,13 +646,13 @@ handoff: views-top handoff-sdc-check test-handoff-sdc-check
 	@$(call written,sic_lane/sic_lane_budgets.rst,scripts/lane_budgets.py from the lane constraints and the last flat run (make flat-timing))
 	$(call same_table,$(LANE_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
 # Top with the lanes merged
-	@$(call deliver,$(TOP_DIR)/final.gds,sic_top/sic_top.gds,top layout with the lanes merged (make gds-top))
+	@$(call deliver,$(DELIVERED_TOP_DIR)/final.gds,sic_top/sic_top.gds,top layout with the lanes merged: release 1.3 ECO (make gds-eco))
 	@$(call deliver,$(TOP_VIEWS)/sic_top.lef,sic_top/sic_top.lef,top abstract with antenna values (make views-top))
 	@$(call deliver,$(TOP_VIEWS)/sic_top_antenna.tsv,sic_top/sic_top_antenna.tsv,antenna values of the top abstract (scripts/antenna_lef.py))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(TOP_VIEWS)/sic_top_$(corner).lib,sic_top/sic_top_$(corner).lib,top timing view at $(corner) (make views-top)) &&) true
-	@$(call deliver,$(TOP_DIR)/final.v,sic_top/sic_top.v,top routed netlist (make gds-top))
-	@$(call deliver,$(TOP_DIR)/final.def,sic_top/sic_top.def,top routed layout as DEF (make gds-top))
-	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(SIGNOFF_TOP)/parasitics/$(call signoff_corner,$(corner)).spef,sic_top/sic_top_$(call signoff_corner,$(corner)).spef,top parasitics at $(corner) (make signoff-top)) &&) true
+	@$(call deliver,$(DELIVERED_TOP_DIR)/final.v,sic_top/sic_top.v,top routed netlist: release 1.3 ECO (make gds-eco))
+	@$(call deliver,$(DELIVERED_TOP_DIR)/final.def,sic_top/sic_top.def,top routed layout as DEF: release 1.3 ECO (make gds-eco))
+	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(DELIVERED_TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef,sic_top/sic_top_$(call signoff_corner,$(corner)).spef,top parasitics at $(corner) (make signoff-eco)) &&) true
 	@$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(VIEW_CORNERS) pretree,$(call deliver,$(HANDOFF_SDC_DIR)/sic_top_$(mode)_$(corner).sdc,sic_top/sic_top_$(mode)_$(corner).sdc,top constraints without the helper (make handoff-sdc)) &&)) true
 	@$(call deliver,$(HANDOFF_SDC_CHECKS)/summary.txt,figures/handoff_sdc_check.txt,hand-off constraints against the project constraints (make handoff-sdc-check))
 # Flat timing, power and the idle figure
@@ -665,16 +688,19 @@ HANDOFF_SDC_CHECKS := $(HANDOFF_SDC_DIR)/checks
 HANDOFF_SDC_TESTS := $(BUILD_DIR)/handoff_sdc_tests
 HANDOFF_SDC_LEVELS := sic_lane sic_top
 HANDOFF_SDC_MODES := func shift
+# The layout and sign-off folders of the level that the hand-off delivers
+delivered_dir = $(if $(filter sic_top,$(1)),$(DELIVERED_TOP_DIR),$(BUILD_DIR)/$(1))
+delivered_signoff = $(if $(filter sic_top,$(1)),$(DELIVERED_TOP_SIGNOFF),$(SIGNOFF_DIR)/$(1))
 
 # $(call handoff_sdc_write,LEVEL,MODE,CORNER,FOLDER) writes FOLDER/LEVEL_MODE_CORNER.sdc, and with CORNER pretree the ideal clock file
-handoff_sdc_write = LEVEL=$(1) MODE=$(2) CORNER=$(3) LAYOUT=$(BUILD_DIR)/$(1)/final.def \
-	SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(3)).spef LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(4) \
+handoff_sdc_write = LEVEL=$(1) MODE=$(2) CORNER=$(3) LAYOUT=$(call delivered_dir,$(1))/final.def \
+	SPEF=$(call delivered_signoff,$(1))/parasitics/$(call signoff_corner,$(3)).spef LANE_VIEWS=$(LANE_VIEWS) OUT_DIR=$(4) \
 	$(OPENROAD) scripts/handoff_sdc.tcl > $(4)/logs/$(1)_$(2)_$(3).log 2>&1 \
 	|| { tail -20 $(4)/logs/$(1)_$(2)_$(3).log; exit 1; }
 
 # $(call handoff_sdc_session,LEVEL,MODE,CORNER,SDC,TREE,REPORT) times SDC on the hand-off netlist and sets failed if the session fails
-handoff_sdc_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) TREE=$(5) NETLIST=$(BUILD_DIR)/$(1)/final.v \
-	SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/$(call signoff_corner,$(3)).spef LANE_VIEWS=$(LANE_VIEWS) REPORT=$(6).tsv \
+handoff_sdc_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) TREE=$(5) NETLIST=$(call delivered_dir,$(1))/final.v \
+	SPEF=$(call delivered_signoff,$(1))/parasitics/$(call signoff_corner,$(3)).spef LANE_VIEWS=$(LANE_VIEWS) REPORT=$(6).tsv \
 	$(OPENROAD) scripts/handoff_sdc_check.tcl > $(6).log 2>&1 || { tail -20 $(6).log; failed=1; }
 
 # $(call handoff_sdc_case,LEVEL,MODE,CORNER,HANDOFF_SDC,TREE,NAME) compares the project's SDC with a hand-off SDC
@@ -750,4 +776,3 @@ test-handoff-sdc-check:
 	! python3 scripts/handoff_sdc_compare.py --project $(HANDOFF_SDC_TESTS)/project.tsv --handoff $(HANDOFF_SDC_TESTS)/unconstrained.tsv \
 		2> $(HANDOFF_SDC_TESTS)/unconstrained.compare
 	grep 'no port group has a constrained path' $(HANDOFF_SDC_TESTS)/unconstrained.compare
-include eco/eco.mk

@@ -33,3 +33,35 @@ $(ECO_DIR)/synth.v: $(ECO_DESIGN) $(TOP_SDC) tools/synth.tcl $(TOP_LANE_LEF) $(T
 # Lock, design list, the patched bench, its coverage and mutants
 function-eco: $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/sic_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function_eco
+
+# Nets of the base top that the change taps, found by function in its routed
+# netlist, and the ECO stage on its final database
+.PHONY: eco-nets eco-plan eco-stage gds-eco signoff-eco
+
+KIT_TYPICAL_CELLS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_FLOW := flow/sic_top_eco/eco.tcl $(TOP_FLOW)
+eco_layout = export BASE_DB=$(TOP_DIR)/final.odb ECO_NETS=$(ECO_DIR)/eco_nets.tsv LANE_VIEWS=$(LANE_VIEWS)
+
+eco-nets: $(ECO_DIR)/eco_nets.tsv
+$(ECO_DIR)/eco_nets.tsv: scripts/eco_nets.py scripts/netlist_sim.py $(TOP_DIR)/final.gds
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_nets.py $(TOP_DIR)/final.v $(KIT_TYPICAL_CELLS) $@
+
+# The stage's edits alone, timed on placement estimates of every net, for the plan
+eco-plan: $(ECO_DIR)/eco_nets.tsv
+	$(eco_layout) ECO_PLAN_ONLY=1; $(call layout,$(ECO_DIR)/plan,flow/sic_top_eco/eco.tcl,eco_plan)
+	grep '^eco:' $(ECO_DIR)/plan/logs/eco_plan.log
+
+eco-stage: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/eco.odb: $(ECO_FLOW) $(ECO_DIR)/eco_nets.tsv $(TOP_DIR)/final.gds
+	$(eco_layout); $(call layout,$(ECO_DIR),$<,eco)
+	grep '^eco:' $(ECO_DIR)/logs/eco.log
+
+# Final database, netlist, parasitics and GDS as for the base top
+gds-eco: $(ECO_DIR)/final.gds
+$(ECO_DIR)/final.gds: flow/sic_top/finish.tcl $(ECO_DIR)/eco.odb $(TOP_FLOW) $(LANE_VIEWS)/sic_lane_typ.lib $(LANE_DIR)/final.gds
+	export LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_DIR)/final.gds; $(call layout,$(ECO_DIR),$<,finish)
+
+# Sign-off of the ECO'd top, after the lane's
+signoff-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v signoff-lane
+	$(SIGNOFF) run signoff/sic_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)

@@ -10,18 +10,22 @@ patience = 4
 lane_views = "build/sic_lane/views"
 power_run = "workload"
 lane_report = "build/signoff/sic_lane/report.json"
+layout = "build/sic_top_eco"
 
 [files]
 synth = "build/sic_top_eco/synth.v"
-def = "build/sic_top_eco/final.def"
-gds = "build/sic_top_eco/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
-# Only the router's layers may change: the cells, their places, fill, decap
-# and diodes stay as the release 1.2 top's final database has them
+# Only the metal and via layers up to TopMetal1, the router's, may change:
+# the cells, their places, fill, decap and diodes stay as the release 1.2
+# top's final layout has them (read from its DEF, since sign-off's reader
+# takes an older database schema), and so do the TopMetal2 supply straps
+# and their vias, which the check lists as the layers held
 [frozen]
-start = "build/sic_top/final.odb"
+start = "build/sic_top/final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
+layers = ["TopVia2", "TopMetal2"]
 
 # The ECO's own targets
 [[goal]]
@@ -39,6 +43,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The 144 nets that the stage destroys and routes again, and the 53
+# neighbours that the detailed router moved to make way in the plan's trial
+# route, as the ECO plan counts them
+[[goal]]
+figure = "nets_rerouted"
+max = 197
 
 [decks]
 extra_rules = false
