@@ -208,7 +208,7 @@ early-lane: $(LANE_DIR)/place.def
 $(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
 
 # What CI runs on every landing
-ci: function-lane function-top ci-lane early-lane early-top-synth checks test-checks test-idle-ratio
+ci: function-lane function-top ci-eco ci-lane early-lane early-top-synth checks test-checks test-idle-ratio
 
 # Own checks
 #

@@ -119,15 +119,23 @@ Routed and extracted figures are in the run record.
 Nets and routes
 ---------------
 
-The stage touches 144 nets: the new ones, the existing nets that gain a
+The stage touches 144 nets: the 51 new ones, the existing nets that gain a
 load (taps, clock leaves, resets, the read data registers' old next-state
 nets) and the ties whose spare inputs move. Only those nets lose their
-wires. The global router routes them incrementally, and the detailed
-router routes them and may move neighbours to make way, which the frozen
-check counts as rerouted nets.
+wires. A router that starts from the routed database also moves
+neighbours to make way: a first trial of the stage moved 54 untouched nets,
+some of them over the banks on TopMetal1. So every other routed net is held:
+its wires go into a copy of the layout as special wiring, which the router
+takes as fixed shapes (``scripts/def_held_nets.py``), the nets left are
+routed there (``flow/sic_top_eco/route.tcl``), and their new wiring is
+spliced back into the edited layout. Nets whose Metal1 or Metal2 wires lie
+over a pin that the stage connects would shut that pin in, so those are
+routed again too: 9 of them. The plan so counts 153 nets that may be
+rerouted, and the ECO's goal is at most that.
 
 Antennas are met without diodes. The longest runs end on gate inputs of
 x1 cells, so on global routes the antenna repair may only add metal
 bridges (``repair_antennas -jumper_only``), and the detailed router cures
-what is left with bridges too. The stage fails if the cell count changes,
-and antenna and router markers are reported after the routes.
+what is left with bridges too. The route stage fails if the cell count
+changes, or if a router marker on a routed net or an antenna violation is
+left.

@@ -40,6 +40,7 @@ function-eco: $(ECO_DESIGN)
 
 KIT_TYPICAL_CELLS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_FLOW := flow/sic_top_eco/eco.tcl $(TOP_FLOW)
+KIT_CELL_LEF ?= $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 eco_layout = export BASE_DB=$(TOP_DIR)/final.odb ECO_NETS=$(ECO_DIR)/eco_nets.tsv LANE_VIEWS=$(LANE_VIEWS)
 
 eco-nets: $(ECO_DIR)/eco_nets.tsv
@@ -52,10 +53,30 @@ eco-plan: $(ECO_DIR)/eco_nets.tsv
 	$(eco_layout) ECO_PLAN_ONLY=1; $(call layout,$(ECO_DIR)/plan,flow/sic_top_eco/eco.tcl,eco_plan)
 	grep '^eco:' $(ECO_DIR)/plan/logs/eco_plan.log
 
+# The edits, with the touched nets' wires destroyed
 eco-stage: $(ECO_DIR)/eco.odb
-$(ECO_DIR)/eco.odb: $(ECO_FLOW) $(ECO_DIR)/eco_nets.tsv $(TOP_DIR)/final.gds
+$(ECO_DIR)/eco_edit.def: $(ECO_FLOW) $(ECO_DIR)/eco_nets.tsv $(TOP_DIR)/final.gds
 	$(eco_layout); $(call layout,$(ECO_DIR),$<,eco)
 	grep '^eco:' $(ECO_DIR)/logs/eco.log
+
+# Every other routed net held as special wiring, but those whose wires lie
+# over a pin that the edits connect
+$(ECO_DIR)/eco_held.def: $(ECO_DIR)/eco_edit.def scripts/def_held_nets.py
+	python3 scripts/def_held_nets.py hold --def $< --tech-lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		--cell-lef $(KIT_CELL_LEF) --route $(ECO_DIR)/eco_route_nets.txt --edits $(ECO_DIR)/reports/eco_edits.tsv \
+		--margin 0 --out $@ --routed-list $(ECO_DIR)/eco_routed_nets.txt
+
+# The routes of the nets left, spliced into the edited layout
+$(ECO_DIR)/eco_routed.def: flow/sic_top_eco/route.tcl $(ECO_DIR)/eco_held.def $(TOP_FLOW)
+	export LANE_VIEWS=$(LANE_VIEWS) HELD_DEF=$(ECO_DIR)/eco_held.def ROUTED_DEF=$@; $(call layout,$(ECO_DIR),$<,route)
+	grep '^eco:' $(ECO_DIR)/logs/route.log
+
+$(ECO_DIR)/eco.def: $(ECO_DIR)/eco_routed.def scripts/def_held_nets.py
+	python3 scripts/def_held_nets.py splice --def $(ECO_DIR)/eco_edit.def --routed $< \
+		--route $(ECO_DIR)/eco_routed_nets.txt --out $@
+
+$(ECO_DIR)/eco.odb: flow/sic_top_eco/load.tcl $(ECO_DIR)/eco.def $(TOP_FLOW)
+	export LANE_VIEWS=$(LANE_VIEWS) ECO_DEF=$(ECO_DIR)/eco.def; $(call layout,$(ECO_DIR),$<,load)
 
 # Final database, netlist, parasitics and GDS as for the base top
 gds-eco: $(ECO_DIR)/final.gds
@@ -65,3 +86,15 @@ $(ECO_DIR)/final.gds: flow/sic_top/finish.tcl $(ECO_DIR)/eco.odb $(TOP_FLOW) $(L
 # Sign-off of the ECO'd top, after the lane's
 signoff-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v signoff-lane
 	$(SIGNOFF) run signoff/sic_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# What CI runs of the change: lock, design list and the patched bench
+.PHONY: ci-eco
+ci-eco: $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/sic_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_eco
+
+# Picture of the top with the wires of every net that the ECO connected
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.gds
+	awk -F '\t' 'NR > 1 && $$1 != "tie_net_removed" { print $$3 }' $(ECO_DIR)/reports/eco_edits.tsv | sort -u > $(ECO_DIR)/reports/eco_picture_nets.txt
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco_picture_nets.txt $(ECO_DIR)/reports/eco_nets.png \
+		$(LANE_VIEWS)/sic_lane.lef $(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef

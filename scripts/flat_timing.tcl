@@ -52,6 +52,32 @@ if {![llength $crossbar]} { error "flat_timing: no path from the lane queues to 
 figure crossbar_setup_slack_ns [format %.3f [get_property [lindex $crossbar 0] slack]]
 report_checks -from $queues -to $banks -path_delay max -format full_clock_expanded -digits 3 >> $::env(PATHS)
 
+# Worst setup of the one-cycle read-add-write loop, into the banks' sum registers
+set sums [lmap cell [get_cells u_dp.u_bank*] {
+    if {![regexp {\.sum\\?\[\d+\\?\]\$} [get_full_name $cell]]} continue
+    set cell
+}]
+if {[llength $sums] != 256} { error "flat_timing: [llength $sums] sum registers found, not 256" }
+set loop [find_timing_paths -to $sums -path_delay max]
+figure loop_setup_slack_ns [format %.3f [get_property [lindex $loop 0] slack]]
+
+# Release 1.3: the clip flags, STICKY.clip and the read data bits that the
+# ECO changed, where the netlist has them
+set flags [get_nets -quiet {u_dp.u_bank*.sum_clip u_regs.sticky_clip}]
+if {[llength $flags]} {
+    if {[llength $flags] != 9} { error "flat_timing: [llength $flags] clip flag nets found, not 9" }
+    set ends [lmap net $flags { get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"] }]
+    foreach cell [get_cells u_regs.apb_rdata*] {
+        if {[regexp {\[[013]\\?\]\$} [get_full_name $cell]]} { lappend ends $cell }
+    }
+    set late [find_timing_paths -to $ends -path_delay max]
+    set early [find_timing_paths -to $ends -path_delay min]
+    figure clip_setup_slack_ns [format %.3f [get_property [lindex $late 0] slack]]
+    figure clip_hold_slack_ns [format %.3f [get_property [lindex $early 0] slack]]
+    report_checks -to $ends -path_delay max -format full_clock_expanded -digits 3 >> $::env(PATHS)
+    report_checks -to $ends -path_delay min -format full_clock_expanded -digits 3 >> $::env(PATHS)
+}
+
 # Clock arrival at every flip-flop on the core clock, in both levels; the
 # banks' SRAMs are clocked early on purpose and are left out
 set latest 0.0

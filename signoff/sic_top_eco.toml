@@ -44,12 +44,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The 144 nets that the stage destroys and routes again, and the 53
-# neighbours that the detailed router moved to make way in the plan's trial
-# route, as the ECO plan counts them
+# The 144 nets that the stage touches and the 9 whose wires lie over a pin
+# that it connects, as the ECO plan counts them; every other wire is held
 [[goal]]
 figure = "nets_rerouted"
-max = 197
+max = 153
 
 [decks]
 extra_rules = false

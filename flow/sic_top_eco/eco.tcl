@@ -2,8 +2,8 @@
 # layers, with the spare cells of the release 1.2 top
 #
 # The stage opens the base top's final database, takes spare cells by
-# cluster, reconnects them, destroys the wires of the nets it touched and
-# routes those nets again. It adds, moves, removes and resizes no cell.
+# cluster, reconnects them and destroys the wires of the nets it touched,
+# which route.tcl routes again. It adds, moves, removes and resizes no cell.
 
 source [file join [file dirname [info script]] .. sic_top setup.tcl]
 
@@ -268,13 +268,6 @@ proc nearest_net {pattern pin cluster} {
     return $best
 }
 
-# The router starts from the base's routes
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.0
-if {![info exists ::env(ECO_PLAN_ONLY)]} {
-    global_route -start_incremental
-}
-
 if {[info exists ::env(ECO_PLAN_ONLY)]} {
     estimate_parasitics -placement
     eco_timing $reports/eco_plan_base_timing.rpt 0
@@ -497,20 +490,13 @@ if {[info exists ::env(ECO_PLAN_ONLY)]} {
     exit
 }
 
-# Routes of the touched nets
+# The touched nets lose their wires, and the edited layout goes to the
+# route of those nets alone (flow/sic_top_eco/route.tcl)
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
-repair_antennas -jumper_only
-set layers [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]]
-detailed_route {*}$layers -output_drc $reports/eco_drc.rpt
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-set markers [route_markers $reports/eco_drc.rpt]
-puts "eco: detailed routes leave $markers router markers and $antennas antenna nets"
-set cells [llength [$block getInsts]]
-if {$cells != $base_cells} { error "eco: the routes changed the cell count from $base_cells to $cells" }
-
-stage_figures eco 0
-stage_save eco
+set file [open $results/eco_route_nets.txt w]
+foreach name [lsort [dict keys $touched]] { puts $file [plain $name] }
+close $file
+write_def $results/eco_edit.def
