@@ -58,8 +58,12 @@ set sums [lmap cell [get_cells u_dp.u_bank*] {
     set cell
 }]
 if {[llength $sums] != 256} { error "flat_timing: [llength $sums] sum registers found, not 256" }
+# A path group each, asynchronous checks apart, so the least of them counts
+proc least_slack {paths} {
+    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
 set loop [find_timing_paths -to $sums -path_delay max]
-figure loop_setup_slack_ns [format %.3f [get_property [lindex $loop 0] slack]]
+figure loop_setup_slack_ns [format %.3f [least_slack $loop]]
 
 # Release 1.3: the clip flags, STICKY.clip and the read data bits that the
 # ECO changed, where the netlist has them
@@ -72,8 +76,8 @@ if {[llength $flags]} {
     }
     set late [find_timing_paths -to $ends -path_delay max]
     set early [find_timing_paths -to $ends -path_delay min]
-    figure clip_setup_slack_ns [format %.3f [get_property [lindex $late 0] slack]]
-    figure clip_hold_slack_ns [format %.3f [get_property [lindex $early 0] slack]]
+    figure clip_setup_slack_ns [format %.3f [least_slack $late]]
+    figure clip_hold_slack_ns [format %.3f [least_slack $early]]
     report_checks -to $ends -path_delay max -format full_clock_expanded -digits 3 >> $::env(PATHS)
     report_checks -to $ends -path_delay min -format full_clock_expanded -digits 3 >> $::env(PATHS)
 }
