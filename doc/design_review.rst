@@ -160,3 +160,79 @@ fixes are described in *Watzmann-SIC specification*.
 The covering runs are planned, and none of them is reported here as passed.
 Which of them have run, and with what result, is recorded in the run
 records.
+
+Release 1.3 ECO plan
+--------------------
+
+The ECO plan of release 1.3 (*Watzmann-SIC release 1.3 ECO plan*) was read
+against the interface, the RTL change and the release 1.2 layout before the
+stage's routing was settled. Rows E1 to E7 are its faults. The read found
+no functional fault: a second simulation of all 141 candidate nets, over
+every combination of the register block's 16 decode inputs and with sums
+biased to the range edges and selects that are not one-hot, found no net
+that differs from its role.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The first trial of the stage rerouted 197 nets, because the detailed
+       router moved 54 neighbours to make way, against the 153 that the
+       plan counts.
+     - high
+     - Every net that the stage does not touch is held as special wiring
+       while the touched nets are routed, and only the 9 nets whose wires
+       lie over a connected pin are routed again with them.
+     - frozen check and the goal ``nets_rerouted`` of sic_top_eco
+   * - E2
+     - The plan gave the clip taps' branches as at most 58 um, where the
+       plan run's connections measure 13 to 238 um from the spare to the
+       net's nearest pin.
+     - medium
+     - The plan gives each tap's distance from the run. The stage now picks
+       the candidate net with the pin nearest the cluster, not the nearest
+       driver.
+     - plan run, ``reports/eco_edits.tsv``
+   * - E3
+     - The plan gave spare distances only by reference, the new paths'
+       timing as setup at slow and hold at fast only, and no routed timing
+       of the new endpoints.
+     - medium
+     - The plan has a table of tap distances by bank, setup and hold at both
+       corners for each kind of endpoint, and flat timing reports the
+       routed loop and the new paths (``loop_setup_slack_ns``,
+       ``clip_setup_slack_ns``, ``clip_hold_slack_ns``).
+     - flat timing at three corners
+   * - E4
+     - The plan counted 10 flip-flops; the edits use 9.
+     - low
+     - The plan says 9, and the scan check's list names the 9.
+     - scan check, ``eco/offchain_flops.tsv``
+   * - E5
+     - The stage only printed its antenna and router marker counts, so a
+       route that left violations would have gone on.
+     - low
+     - The route stage fails on any antenna violation or router marker on a
+       routed net, and on a change of the cell count.
+     - ECO route stage
+   * - E6
+     - The new flops are off the scan chains and read data bit 3 captures a
+       value through ``STICKY.clip`` that scan does not control, which the
+       plan did not state.
+     - low
+     - Stated in the plan and the README's weaknesses; the logic is not
+       covered by scan test.
+     - scan check lists the 9 flops
+   * - E7
+     - The plan's timing table mixed D-pin checks with the reset recovery
+       checks that the report lists first.
+     - low
+     - The table gives D-pin and reset checks in rows of their own.
+     - plan run, ``reports/eco_plan_timing.rpt``
+

@@ -194,9 +194,9 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# The net of a role in the polarity asked for, nearest to a place among
-# those under the fanout limit of 8; the other polarity goes through an
-# inverter of the cluster
+# The net of a role in the polarity asked for, among those under the
+# fanout limit of 8 the one with a pin nearest the cluster, so that the new
+# branch is short; the other polarity goes through an inverter of the cluster
 proc tap {role polarity cluster} {
     global block roles cluster_place
     set place [dict get $cluster_place $cluster]
@@ -209,8 +209,7 @@ proc tap {role polarity cluster} {
             if {$net eq "NULL"} { set net [$block findNet $name] }
             if {$net eq "NULL"} { error "eco: candidate net $name of $role is not in the database" }
             if {[loads $net] >= 8} continue
-            set driver [net_driver $net]
-            set span [distance $place [inst_center [$driver getInst]]]
+            set span [tcl::mathfunc::min {*}[lmap iterm [$net getITerms] { distance $place [inst_center [$iterm getInst]] }]]
             if {$best eq "" || $span < $best_span} {
                 set best $net
                 set best_span $span
@@ -449,10 +448,10 @@ foreach name [dict keys $touched] {
 }
 
 # Plan record
-# Each connection with the span from the spare to the farthest other pin
-# of its net
+# Each connection with the distance from the spare to the nearest and to the
+# farthest other pin of its net
 set file [open $reports/eco_edits.tsv w]
-puts $file "instance\tpin\tnet\tspan_um\tloads"
+puts $file "instance\tpin\tnet\tspan_um\tloads\tnearest_um"
 foreach edit $edits {
     lassign $edit name pin net_name
     set inst [$block findInst $name]
@@ -463,11 +462,15 @@ foreach edit $edits {
     }
     set here [inst_center $inst]
     set span 0.0
+    set nearest ""
     foreach iterm [$net getITerms] {
         if {[$iterm getInst] eq $inst} continue
-        set span [expr {max($span, [distance $here [inst_center [$iterm getInst]]])}]
+        set gap [distance $here [inst_center [$iterm getInst]]]
+        set span [expr {max($span, $gap)}]
+        if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
     }
-    puts $file [format "%s\t%s\t%s\t%.0f\t%d" $name $pin $net_name $span [loads $net]]
+    if {$nearest eq ""} { set nearest 0.0 }
+    puts $file [format "%s\t%s\t%s\t%.0f\t%d\t%.0f" $name $pin $net_name $span [loads $net] $nearest]
 }
 close $file
 set file [open $reports/eco_nets.txt w]
