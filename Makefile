@@ -389,7 +389,7 @@ DELIVERED_TOP_SIGNOFF := $(SIGNOFF_DIR)/sic_top_eco
 FLAT_DIR := $(BUILD_DIR)/flat
 .PHONY: signoff signoff-lane signoff-top flat-timing test-flat-budgets handoff
 
-signoff: signoff-lane signoff-top signoff-eco flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-reset-x-routed test-antenna-lef lane-pin-antennas \
+signoff: signoff-lane signoff-top signoff-eco flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-reset-x-routed sticky-clip test-sticky-clip test-antenna-lef lane-pin-antennas \
 	signoff-peak spare-report test-spare-report fill-report test-decap-cap
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from both whole runs.

@@ -89,7 +89,7 @@ signoff-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v signoff-lane
 
 # What CI runs of the change: lock, design list and the patched bench
 .PHONY: ci-eco
-ci-eco: $(ECO_DESIGN)
+ci-eco: $(ECO_DESIGN) sticky-clip test-sticky-clip
 	$(SIGNOFF) run signoff/sic_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ci_eco
 
 # Picture of the top with the wires of every net that the ECO connected
@@ -98,3 +98,17 @@ eco-picture: $(ECO_DIR)/final.gds
 	awk -F '\t' 'NR > 1 && $$1 != "tie_net_removed" { print $$3 }' $(ECO_DIR)/reports/eco_edits.tsv | sort -u > $(ECO_DIR)/reports/eco_picture_nets.txt
 	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/reports/eco_picture_nets.txt $(ECO_DIR)/reports/eco_nets.png \
 		$(LANE_VIEWS)/sic_lane.lef $(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# STICKY.clip's latency and set-wins priority in exact core cycles, on the
+# patched register block alone; the top's bench sees them only across the
+# APB synchronizer
+.PHONY: sticky-clip test-sticky-clip
+STICKY_CLIP_FILES = rtl/sic_pkg.sv rtl/sync_bit.sv $(ECO_SRC)/rtl/sic_regs.sv tests/sticky_clip_tb.sv
+
+sticky-clip: $(ECO_DESIGN)
+	$(call own_check,sticky_clip,sticky_clip_tb,$(STICKY_CLIP_FILES))
+
+# The same with a clear that wins over a set in the same cycle
+test-sticky-clip: $(ECO_DESIGN)
+	$(call patched,$(ECO_SRC)/rtl/sic_regs.sv,tests/cases/sticky_clip_clear_wins.patch,$(CHECKS_DIR)/sticky_clip_bad)
+	$(call own_check_fails,sticky_clip_bad,sticky_clip_tb,$(subst $(ECO_SRC)/rtl/sic_regs.sv,$(CHECKS_DIR)/sticky_clip_bad/sic_regs.sv,$(STICKY_CLIP_FILES)),,set against clear)
