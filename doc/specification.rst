@@ -569,7 +569,18 @@ params        parameter sets and LLRs written for other slots while a pass runs,
 credits       core resets across four lanes' passes, then lane 0 alone, whose
               read pass must be released exactly when the interface latencies
               give it (run ``gate,credits``)
+sticky        release 1.3: ``STICKY.clip`` written 1 and 0 by bit, reads and
+              clears swept across one clipping update, a clear once every bank's
+              clock has stopped, each reset alone with an access right after it
+              (run ``tail,sticky``)
+clip          release 1.3: clipping on I and on Q, up and down, in every bank,
+              sums exactly at +32,767 and -32,768, and full-scale loads and
+              reads, none of which may set the bit (run ``saturate,clip``)
 ============  ======================================================================
+
+Release 1.3's bench checks every ``STICKY`` read against the model, which
+records for each job whether an update clipped. Bit 3 may read either way
+only while a clipping update may be in flight, as the interface allows.
 
 Sign-off takes twelve runs, so ``bounds``, ``params`` and ``credits`` run
 after another test in the same simulation, as the run names show.
@@ -608,6 +619,9 @@ utilization        the floorplan targets (utilization, keep-outs, pin sides, mac
                    orientation, chains, routing layers), in CI
 idle ratio         idle against workload standard-cell power
 latency            cycles from E0 to the bank write without contention
+sticky clip        release 1.3: ``STICKY.clip`` on the register block alone, its
+                   latency and a set against a clear in exact core cycles
+off-chain flops    every clocked flop on no scan chain is listed with its reason
 lane budgets       the lane port budgets in all four placed contexts
 =================  =====================================================================
 
