@@ -52,3 +52,30 @@ sic_top,setup_slack_ns,0.444822
 sic_top,synth_cells,27133
 sic_top,timed_endpoints,28976
 sic_top,wire_length_um,5.12393e+06
+sic_top_eco,bench_cycles,26474
+sic_top_eco,bench_forced_read_rate,0.5074
+sic_top_eco,bench_four_lane_rate,3.9597
+sic_top_eco,bench_four_lane_rate_with_reads,3.9565
+sic_top_eco,bench_idle_cycles,26500
+sic_top_eco,bench_idle_end_ns,253808
+sic_top_eco,bench_idle_start_ns,23883.4
+sic_top_eco,bench_load_cycles,2048
+sic_top_eco,bench_read_beats_per_cycle,0.0333
+sic_top_eco,bench_single_lane_rate,0.99
+sic_top_eco,bench_unload_cycles,2341
+sic_top_eco,bench_updates_per_cycle,3.8527
+sic_top_eco,bench_workload_end_ns,257403
+sic_top_eco,bench_workload_start_ns,27607.7
+sic_top_eco,cell_area_um2,748779
+sic_top_eco,core_area_um2,6.87607e+06
+sic_top_eco,die_area_um2,6.9419e+06
+sic_top_eco,excepted_endpoints,292
+sic_top_eco,exceptions,9
+sic_top_eco,hold_slack_ns,0.107433
+sic_top_eco,max_delays_ns,8.68
+sic_top_eco,period_ns,8.68
+sic_top_eco,power_mw,150.58
+sic_top_eco,setup_slack_ns,0.461377
+sic_top_eco,synth_cells,27163
+sic_top_eco,timed_endpoints,29003
+sic_top_eco,wire_length_um,5.13499e+06
