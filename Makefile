@@ -519,9 +519,11 @@ fill-report: decap-cap
 # flat timing at each corner. PATH_SOURCE names the runs in the header.
 .PHONY: path-excerpts
 PATH_SOURCE ?= the last make signoff in $(BUILD_DIR)
+# The top's excerpts come from the delivered top's sign-off.
+signoff_run_dir = $(if $(filter sic_top,$(1)),$(DELIVERED_TOP_SIGNOFF),$(SIGNOFF_DIR)/$(1))
 signoff_paths = $(foreach level,sic_lane sic_top,$(foreach mode,func shift,\
-	--excerpt "$(level) $(mode), setup at slow" $(SIGNOFF_DIR)/$(level)/timing/$(mode)/$(call signoff_corner,slow)/setup.rpt max - \
-	--excerpt "$(level) $(mode), hold at fast" $(SIGNOFF_DIR)/$(level)/timing/$(mode)/$(call signoff_corner,fast)/hold.rpt min -))
+	--excerpt "$(level) $(mode), setup at slow" $(call signoff_run_dir,$(level))/timing/$(mode)/$(call signoff_corner,slow)/setup.rpt max - \
+	--excerpt "$(level) $(mode), hold at fast" $(call signoff_run_dir,$(level))/timing/$(mode)/$(call signoff_corner,fast)/hold.rpt min -))
 
 path-excerpts:
 	python3 scripts/path_excerpts.py --source "$(PATH_SOURCE)" $(signoff_paths) \
