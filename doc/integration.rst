@@ -12,10 +12,15 @@ are specified in *Watzmann-SIC interface*, and the design behind them in
 
 ``make handoff`` collects the views into ``build/handoff`` from the
 signed-off build as it stands. The figures below are those of release
-1.2. They come from the sign-off runs lane-signoff-8 and top-signoff-8, the
-flat run flat-8, the power and IR drop runs at the fast corner lane-peak-1
-and top-peak-1 (``make signoff-peak``), and the make target named beside
-them. Figures marked *(est.)* are estimates.
+1.3. Its top is the release 1.2 top changed in the metal and via layers
+alone by the release 1.3 ECO (``STICKY.clip`` and revision 02 of ``ID``;
+*Watzmann-SIC release 1.3 ECO plan*), and its lane is the release 1.2 lane,
+unchanged. The figures come from the sign-off runs lane-signoff-9 and
+top-eco-signoff-1, the flat run flat-9, the power and IR drop runs at the
+fast corner lane-peak-2 and top-eco-peak-1 (``make signoff-peak``), and the
+make target named beside them. The ECO keeps the 1.2 top's cells, places,
+pins and outline (sign-off's frozen check), so the outline, pin, decap and
+spare figures are those of both. Figures marked *(est.)* are estimates.
 
 Outline and pins
 ----------------
@@ -27,13 +32,13 @@ block                 die (um)                core (um)               placed
 ``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
 ====================  ======================  ======================  ==============================
 
-Both sizes are from top-signoff-8 and lane-signoff-8. Inside the top, lanes
+Both sizes are from top-eco-signoff-1 and lane-signoff-9. Inside the top, lanes
 0 and 1 stand in R0 on the north edge of the core, with their lower left
 corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
 mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
 
 Every signal pin of the top lies on the die edge. The counts and places
-below are those of the top-signoff-8 layout.
+below are those of the top-eco-signoff-1 layout.
 
 =====  ======================================  ====  ==================  ==================================
 edge   ports                                   pins  layers              place along the edge (um)
@@ -174,15 +179,15 @@ between the two comes out of the port budgets.
    :header-rows: 1
 
    * - corner
-     - both levels, every register (flat-8)
-     - skew, both levels (flat-8)
-     - top's registers, mean (top-signoff-8)
-     - inside a lane from its pin, mean (lane-signoff-8)
-     - ``apb_clk``, mean (top-signoff-8)
+     - both levels, every register (flat-9)
+     - skew, both levels (flat-9)
+     - top's registers, mean (top-eco-signoff-1)
+     - inside a lane from its pin, mean (lane-signoff-9)
+     - ``apb_clk``, mean (top-eco-signoff-1)
    * - slow
-     - 2.55 to 2.92
-     - 0.37
-     - 2.56
+     - 2.56 to 2.93
+     - 0.38
+     - 2.57
      - 0.92
      - 1.00
    * - typical
@@ -194,19 +199,20 @@ between the two comes out of the port budgets.
    * - fast
      - 1.03 to 1.21
      - 0.18
-     - 1.03
+     - 1.04
      - 0.39
      - 0.38
 
 All figures are in ns from the clock pin driven by ``sg13g2_buf_2``. The
 flat figures are the latest arrival with the 5% late derate, over the
-18,730 core clock registers of both levels, and each lane's registers have
+18,739 core clock registers of both levels, and each lane's registers have
 their mean at 2.74 to 2.78 ns (slow), 1.70 to 1.74 ns (typical) and 1.10
-to 1.14 ns (fast). The spare flops are on no clock tree and are not
-counted. The sign-off means lie midway between early and late arrival and
+to 1.14 ns (fast). The 127 unused spare flops of the top and the 72 of
+each lane are on no clock tree and are not counted; the nine flops of
+release 1.3 hang on leaves of the trees and are counted. The sign-off means lie midway between early and late arrival and
 count only the top's own registers, because the top's run times each lane
 by its abstract. The top's registers on port paths lie within 0.20 ns of
-that mean (top-signoff-8). The limits across both levels are 5.1 ns of
+that mean (top-eco-signoff-1). The limits across both levels are 5.1 ns of
 insertion and 0.8 ns of skew. The Liberty
 views of the top carry clock tree paths for the top's own registers only,
 so the chip should balance to this table rather than to the views.
@@ -232,14 +238,14 @@ fast corner (1.32 V, -40 C), where the supply current is highest. VDD is
 the worse rail at both levels and both corners, and the table gives its
 drop.
 
-=====  =======  ==============  ==========  =============  ============
-level  corner   run             power (mW)  IR drop (%)    IR drop (mV)
-=====  =======  ==============  ==========  =============  ============
-lane   typical  lane-signoff-8  20.9        0.053          0.64
-lane   fast     lane-peak-1     25.6        0.054          0.72
-top    typical  top-signoff-8   150.5       0.151          1.81
-top    fast     top-peak-1      184.5       0.142          1.87
-=====  =======  ==============  ==========  =============  ============
+=====  =======  =================  ==========  =============  ============
+level  corner   run                power (mW)  IR drop (%)    IR drop (mV)
+=====  =======  =================  ==========  =============  ============
+lane   typical  lane-signoff-9     20.9        0.053          0.64
+lane   fast     lane-peak-2        25.6        0.054          0.72
+top    typical  top-eco-signoff-1  150.6       0.151          1.81
+top    fast     top-eco-peak-1     184.6       0.142          1.87
+=====  =======  =================  ==========  =============  ============
 
 The top's power holds its own cells, the eight banks and the four lanes,
 each lane counted with its own run at the same corner. Across both levels
@@ -251,7 +257,7 @@ rises by more than the drop does.
 The decap cells described below hold 0.81 nF between VDD and VSS in each
 lane and 3.37 nF in the top at the typical corner, 6.63 nF for the block
 (6.31 nF at slow, 6.89 nF at fast, ``make fill-report`` on the
-lane-signoff-8 and top-signoff-8 layouts). They do not enter the static
+lane-signoff-9 and top-signoff-9 layouts, whose decap the ECO keeps). They do not enter the static
 figures above, but the chip's dynamic analysis can count on them.
 
 Spare cells, decap and diodes
@@ -261,8 +267,9 @@ Both levels are laid out so that a later fix can change metal and vias
 alone and keep the base layers of this release. Each level holds clusters
 of spare cells, fills its free row space with decap, and keeps only the
 antenna diodes that it needs. The figures are those of
-``make spare-report`` and ``make fill-report`` on the lane-signoff-8 and
-top-signoff-8 layouts.
+``make spare-report`` and ``make fill-report`` on the lane-signoff-9 and
+top-signoff-9 layouts, that is the 1.2 base before the release 1.3 ECO,
+which used 51 of the top's spares (see below).
 
 Spare cells
 ~~~~~~~~~~~
@@ -272,20 +279,27 @@ hold their inputs low, each driving at most seven inputs. The cluster
 centres follow the registers of the placed design, and each cluster sits as
 close to its centre as the rows allow.
 
-=================  ==================  ===========  ============  ===========
-kind               cell                per cluster  ``sic_lane``  ``sic_top``
-=================  ==================  ===========  ============  ===========
-inverter           ``sg13g2_inv_2``    2            72            136
-buffer             ``sg13g2_buf_2``    1            36            68
-NAND               ``sg13g2_nand2_1``  2            72            136
-NOR                ``sg13g2_nor2_1``   2            72            136
-AND-OR-invert      ``sg13g2_a21oi_1``  1            36            68
-OR-AND-invert      ``sg13g2_o21ai_1``  1            36            68
-multiplexer        ``sg13g2_mux2_1``   1            36            68
-XNOR               ``sg13g2_xnor2_1``  1            36            68
-flop with reset    ``sg13g2_dfrbp_1``  2            72            136
-tie low            ``sg13g2_tielo``    4            144           272
-=================  ==================  ===========  ============  ===========
+=================  ==================  ===========  ============  ===========  ===========
+kind               cell                per cluster  ``sic_lane``  ``sic_top``  top, used
+                                                                               in 1.3
+=================  ==================  ===========  ============  ===========  ===========
+inverter           ``sg13g2_inv_2``    2            72            136          10
+buffer             ``sg13g2_buf_2``    1            36            68           1
+NAND               ``sg13g2_nand2_1``  2            72            136          16
+NOR                ``sg13g2_nor2_1``   2            72            136          3
+AND-OR-invert      ``sg13g2_a21oi_1``  1            36            68           9
+OR-AND-invert      ``sg13g2_o21ai_1``  1            36            68           0
+multiplexer        ``sg13g2_mux2_1``   1            36            68           1
+XNOR               ``sg13g2_xnor2_1``  1            36            68           2
+flop with reset    ``sg13g2_dfrbp_1``  2            72            136          9
+tie low            ``sg13g2_tielo``    4            144           272          --
+=================  ==================  ===========  ============  ===========  ===========
+
+The release 1.3 ECO used 51 of the top's spares, from clusters c06, c09,
+c25, c26, c33, c34, c36, c43, c44, c60 and c61 (``runs/sic_top_eco_spares.tsv``
+lists them); the rest, and every spare of the lanes, are free for a later
+fix. Their ties stay in place, with the used cells' inputs taken off them.
+The figures below count the spares as placed in release 1.2.
 
 =========================================  ============  ===========
 figure                                     ``sic_lane``  ``sic_top``
@@ -364,10 +378,14 @@ Scan
 
 Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
 own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
-lengths are those that the stitching reported for the top-signoff-8 and
-lane-signoff-8 layouts. ``make scan-top``, which shifts through all twelve
-on the routed netlists, passed on these layouts, with all 18,825 scan flops
-shifted through.
+lengths are those that the stitching reported for the top-signoff-9 and
+lane-signoff-9 layouts, which the ECO did not change. ``make scan-top``,
+which shifts through all twelve on the routed netlists, passed on the ECO
+top with its lanes, with all 18,825 scan flops shifted through. The nine
+flops of release 1.3 are on no chain; scan neither sets nor reads them, and
+the new logic is not covered by scan test (``eco/offchain_flops.tsv``
+lists each with its reason, and the scan check fails on any other clocked
+flop off the chains).
 
 ======================  ====================================  =====
 chain                   scan_in and scan_out bit              flops
@@ -403,17 +421,17 @@ itself is not covered by the specification and was not simulated.
 =======================================  ===============  ========
 power, typical corner                    workload         idle
 =======================================  ===============  ========
-standard cells, top                      48.5             10.7
+standard cells, top                      48.7             10.7
 standard cells, each lane                20.9             0.02
-standard cells, block                    132.3            10.8
+standard cells, block                    132.4            10.8
 residual banks (SRAM)                    18.1             0.02
-block in all                             150.5            10.8
+block in all                             150.6            10.8
 =======================================  ===============  ========
 
 The figures are in mW, from the sign-off power check on the sustained
-workload and on the idle bench run of the top-signoff-8 and lane-signoff-8
-layouts (``make power-runs``). Idle standard-cell power is 8.2% of full
-load (10.8 of 132.3 mW, ``make idle-ratio``), against the limit of 15%. The
+workload and on the idle bench run of the top-eco-signoff-1 and
+lane-signoff-9 layouts (``make power-runs``). Idle standard-cell power is
+8.16% of full load (10.8 of 132.4 mW, ``make idle-ratio``), against the limit of 15%. The
 bank figures are the top's macro power less the four lanes, which the top's
 run counts at their own run's 20.9 mW each. Activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -434,28 +452,29 @@ and the commit.
      - made by
    * - ``sic_top``
      - ``sic_top.gds`` with the lanes merged, ``sic_top.def``, ``sic_top.v``
-     - ``make gds-top``, signed off in top-signoff-8
+     - ``make gds-eco`` (the ECO on the ``make gds-top`` layout), signed
+       off in top-eco-signoff-1
    * - ``sic_top``
      - ``sic_top.lef`` with antenna values and their table
        ``sic_top_antenna.tsv``, ``sic_top_*.lib`` at three corners
-     - ``make views-top``, ``scripts/antenna_lef.py``
+     - ``make views-top`` on the ECO database, ``scripts/antenna_lef.py``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
-     - top-signoff-8
+     - top-eco-signoff-1
    * - ``sic_top``
      - ``sic_top_MODE_CORNER.sdc`` and ``sic_top_MODE_pretree.sdc`` for
        both modes
      - ``make handoff-sdc``
    * - ``sic_lane``
      - ``sic_lane.gds``, ``sic_lane.def``, ``sic_lane.v``
-     - ``make gds-lane``, signed off in lane-signoff-8
+     - ``make gds-lane``, signed off in lane-signoff-9
    * - ``sic_lane``
      - ``sic_lane.lef`` with antenna values and their table
        ``sic_lane_antenna.tsv``, ``sic_lane_*.lib`` at three corners
      - ``make views-lane``, ``scripts/antenna_lef.py``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
-     - lane-signoff-8
+     - lane-signoff-9
    * - ``sic_lane``
      - ``sic_lane_MODE_CORNER.sdc`` and ``sic_lane_MODE_pretree.sdc`` for
        both modes, ``sic_lane_budgets.rst``
@@ -466,7 +485,7 @@ and the commit.
      - ``make handoff-sdc-check``
    * - ``figures``
      - ``flat_*.figures``, ``flat_*_budgets.tsv``
-     - ``make flat-timing`` (flat-8)
+     - ``make flat-timing`` (flat-9)
    * - ``figures``
      - ``power_runs.txt``, ``idle_ratio.txt``
      - ``make power-runs``, ``make idle-ratio``
@@ -485,14 +504,14 @@ capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off reports setup
 and hold at all three corners, and the targets hold at the slow corner for
 setup and at the slow and fast corners for hold.
 
-The top's sign-off timing (setup +0.445 ns, hold +0.107 ns in top-signoff-8)
+The top's sign-off timing (setup +0.461 ns, hold +0.107 ns in top-eco-signoff-1)
 times each lane by its Liberty abstract, so it is an estimate *(est.)*, and
 the same holds for any chip timing through the views. Flat timing times
-both levels from their netlists and parasitics and gives setup +0.303 ns
-(slow) and hold +0.081 ns (fast) (flat-8). No figure here rests on a
+both levels from their netlists and parasitics and gives setup +0.320 ns
+(slow) and hold +0.081 ns (fast) (flat-9). No figure here rests on a
 typical-only SRAM model, because both SRAM macros have slow, typical and
 fast views in the PDK. Power and IR drop are signed off at the typical
-corner and at the fast corner (lane-peak-1 and top-peak-1), where the
+corner and at the fast corner (lane-peak-2 and top-eco-peak-1), where the
 supply current peaks, but not at slow.
 
 Reusing the lane
@@ -500,7 +519,7 @@ Reusing the lane
 
 The lane partition can be placed in another top from its abstract, its
 timing views and its constraint set, without a new layout, as long as the
-new top meets the lane's port budgets. The abstract of lane-signoff-8 is
+new top meets the lane's port budgets. The abstract of lane-signoff-9 is
 1,281.6 x 646.38 um, closes Metal1 to TopMetal1 over the whole outline and
 has all 234 signal pins on its south edge (181 on Metal2, 53 on Metal4).
 Its supply pins are its TopMetal1 straps, which the new top joins from
@@ -512,7 +531,7 @@ The new top must do what ``sic_top`` does around it:
 * drive ``clk`` with a gated core clock whose branch is balanced so that the
   top's registers at the lane's ports are clocked at the lane's mean register
   arrival, which lies 0.92, 0.58 and 0.39 ns inside the lane's clock pin at
-  slow, typical and fast (lane-signoff-8);
+  slow, typical and fast (lane-signoff-9);
 * drive ``rst_n`` from its own synchronized core reset, as the lane has no
   synchronizer;
 * meet every lane port's budget in every placed context, late at the slow
@@ -526,14 +545,14 @@ The new top must do what ``sic_top`` does around it:
   Its repair left 14 diodes in the whole top, none on a net to a lane
   pin, and its check sees all 736 lane input pins (184 in each lane) at
   11.8% of their limit or less (``make lane-pin-antennas`` on the
-  top-signoff-8 layout). Each lane input also has the lane's own diode at
+  top-eco-signoff-1 layout). Each lane input also has the lane's own diode at
   the pin;
 * route the scan ports to its own chain ends, two chains of 1,565 flops.
 
 The lane's constraint set holds the revised budgets. The generated table
 *Lane port budgets*, which stands beside the constraints and in the
 hand-off, gives for every budget line its first and revised value, how far
-it moved and the worst context and margin in the last flat run. In flat-8
+it moved and the worst context and margin in the last flat run. In flat-9
 the least late margin is 0.10 ns, on ``upd_last`` out of ``u_lane0``, and the
 least early margin 0.15 ns, on ``upd_i`` out of ``u_lane3``. A new top
 should be checked the same way: flat timing of both levels at every corner
