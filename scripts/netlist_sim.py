@@ -14,6 +14,20 @@ PATTERNS = 2048
 MASK = (1 << PATTERNS) - 1
 
 
+def group_end(text, start):
+    """Index just past the brace that closes a Liberty group opened before start."""
+    depth = 1
+    position = start
+    while depth:
+        char = text[position]
+        if char == '{':
+            depth += 1
+        elif char == '}':
+            depth -= 1
+        position += 1
+    return position
+
+
 def read_liberty(path):
     """Cell name -> {pin: (direction, function or None)}, and sequential cells."""
     text = open(path).read()
@@ -22,31 +36,12 @@ def read_liberty(path):
     for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
         name = match.group(1)
         start = match.end()
-        depth = 1
-        position = start
-        while depth:
-            char = text[position]
-            if char == '{':
-                depth += 1
-            elif char == '}':
-                depth -= 1
-            position += 1
-        body = text[start:position]
+        body = text[start:group_end(text, start)]
         if re.search(r'\b(ff|latch|statetable)\s*\(', body):
             sequential.add(name)
         pins = {}
         for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
-            pin_start = pin.end()
-            depth = 1
-            end = pin_start
-            while depth:
-                char = body[end]
-                if char == '{':
-                    depth += 1
-                elif char == '}':
-                    depth -= 1
-                end += 1
-            pin_body = body[pin_start:end]
+            pin_body = body[pin.end():group_end(body, pin.end())]
             direction = re.search(r'direction\s*:\s*"?(\w+)"?', pin_body)
             function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
             pins[pin.group(1)] = (direction.group(1) if direction else None,
