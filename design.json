@@ -77,11 +77,11 @@
    "+test=smoke,bounds",
    "+test=windows",
    "+test=order,params",
-   "+test=tail",
+   "+test=tail,sticky",
    "+test=rate",
    "+test=gate,credits",
    "+test=resets,inflight",
-   "+test=saturate",
+   "+test=saturate,clip",
    "+test=backpressure",
    "+test=workload",
    "+test=idle",

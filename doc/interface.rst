@@ -8,10 +8,10 @@ lane partition ``sic_lane``, with the outcome wherever two requests can meet
 on one address or resource. The bench and the reference model are written
 from it.
 
-It describes release 1.3, which adds the clip flag ``STICKY.clip`` and
-revision 02 of ``ID`` to release 1.2 and changes nothing else; the RTL of
-the change is the patch eco/rtl.patch on the release 1.2 RTL in rtl/, which
-``make eco-sources`` applies to a copy under the build folder.
+It describes release 1.4, whose RTL in rtl/ holds the function of release
+1.3 (the clip flag ``STICKY.clip`` and revision 02 of ``ID``, added to
+release 1.2) and is laid out again as a whole. For software nothing changed
+from release 1.3.
 
 Clocks and resets
 -----------------

@@ -3,7 +3,8 @@
 // register (E4) and the sum register (E5), and is written on port B (E6). The
 // three older writes that the read cannot see sit in the sum register and two
 // history stages, whose row compares are registered a cycle early so that the
-// sum loop holds only a 4:1 select and the saturating add.
+// sum loop holds only a 4:1 select and the saturating add. An update whose I
+// or Q sum was clipped by that add raises clip for its one E5 cycle.
 module sic_bank
   import sic_pkg::*;
 #(
@@ -31,7 +32,8 @@ module sic_bank
   output logic                         read_tag,
   output logic [31:0]                  read_data,
   output logic                         last_valid,
-  output logic [1:0]                   last_lane
+  output logic [1:0]                   last_lane,
+  output logic                         clip
 );
 
   typedef enum logic [1:0] {
@@ -101,6 +103,7 @@ module sic_bank
   logic        sum_write;
   logic        sum_read;
   logic        sum_last;
+  logic        sum_clip;
   logic [8:0]  sum_row;
   logic [1:0]  sum_lane;
   logic        sum_tag;
@@ -113,6 +116,7 @@ module sic_bank
 
   logic [31:0] forward;
   logic [31:0] next_sum;
+  logic        next_clip;
 
   // arbiter copy on the ungated clock
   sic_xbar_arbiter u_arbiter (
@@ -273,6 +277,10 @@ module sic_bank
       OP_WRITE:  next_sum = s4_data;
       default:   next_sum = forward;
     endcase
+
+    // only an update adds, so only an update can clip
+    next_clip = s4_valid && (s4_op == OP_UPDATE)
+             && (add_clips(forward[31:16], s4_data[31:16]) || add_clips(forward[15:0], s4_data[15:0]));
   end
 
   // E5
@@ -281,12 +289,14 @@ module sic_bank
       sum_write <= 1'b0;
       sum_read <= 1'b0;
       sum_last <= 1'b0;
+      sum_clip <= 1'b0;
       hist1_valid <= 1'b0;
       hist2_valid <= 1'b0;
     end else begin
       sum_write <= s4_valid && (s4_op != OP_READ);
       sum_read <= s4_valid && (s4_op == OP_READ);
       sum_last <= s4_valid && (s4_op == OP_UPDATE) && s4_last;
+      sum_clip <= next_clip;
       hist1_valid <= sum_write;
       hist2_valid <= hist1_valid;
     end
@@ -307,6 +317,7 @@ module sic_bank
   assign read_data = sum;
   assign last_valid = sum_last;
   assign last_lane = sum_lane;
+  assign clip = sum_clip;
 
   function automatic logic [15:0] saturate_add(input logic [15:0] a, input logic [15:0] b);
     logic [16:0] total;
@@ -315,6 +326,13 @@ module sic_bank
       return total[16] ? 16'h8000 : 16'h7fff;
     end
     return total[15:0];
+  endfunction
+
+  // the sum of two 16-bit values leaves the 16-bit range
+  function automatic logic add_clips(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] total;
+    total = {a[15], a} + {b[15], b};
+    return total[16] != total[15];
   endfunction
 
   // a forward never finds the sum register holding a read

@@ -37,7 +37,9 @@ module sic_datapath
   input  logic [10:0]             res_req_addr,
   output logic                    res_rsp_valid,
   input  logic                    res_rsp_ready,
-  output logic [63:0]             res_rsp_data
+  output logic [63:0]             res_rsp_data,
+
+  output logic                    clip
 );
 
   // lane heads, broadcast to every arbiter copy and bank
@@ -65,6 +67,7 @@ module sic_datapath
   logic [BANKS-1:0][31:0]  read_data;
   logic [BANKS-1:0]        bank_last_valid;
   logic [BANKS-1:0][1:0]   bank_last_lane;
+  logic [BANKS-1:0]        bank_clip;
   logic [LANES-1:0]        written_last;
 
   // stream engines
@@ -137,7 +140,8 @@ module sic_datapath
     .read_tag(read_tag[0]),
     .read_data(read_data[0]),
     .last_valid(bank_last_valid[0]),
-    .last_lane(bank_last_lane[0])
+    .last_lane(bank_last_lane[0]),
+    .clip(bank_clip[0])
   );
 
   sic_bank #(
@@ -162,7 +166,8 @@ module sic_datapath
     .read_tag(read_tag[1]),
     .read_data(read_data[1]),
     .last_valid(bank_last_valid[1]),
-    .last_lane(bank_last_lane[1])
+    .last_lane(bank_last_lane[1]),
+    .clip(bank_clip[1])
   );
 
   sic_bank #(
@@ -187,7 +192,8 @@ module sic_datapath
     .read_tag(read_tag[2]),
     .read_data(read_data[2]),
     .last_valid(bank_last_valid[2]),
-    .last_lane(bank_last_lane[2])
+    .last_lane(bank_last_lane[2]),
+    .clip(bank_clip[2])
   );
 
   sic_bank #(
@@ -212,7 +218,8 @@ module sic_datapath
     .read_tag(read_tag[3]),
     .read_data(read_data[3]),
     .last_valid(bank_last_valid[3]),
-    .last_lane(bank_last_lane[3])
+    .last_lane(bank_last_lane[3]),
+    .clip(bank_clip[3])
   );
 
   sic_bank #(
@@ -237,7 +244,8 @@ module sic_datapath
     .read_tag(read_tag[4]),
     .read_data(read_data[4]),
     .last_valid(bank_last_valid[4]),
-    .last_lane(bank_last_lane[4])
+    .last_lane(bank_last_lane[4]),
+    .clip(bank_clip[4])
   );
 
   sic_bank #(
@@ -262,7 +270,8 @@ module sic_datapath
     .read_tag(read_tag[5]),
     .read_data(read_data[5]),
     .last_valid(bank_last_valid[5]),
-    .last_lane(bank_last_lane[5])
+    .last_lane(bank_last_lane[5]),
+    .clip(bank_clip[5])
   );
 
   sic_bank #(
@@ -287,7 +296,8 @@ module sic_datapath
     .read_tag(read_tag[6]),
     .read_data(read_data[6]),
     .last_valid(bank_last_valid[6]),
-    .last_lane(bank_last_lane[6])
+    .last_lane(bank_last_lane[6]),
+    .clip(bank_clip[6])
   );
 
   sic_bank #(
@@ -312,8 +322,13 @@ module sic_datapath
     .read_tag(read_tag[7]),
     .read_data(read_data[7]),
     .last_valid(bank_last_valid[7]),
-    .last_lane(bank_last_lane[7])
+    .last_lane(bank_last_lane[7]),
+    .clip(bank_clip[7])
   );
+
+  // Clipped updates, one E5 flag from each bank, to the register block. The
+  // path runs from the bank rows to the register block in one cycle.
+  assign clip = |bank_clip;
 
   // job ends: a lane has at most one update at E6 in any cycle
   always_comb begin

@@ -44,6 +44,7 @@ module sic_regs
   input  logic                               load_done,
   input  logic                               seg_error,
   input  logic                               desc_error,
+  input  logic                               clip,
 
   output logic [LANES-1:0]                   cfg_valid,
   output logic [2:0]                         cfg_addr,
@@ -51,7 +52,7 @@ module sic_regs
   output logic [LANES-1:0]                   cfg_pending
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5349_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5349_4302;
 
   typedef enum logic [1:0] {
     START,
@@ -90,6 +91,7 @@ module sic_regs
   logic                               sticky_desc;
   logic                               sticky_seg;
   logic                               sticky_job;
+  logic                               sticky_clip;
   logic [LANES-1:0][DESC_ENTRIES-1:0] done;
   logic [LANES-1:0][DESC_ENTRIES-1:0] done_set;
   logic [31:0]                        read_value;
@@ -202,6 +204,7 @@ module sic_regs
       read_value[0] = sticky_desc;
       read_value[1] = sticky_seg;
       read_value[2] = sticky_job;
+      read_value[3] = sticky_clip;
     end
     if (hit_done) begin
       read_value[DESC_ENTRIES-1:0] = done[reg_lane];
@@ -253,11 +256,13 @@ module sic_regs
       sticky_desc <= 1'b0;
       sticky_seg <= 1'b0;
       sticky_job <= 1'b0;
+      sticky_clip <= 1'b0;
     end else begin
       if (writing && hit_sticky) begin
         sticky_desc <= sticky_desc && !access_wdata[0];
         sticky_seg <= sticky_seg && !access_wdata[1];
         sticky_job <= sticky_job && !access_wdata[2];
+        sticky_clip <= sticky_clip && !access_wdata[3];
       end
       if (desc_error) begin
         sticky_desc <= 1'b1;
@@ -267,6 +272,9 @@ module sic_regs
       end
       if (writing && hit_job && job_refused) begin
         sticky_job <= 1'b1;
+      end
+      if (clip) begin
+        sticky_clip <= 1'b1;
       end
     end
   end

@@ -86,6 +86,7 @@ module sic_top
   logic                               load_done;
   logic                               seg_error;
   logic                               desc_error;
+  logic                               clip;
 
   // Descriptor and LLR ports
   logic                               desc_waiting;
@@ -216,6 +217,7 @@ module sic_top
     .load_done(load_done),
     .seg_error(seg_error),
     .desc_error(desc_error),
+    .clip(clip),
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
@@ -546,7 +548,8 @@ module sic_top
     .res_req_addr(res_req_addr),
     .res_rsp_valid(res_rsp_valid),
     .res_rsp_ready(res_rsp_ready),
-    .res_rsp_data(res_rsp_data)
+    .res_rsp_data(res_rsp_data),
+    .clip(clip)
   );
 
 endmodule

@@ -22,6 +22,13 @@ package sic_bench_pkg;
   localparam int STATUS_UNLOAD = 15;
   localparam int STATUS_LOAD = 16;
 
+  localparam logic [31:0] ID_VALUE = 32'h5349_4302;
+
+  localparam int STICKY_DESC_ERROR = 0;
+  localparam int STICKY_SEG_ERROR = 1;
+  localparam int STICKY_JOB_ERROR = 2;
+  localparam int STICKY_CLIP = 3;
+
   localparam int BEATS = 2048;
 
   // Cycles without contention
@@ -137,6 +144,8 @@ package sic_bench_pkg;
       logic [31:0] rdata;
       bit slverr;
       bit aborted;
+      realtime started;
+      realtime ended;
     } apb_result_t;
 
     // One process makes every access; callers queue a request and wait for their ticket
@@ -148,6 +157,16 @@ package sic_bench_pkg;
 
     task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                               output logic [31:0] rdata, output bit slverr, output bit aborted);
+      apb_result_t result;
+      apb_access_timed(write, addr, data, result);
+      rdata = result.rdata;
+      slverr = result.slverr;
+      aborted = result.aborted;
+    endtask
+
+    // The same, giving when the setup phase began and when apb_ready was taken
+    task apb_access_timed(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                          output apb_result_t result);
       int ticket;
       apb_request_t request;
       request.write = write;
@@ -157,15 +176,9 @@ package sic_bench_pkg;
       ticket = ++apb_issued;
       while (apb_completed < ticket)
         @(apb_done);
-      {rdata, slverr, aborted} = apb_take_result(ticket);
-    endtask
-
-    function logic [33:0] apb_take_result(int ticket);
-      apb_result_t result;
       result = apb_results[ticket];
       apb_results.delete(ticket);
-      return {result.rdata, result.slverr, result.aborted};
-    endfunction
+    endtask
 
     task apb_master();
       apb_request_t request;
@@ -183,6 +196,8 @@ package sic_bench_pkg;
         vif.apb_write = request.write;
         vif.apb_addr = request.addr;
         vif.apb_wdata = request.data;
+        result.started = $realtime;
+        sticky_access_start(request);
         @(negedge vif.apb_clk);
         vif.apb_enable = 1;
         waited = 0;
@@ -201,6 +216,8 @@ package sic_bench_pkg;
         end
         result.rdata = vif.apb_rdata;
         result.slverr = vif.apb_slverr;
+        result.ended = $realtime;
+        sticky_access_end(request, result);
         @(negedge vif.apb_clk);
         vif.apb_sel = 0;
         vif.apb_enable = 0;
@@ -224,6 +241,150 @@ package sic_bench_pkg;
       apb_access(0, addr, '0, rdata, slverr, aborted);
       check(!slverr && !aborted, $sformatf("APB read of 0x%03h gave slverr", addr));
     endtask
+
+    // STICKY as the bench expects it
+
+    // A bit is known (value) or may read either way until a read with nothing in flight settles
+    // it. set_at is when a bit last became known to be 1, changed_at when it last became unsure.
+    bit [3:0] sticky_value = '0;
+    bit [3:0] sticky_unsure = '0;
+    realtime sticky_set_at[4] = '{default: 0.0};
+    realtime sticky_changed_at[4] = '{default: 0.0};
+    realtime core_reset_at = -1.0;
+    int sticky_reads = 0;
+
+    // Clears of the clip bit, each from its setup phase to apb_ready, and the one in flight
+    realtime clip_clear_start[$];
+    realtime clip_clear_end[$];
+    bit clear_in_flight = 0;
+    bit [3:0] clear_mask = '0;
+    realtime clear_started_at = 0.0;
+    bit clip_rise_at_read_start = 0;
+
+    function void sticky_reset();
+      sticky_value = '0;
+      sticky_unsure = '0;
+      clip_clear_start.delete();
+      clip_clear_end.delete();
+      clear_in_flight = 0;
+      core_reset_at = $realtime;
+    endfunction
+
+    function void sticky_set(int position, realtime at);
+      if (sticky_value[position] && !sticky_unsure[position])
+        return;
+      sticky_value[position] = 1;
+      sticky_unsure[position] = 0;
+      sticky_set_at[position] = at;
+    endfunction
+
+    // An event that may have set the bit
+    function void sticky_maybe(int position, realtime at);
+      if (sticky_value[position] && !sticky_unsure[position])
+        return;
+      sticky_open(position, at);
+    endfunction
+
+    function void sticky_open(int position, realtime at);
+      sticky_value[position] = 0;
+      sticky_unsure[position] = 1;
+      sticky_changed_at[position] = at;
+    endfunction
+
+    // A clear whose access overlaps a job's run may land before or after its clipping update
+    function bit clear_overlaps(realtime from, realtime to);
+      if (clear_in_flight && clear_mask[STICKY_CLIP] && clear_started_at <= to)
+        return 1;
+      foreach (clip_clear_start[k])
+        if (clip_clear_start[k] <= to && clip_clear_end[k] >= from)
+          return 1;
+      return 0;
+    endfunction
+
+    // Clip results of the jobs that the model has retired since the last call
+    function void sticky_collect();
+      replica_job job;
+      while (model.retired_jobs.size() != 0) begin
+        job = model.retired_jobs.pop_front();
+        if (!job.clipped && !job.clip_unsure)
+          continue;
+        if (job.clipped && !job.clip_unsure && !clear_overlaps(job.computed_at, job.retired_at))
+          sticky_set(STICKY_CLIP, job.retired_at);
+        else
+          sticky_maybe(STICKY_CLIP, job.retired_at);
+      end
+      while (clip_clear_start.size() > 64) begin
+        void'(clip_clear_start.pop_front());
+        void'(clip_clear_end.pop_front());
+      end
+    endfunction
+
+    function void sticky_access_start(apb_request_t request);
+      if (request.addr != REG_STICKY)
+        return;
+      sticky_collect();
+      if (request.write) begin
+        clear_in_flight = 1;
+        clear_mask = request.data[3:0];
+        clear_started_at = $realtime;
+      end else
+        clip_rise_at_read_start = model.clip_may_rise();
+    endfunction
+
+    function void sticky_access_end(apb_request_t request, apb_result_t result);
+      if (request.addr != REG_STICKY)
+        return;
+      sticky_collect();
+      if (request.write) begin
+        clear_in_flight = 0;
+
+        // A core reset during the access has cleared every bit already
+        if (core_reset_at >= result.started || result.slverr)
+          return;
+        for (int b = 0; b < 4; b++)
+          if (clear_mask[b]) begin
+            if (!sticky_value[b] && !sticky_unsure[b])
+              continue;
+            if (result.aborted || (sticky_value[b] && sticky_set_at[b] >= result.started)
+                || (sticky_unsure[b] && sticky_changed_at[b] >= result.started))
+              sticky_open(b, result.ended);
+            else begin
+              sticky_value[b] = 0;
+              sticky_unsure[b] = 0;
+            end
+          end
+        if (clear_mask[STICKY_CLIP]) begin
+          clip_clear_start.push_back(result.started);
+          clip_clear_end.push_back(result.ended);
+        end
+      end else if (!result.aborted && !result.slverr && core_reset_at < result.started)
+        sticky_judge_read(result);
+    endfunction
+
+    function void sticky_judge_read(apb_result_t result);
+      bit rise;
+      sticky_reads++;
+      rise = clip_rise_at_read_start || model.clip_may_rise();
+      for (int b = 0; b < 4; b++) begin
+        bit seen;
+        bit during;
+        bit either;
+        seen = result.rdata[b];
+        during = (sticky_value[b] && sticky_set_at[b] >= result.started)
+                 || (sticky_unsure[b] && sticky_changed_at[b] >= result.started);
+        either = sticky_unsure[b] || during || (!sticky_value[b] && b == STICKY_CLIP && rise);
+        checks++;
+        if (!either && seen != sticky_value[b])
+          fail($sformatf("STICKY reads 0x%08h, bit %0d should be %0d (expected bits 0x%01h, open 0x%01h)",
+                         result.rdata, b, sticky_value[b], sticky_value, sticky_unsure));
+        if (seen)
+          sticky_set(b, result.started);
+        else if (!during && !(b == STICKY_CLIP && model.clip_may_rise())) begin
+          sticky_value[b] = 0;
+          sticky_unsure[b] = 0;
+        end
+      end
+    endfunction
 
     // Port drivers and monitors
 
@@ -249,6 +410,7 @@ package sic_bench_pkg;
     int desc_taken_slot = 0;
     int desc_transfer_word = -1;
     longint llr_header_cycle = 0;
+    realtime llr_header_time = 0.0;
     bit llr_expect_header = 1;
     int desc_dropped = 0;
 
@@ -357,14 +519,18 @@ package sic_bench_pkg;
       desc_taken_cycle = cycle;
       desc_taken_lane = int'(data[63:62]);
       desc_taken_slot = int'(data[61:57]);
-      if (model.take_descriptor(data))
+      if (model.take_descriptor(data)) begin
         desc_dropped++;
+        sticky_set(STICKY_DESC_ERROR, $realtime);
+      end
     endfunction
 
     function void on_llr(logic [31:0] data, bit last);
       llr_taken++;
-      if (llr_expect_header)
+      if (llr_expect_header) begin
         llr_header_cycle = cycle;
+        llr_header_time = $realtime;
+      end
       llr_expect_header = last;
       model.llr_word(data, last);
     endfunction
@@ -375,8 +541,10 @@ package sic_bench_pkg;
       load_active = 1;
       model.load_sample(2 * load_beat, data[31:0]);
       model.load_sample(2 * load_beat + 1, data[63:32]);
-      if (last != (load_beat == BEATS - 1))
+      if (last != (load_beat == BEATS - 1)) begin
         expect_seg_error = 1;
+        sticky_set(STICKY_SEG_ERROR, $realtime);
+      end
       load_beat = (load_beat + 1) % BEATS;
       if (last) begin
         load_beat = 0;
@@ -466,6 +634,7 @@ package sic_bench_pkg;
       forever begin
         @(posedge vif.clk);
         cycle++;
+        sticky_collect();
         if (vif.rst_n) begin
           // Data words move at one a cycle; the port may pause for a cycle after a descriptor of
           // the transfer's slot, which falls between the words
@@ -579,6 +748,8 @@ package sic_bench_pkg;
         fail("JOB write aborted");
       else if (!slverr)
         job = model.add_job(word);
+      else
+        sticky_set(STICKY_JOB_ERROR, $realtime);
       if (slot >= desc_entries)
         check(slverr, $sformatf("JOB write with slot %0d was accepted", slot));
     endtask
@@ -717,6 +888,7 @@ package sic_bench_pkg;
       #1;
       vif.rst_n = 0;
       vif.apb_rst_n = 0;
+      sticky_reset();
       wait_cycles(8);
       @(negedge vif.clk);
       vif.rst_n = 1;
@@ -731,7 +903,7 @@ package sic_bench_pkg;
       rng = new(longint'(seed));
       reset_both();
       apb_read_checked(REG_ID, value);
-      check(value == 32'h5349_4301, $sformatf("ID reads 0x%08h", value));
+      check(value == ID_VALUE, $sformatf("ID reads 0x%08h", value));
       apb_read_checked(REG_CONFIG, value);
       desc_entries = int'(value[4:0]);
       if (desc_entries == 0)
@@ -823,7 +995,7 @@ package sic_bench_pkg;
       read_register(REG_CODE + 12'h024, value);
       check(value == 0, "CODE reads nonzero");
       read_register(REG_STICKY, value);
-      check(value[2:0] == 0, $sformatf("STICKY reads 0x%08h after reset", value));
+      check(value[3:0] == 0, $sformatf("STICKY reads 0x%08h after reset", value));
       read_register(REG_STATUS, value);
       check(value[STATUS_IDLE] && value[11:0] == 0 && !value[STATUS_LOAD] && !value[STATUS_UNLOAD],
             $sformatf("STATUS reads 0x%08h after reset", value));
@@ -1438,6 +1610,7 @@ package sic_bench_pkg;
       load_active = 0;
       llr_expect_header = 1;
       model.core_reset();
+      sticky_reset();
     endtask
 
     longint release_cycle = 0;
@@ -1601,7 +1774,7 @@ package sic_bench_pkg;
       wait_cycles(200);
       apb_reset_during(0, REG_STATUS, '0, 7.0, rdata, slverr, aborted);
       read_register(REG_ID, value);
-      check(value == 32'h5349_4301, "first read after an APB reset");
+      check(value == ID_VALUE, $sformatf("first read after an APB reset: ID reads 0x%08h", value));
       wait_idle();
       unload_window();
 
@@ -1888,6 +2061,7 @@ package sic_bench_pkg;
     task test_saturate();
       int base;
       int either;
+      logic [31:0] value;
       replica_job slow;
       replica_job older;
       replica_job newer;
@@ -1908,6 +2082,9 @@ package sic_bench_pkg;
       post_job(0, 0, 1, 1, base);
       post_job(0, 0, 0, 0, base);
       wait_idle();
+      read_register(REG_STICKY, value);
+      check(value[3:0] == 4'h8, $sformatf("STICKY reads 0x%08h after saturating passes of one lane", value));
+      apb_write_checked(REG_STICKY, 32'h8);
 
       // One lane: when the long pass ends, the add-back starts ahead of the older subtract
       prepare_slot(1, 4, make_params(base + 2048, 255, 63), 1);
@@ -2877,8 +3054,614 @@ package sic_bench_pkg;
       end
     endtask
 
+    // Clip flag
+
+    localparam int FRONT_SAMPLES = 16;
+    localparam int CLIP_SLOT = 0;
+    localparam int TIMED_SLOT = 1;
+    localparam int LONG_SLOT = 2;
+
+    // Updates of each lane's clip slot over the window front, add-back [0] and subtract [1]
+    int front_i[LANES][2][FRONT_SAMPLES];
+    int front_q[LANES][2][FRONT_SAMPLES];
+
+    function void strong_llr_words(int count, bit full_scale, output logic [31:0] words[$]);
+      words.delete();
+      for (int w = 0; w < count; w++) begin
+        logic [31:0] word;
+        for (int k = 0; k < 4; k++)
+          word[8 * k +: 8] = full_scale ? 8'sd127 : 8'(rng.chance(50) ? rng.range(64, 127) : -rng.range(64, 128));
+        words.push_back(word);
+      end
+    endfunction
+
+    // Packet of one word whose last 16 samples fall on window samples 0 to 15, rows 0 and 1 of
+    // every bank. With no carrier step, the phase alone sets the signs of I and Q.
+    function replica_params_t front_params(int base, int phase, int amplitude);
+      replica_params_t params;
+      params.start = (base - 2048 + FRONT_SAMPLES) & 20'hFFFFF;
+      params.freq = 0;
+      params.phase = phase;
+      params.amplitude = amplitude;
+      params.weight = 32;
+      return params;
+    endfunction
+
+    // Clip slot whose current and new buffers hold one replica, so that its add-back and its
+    // subtract give opposite updates on the front. The commit comes from a pass far from the window.
+    task prepare_clip_slot(int lane, int base, int phase, int amplitude, bit full_scale);
+      logic [31:0] words[$];
+      int first;
+      int values_i[$];
+      int values_q[$];
+      strong_llr_words(1, full_scale, words);
+      send_descriptor(lane, CLIP_SLOT, front_params(base, phase, amplitude));
+      post_llr_words(lane, CLIP_SLOT, 0, words, 1);
+      wait_ports_drained();
+      post_job(lane, CLIP_SLOT, 1, 1, base + 20'h40000);
+      post_llr_words(lane, CLIP_SLOT, 0, words, 1);
+      wait_ports_drained();
+      for (int subtract = 0; subtract < 2; subtract++) begin
+        model.preview_pass(lane, CLIP_SLOT, subtract, base, 1, first, values_i, values_q);
+        check(first == 0 && values_i.size() == FRONT_SAMPLES,
+              $sformatf("clip slot of lane %0d covers %0d samples from %0d", lane, values_i.size(), first));
+        for (int k = 0; k < FRONT_SAMPLES; k++) begin
+          front_i[lane][subtract][k] = k < values_i.size() ? values_i[k] : 0;
+          front_q[lane][subtract][k] = k < values_q.size() ? values_q[k] : 0;
+        end
+      end
+    endtask
+
+    // Lane 0 runs at full scale with the carrier at phase 0, so some of its I updates stop at
+    // the lane's clamp and its Q updates are 0. The others get one phase in each quadrant.
+    task prepare_clip_slots(int base);
+      prepare_clip_slot(0, base, 0, 255, 1);
+      for (int lane = 1; lane < LANES; lane++)
+        prepare_clip_slot(lane, base, 128 * (2 * lane - 1) + rng.range(-40, 40), rng.range(160, 255), 0);
+      wait_idle();
+    endtask
+
+    // Window values that the update leaves in range, takes exactly to the range's end, or takes
+    // over it by over + 1
+    function int safe_value(int update);
+      return rng.range(update < 0 ? -32768 - update : -32768, update > 0 ? 32767 - update : 32767);
+    endfunction
+
+    function int exact_value(int update);
+      if (update > 0)
+        return 32767 - update;
+      if (update < 0)
+        return -32768 - update;
+      return rng.chance(50) ? 32767 : -32768;
+    endfunction
+
+    function int clipping_value(int update, int over);
+      return update > 0 ? 32767 - update + 1 + over : -32768 - update - 1 - over;
+    endfunction
+
+    task read_sticky(output logic [31:0] value);
+      read_register(REG_STICKY, value);
+    endtask
+
+    task read_front(string what);
+      int reads_before;
+      reads_before = reads_checked;
+      open_read_pass();
+      read_beats(0, FRONT_SAMPLES / 2);
+      close_read_pass();
+      check(reads_checked - reads_before == FRONT_SAMPLES / 2, $sformatf("%s: front reads were not all fixed", what));
+    endtask
+
+    // Load the front with an early last, which sets STICKY.seg_error, run one job of the lane's
+    // clip slot over it, and read the front back
+    task front_job(int lane, bit subtract, int base, string what, output logic [31:0] after);
+      logic [31:0] loaded;
+      load_window(FRONT_SAMPLES / 2 - 1);
+      read_sticky(loaded);
+      post_job(lane, CLIP_SLOT, subtract, 0, base);
+      wait_idle();
+      read_sticky(after);
+      read_front(what);
+    endtask
+
+    // A lane, job and sample of the bank whose given component gets an update of the given sign
+    function bit find_update(int bank, bit on_q, bit negative, int start_lane, output int lane, output bit subtract,
+                             output int sample, output int update);
+      for (int l = 0; l < LANES; l++)
+        for (int row = 0; row < 2; row++)
+          for (int s = 0; s < 2; s++) begin
+            lane = (start_lane + l) % LANES;
+            sample = bank + 8 * ((row + bank) % 2);
+            subtract = s;
+            update = on_q ? front_q[lane][s][sample] : front_i[lane][s][sample];
+            if (negative ? update < 0 : update > 0)
+              return 1;
+          end
+      return 0;
+    endfunction
+
+    // Names for messages, chosen by if, since a ?: between string literals pads the shorter one
+    function string kind_name(bit on_q, bit negative);
+      string name;
+      name = on_q ? "Q" : "I";
+      if (negative)
+        return {name, "-"};
+      return {name, "+"};
+    endfunction
+
+    function string job_name(bit subtract);
+      if (subtract)
+        return "subtract";
+      return "add-back";
+    endfunction
+
+    function string access_name(bit clear);
+      if (clear)
+        return "clear";
+      return "read";
+    endfunction
+
+    task test_clip();
+      int base;
+      int lane;
+      int sample;
+      int update;
+      int clamped;
+      bit subtract;
+      logic [31:0] value;
+      string what;
+
+      expect_order_hazards = 1;
+      gap_percent = 0;
+      seg_out_ready_percent = 100;
+      res_rsp_ready_percent = 100;
+      write_codes();
+      base = rng.range(0, 20'hFFFFF);
+      prepare_clip_slots(base);
+      read_sticky(value);
+      check(value[3:0] == 0, $sformatf("clip: STICKY reads 0x%08h before any window", value));
+      clamped = 0;
+      for (int k = 0; k < FRONT_SAMPLES; k++)
+        clamped += front_i[0][0][k] == 32767;
+      check(clamped > 0, "clip: no update of lane 0 reached the lane's clamp");
+
+      // Sums of exactly +32,767 and -32,768 on both components of every sample, from both jobs
+      // of every lane, do not clip, and neither do the reads of them
+      for (lane = 0; lane < LANES; lane++)
+        for (int job = 0; job < 2; job++) begin
+          for (int k = 0; k < FRONT_SAMPLES; k++) begin
+            loaded_i[k] = exact_value(front_i[lane][job][k]);
+            loaded_q[k] = exact_value(front_q[lane][job][k]);
+          end
+          what = $sformatf("clip: lane %0d %s to the range's ends", lane, job_name(job));
+          front_job(lane, job, base, what, value);
+          check(!value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h", what, value));
+          for (int k = 0; k < FRONT_SAMPLES; k++)
+            check((model.window_i[k] == 32767 || model.window_i[k] == -32768)
+                  && (model.window_q[k] == 32767 || model.window_q[k] == -32768),
+                  $sformatf("%s: sample %0d did not end at the range's end", what, k));
+          read_sticky(value);
+          check(!value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h after the residual reads", what, value));
+        end
+
+      // One clipping component at a time, on I and Q, up and down, in every bank
+      for (int bank = 0; bank < 8; bank++)
+        for (int kind = 0; kind < 4; kind++) begin
+          bit on_q;
+          bit negative;
+          on_q = kind % 2;
+          negative = kind / 2;
+          what = $sformatf("clip: %s in bank %0d", kind_name(on_q, negative), bank);
+          if (!find_update(bank, on_q, negative, bank + kind, lane, subtract, sample, update)) begin
+            fail($sformatf("%s: no lane has an update of that sign", what));
+            continue;
+          end
+          for (int k = 0; k < FRONT_SAMPLES; k++) begin
+            loaded_i[k] = safe_value(front_i[lane][subtract][k]);
+            loaded_q[k] = safe_value(front_q[lane][subtract][k]);
+          end
+          if (on_q)
+            loaded_q[sample] = clipping_value(update, bank % 2 ? rng.range(0, (update < 0 ? -update : update) - 1) : 0);
+          else
+            loaded_i[sample] = clipping_value(update, bank % 2 ? rng.range(0, (update < 0 ? -update : update) - 1) : 0);
+          what = $sformatf("%s (lane %0d %s, sample %0d)", what, lane, job_name(subtract), sample);
+          front_job(lane, subtract, base, what, value);
+          check(value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h", what, value));
+
+          // Writes of 1 clear their bits only, once with the other bits and once alone
+          if (bank == 0 && kind == 0) begin
+            apb_write_checked(REG_STICKY, 32'h0);
+            read_sticky(value);
+            check(value[3:0] == 4'hA, $sformatf("%s: STICKY reads 0x%08h after a write of 0", what, value));
+            apb_write_checked(REG_STICKY, 32'h7);
+            read_sticky(value);
+            check(value[3:0] == 4'h8, $sformatf("%s: STICKY reads 0x%08h after a write of 0x7", what, value));
+            apb_write_checked(REG_STICKY, 32'hFFFF_FFF7);
+            read_sticky(value);
+            check(value[3:0] == 4'h8, $sformatf("%s: STICKY reads 0x%08h after a write of 0xFFFFFFF7", what, value));
+          end
+          apb_write_checked(REG_STICKY, kind == 3 ? 32'hFFFF_FFFF : 32'h8);
+          read_sticky(value);
+          check(!value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h after its clear", what, value));
+        end
+
+      // Full-scale stream writes, residual reads and an unload, just after every bank took a
+      // large update. A bank that added its last operand to a stream value would leave the range.
+      for (int job = 0; job < 2; job++) begin
+        lane = job;
+        for (int k = 0; k < FRONT_SAMPLES; k++) begin
+          loaded_i[k] = 0;
+          loaded_q[k] = 0;
+        end
+        what = $sformatf("clip: full-scale streams after lane %0d's %s", lane, job_name(job));
+        front_job(lane, job, base, what, value);
+        check(!value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h after the updates", what, value));
+        apb_write_checked(REG_STICKY, 32'hF);
+        for (int i = 0; i < WINDOW; i++) begin
+          int last_i;
+          int last_q;
+          last_i = front_i[lane][job][8 + i % 8];
+          last_q = front_q[lane][job][8 + i % 8];
+          loaded_i[i] = last_i > 0 || (last_i == 0 && i % 2 == 0) ? 32767 : -32768;
+          loaded_q[i] = last_q > 0 || (last_q == 0 && i % 2 == 0) ? 32767 : -32768;
+        end
+        load_window();
+        read_sticky(value);
+        check(value[3:0] == 0, $sformatf("%s: STICKY reads 0x%08h after the load", what, value));
+        open_read_pass();
+        read_beats(0, BEATS);
+        close_read_pass();
+        read_sticky(value);
+        check(value[3:0] == 0, $sformatf("%s: STICKY reads 0x%08h after the residual reads", what, value));
+        unload_window();
+        read_sticky(value);
+        check(value[3:0] == 0, $sformatf("%s: STICKY reads 0x%08h after the unload", what, value));
+      end
+    endtask
+
+    // Set against clear, the stopped clocks and the resets
+
+    // A subtract of one word from the given lane's timed slot that waits for its header and
+    // covers the window front, where only the update of sample clip_at clips. The latencies
+    // without contention then give the cycle n that holds its result in the sum register, where
+    // the header's cycle ends at the edge that sets llr_header_cycle. An odd
+    // sample can get no update where its chips cancel, so clip_at moves to the next that has one.
+    // With every_sample set, every nonzero update of the pass clips.
+    task timed_clip_setup(int lane, int base, inout int clip_at, input bit on_q, input bit every_sample = 0);
+      logic [31:0] words[$];
+      logic [31:0] value;
+      int first;
+      int values_i[$];
+      int values_q[$];
+      int update;
+      send_descriptor(lane, TIMED_SLOT, front_params(base, 128 * (2 * rng.range(0, 3) + 1), rng.range(160, 255)));
+      strong_llr_words(1, 0, words);
+      post_llr_words(lane, TIMED_SLOT, 0, words, 0);
+      wait_ports_drained();
+      model.preview_pass(lane, TIMED_SLOT, 1, base, 1, first, values_i, values_q);
+      for (int k = 0; k < FRONT_SAMPLES; k++) begin
+        loaded_i[k] = k < values_i.size() ? safe_value(values_i[k]) : 0;
+        loaded_q[k] = k < values_q.size() ? safe_value(values_q[k]) : 0;
+        if (every_sample && k < values_i.size()) begin
+          loaded_i[k] = values_i[k] == 0 ? 0 : clipping_value(values_i[k], 0);
+          loaded_q[k] = values_q[k] == 0 ? 0 : clipping_value(values_q[k], 0);
+        end
+      end
+      for (int k = 0; k < 8 && (on_q ? values_q[clip_at] : values_i[clip_at]) == 0; k++)
+        clip_at = 8 + (clip_at + 1) % 8;
+      update = on_q ? values_q[clip_at] : values_i[clip_at];
+      check(update != 0, "timed clip: no sample from 8 to 15 has an update");
+      if (on_q)
+        loaded_q[clip_at] = clipping_value(update, 0);
+      else
+        loaded_i[clip_at] = clipping_value(update, 0);
+      load_window(FRONT_SAMPLES / 2 - 1);
+      post_job(lane, TIMED_SLOT, 1, 1, base);
+      if (!every_sample) begin
+        apb_write_checked(REG_STICKY, 32'h8);
+        read_sticky(value);
+        check(!value[STICKY_CLIP], $sformatf("timed clip: STICKY reads 0x%08h before the pass", value));
+      end
+    endtask
+
+    function realtime header_cycle_time(longint count);
+      return llr_header_time + real'(count) * period_ns;
+    endfunction
+
+    // A read, or a clear, swept across the cycles n and n+1 of one clipping update. Outside
+    // those cycles the outcome is fixed. A read that ends before n sees 0 and one that starts
+    // after n+1 sees 1, and a clear that ends before n leaves the bit set while one that starts
+    // after n+1 clears it.
+    task set_against_access(bit clear, int trials, int base, real duration);
+      logic [31:0] value;
+      apb_result_t result;
+      int clip_at;
+      int taken;
+      int fixed_before;
+      int fixed_after;
+      bit expected;
+      bit seen;
+      realtime n_start;
+      realtime n_end;
+      realtime offset;
+      string outcomes;
+      string what;
+      fixed_before = 0;
+      fixed_after = 0;
+      for (int trial = 0; trial < trials; trial++) begin
+        clip_at = 8 + trial % 8;
+        timed_clip_setup(trial % LANES, base, clip_at, trial % 3 == 1);
+        taken = llr_taken;
+        post_header_only(trial % LANES, TIMED_SLOT, 1);
+        wait_llr_taken(taken + 1);
+        n_start = header_cycle_time(HEADER_TO_START - 1 + START_TO_FIRST_UPDATE + clip_at + UPDATE_TO_WRITE - 1);
+        n_end = n_start + 2.0 * period_ns;
+        offset = -duration - 8.0 * period_ns + (duration + 16.0 * period_ns) * trial / (trials - 1);
+        #(n_start + offset - $realtime);
+        apb_access_timed(clear, REG_STICKY, 32'h8, result);
+        check(!result.slverr && !result.aborted, "timed clip: STICKY access gave slverr");
+        wait_idle();
+        read_sticky(value);
+        seen = clear ? value[STICKY_CLIP] : result.rdata[STICKY_CLIP];
+        what = $sformatf("%s from %0.1f to %0.1f ns against cycles n and n+1 from %0.1f to %0.1f ns",
+                         access_name(clear), result.started, result.ended, n_start, n_end);
+        if (result.ended < n_start || result.started >= n_end) begin
+          expected = (result.ended < n_start) == clear;
+          check(seen == expected, $sformatf("timed clip: %s: bit 3 is %0d, expected %0d", what, seen, expected));
+          if (result.ended < n_start)
+            fixed_before++;
+          else
+            fixed_after++;
+        end
+        if (!clear)
+          check(value[STICKY_CLIP], $sformatf("timed clip: %s: STICKY reads 0x%08h after the pass", what, value));
+        outcomes = {outcomes, $sformatf(" %0.1f:%0d", result.started - n_start, seen)};
+      end
+      $display("STICKY %ss across a clipping update (ns from cycle n to the access, bit 3):%s",
+               access_name(clear), outcomes);
+      check(fixed_before > 0 && fixed_after > 0,
+            $sformatf("timed clip: %0d %s trials fell before cycle n and %0d after n+1", fixed_before,
+                      access_name(clear), fixed_after));
+    endtask
+
+    // A long subtract that clips on every component that it touches. clip_at is one of its
+    // updates with I and Q both nonzero.
+    task long_clip_setup(int lane, int base, int first_sample, output int clip_at);
+      logic [31:0] words[$];
+      int first;
+      int values_i[$];
+      int values_q[$];
+      replica_params_t params;
+      params = make_params(base + first_sample, rng.range(160, 255), 32);
+      send_descriptor(lane, LONG_SLOT, params);
+      strong_llr_words(1, 0, words);
+      post_llr_words(lane, LONG_SLOT, 0, words, 0);
+      wait_ports_drained();
+      model.preview_pass(lane, LONG_SLOT, 1, base, 1, first, values_i, values_q);
+      make_window(2000);
+      foreach (values_i[k]) begin
+        loaded_i[first + k] = values_i[k] == 0 ? 0 : clipping_value(values_i[k], 0);
+        loaded_q[first + k] = values_q[k] == 0 ? 0 : clipping_value(values_q[k], 0);
+      end
+      clip_at = rng.range(100, 300);
+      while (clip_at < values_i.size() - 1 && (values_i[clip_at] == 0 || values_q[clip_at] == 0))
+        clip_at++;
+      check(values_i[clip_at] != 0 && values_q[clip_at] != 0, "long clip: no update with I and Q both nonzero");
+    endtask
+
+    // Every STICKY bit set: a load with an early last, a refused job, a dropped descriptor and
+    // a clip from the front
+    task set_every_sticky(int base);
+      logic [31:0] value;
+      replica_job job;
+      check(front_i[3][0][6] != 0, "all bits: lane 3 has no update on sample 6");
+      for (int k = 0; k < FRONT_SAMPLES; k++) begin
+        loaded_i[k] = k == 6 ? clipping_value(front_i[3][0][k], 0) : 0;
+        loaded_q[k] = 0;
+      end
+      front_job(3, 0, base, "all bits", value);
+      write_job(1, desc_entries, 1, 1, base, job);
+      desc_queue.push_back(pack_descriptor(2, desc_entries, make_params(base, 9, 30)));
+      wait_ports_drained();
+      read_sticky(value);
+      check(value[3:0] == 4'hF, $sformatf("STICKY reads 0x%08h with every bit set", value));
+    endtask
+
+    task test_sticky();
+      int base;
+      int first;
+      int taken;
+      int clip_at;
+      int once;
+      int none;
+      bit slverr;
+      bit aborted;
+      real duration;
+      longint moment;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      apb_result_t result;
+      string what;
+
+      expect_order_hazards = 1;
+      gap_percent = 0;
+      seg_out_ready_percent = 100;
+      res_rsp_ready_percent = 100;
+      write_codes();
+      base = rng.range(0, 20'hFFFFF);
+      prepare_clip_slots(base);
+      apb_access_timed(0, REG_STICKY, '0, result);
+      duration = result.ended - result.started;
+
+      set_against_access(0, 12, base, duration);
+      set_against_access(1, 12, base, duration);
+
+      // Clip in every bank, then clear once every lane and bank clock has stopped. Lane gates
+      // close 16 cycles after their last work and bank gates once their pipeline has drained.
+      for (int job = 0; job < 2; job++) begin
+        what = $sformatf("stopped clocks, lane %0d %s", 2 + job, job_name(job));
+        for (int k = 0; k < FRONT_SAMPLES; k++) begin
+          int update_i;
+          int update_q;
+          update_i = front_i[2 + job][job][k];
+          update_q = front_q[2 + job][job][k];
+          loaded_i[k] = update_i == 0 ? 0 : clipping_value(update_i, 0);
+          loaded_q[k] = update_q == 0 ? 0 : clipping_value(update_q, 0);
+        end
+        front_job(2 + job, job, base, what, value);
+        check(value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h after the clipping pass", what, value));
+        wait_cycles(200);
+        read_sticky(value);
+        check(value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h with the clocks stopped", what, value));
+        apb_write_checked(REG_STICKY, 32'h8);
+        read_sticky(value);
+        check(!value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h after the clear", what, value));
+        wait_cycles(300);
+        read_sticky(value);
+        check(!value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h 300 cycles after the clear", what, value));
+
+        // Stream writes, updates and reads in every bank restart the clocks and clip nothing
+        for (int k = 0; k < FRONT_SAMPLES; k++) begin
+          loaded_i[k] = 0;
+          loaded_q[k] = 0;
+        end
+        front_job(job, job, base, what, value);
+        check(!value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h after traffic on every bank", what, value));
+        read_sticky(value);
+        check(!value[STICKY_CLIP], $sformatf("%s: STICKY reads 0x%08h after the front reads", what, value));
+      end
+
+      // APB reset alone in mid-traffic leaves every bit, also for the first access after it
+      make_window(2000);
+      load_window();
+      set_every_sticky(base);
+      send_descriptor(1, LONG_SLOT, make_params(base + rng.range(0, 2047), 10, 30));
+      send_llrs(1, LONG_SLOT, 0, 1, 1);
+      post_job(1, LONG_SLOT, 1, 1, base);
+      wait_cycles(200);
+      apb_reset_during(0, REG_STATUS, '0, 7.0, rdata, slverr, aborted);
+      read_sticky(value);
+      check(value[3:0] == 4'hF, $sformatf("STICKY reads 0x%08h in the first access after an APB reset", value));
+      wait_idle();
+
+      // A clip while the APB domain is in reset still sets the bit
+      check(front_i[1][1][12] != 0, "APB reset: lane 1 has no update on sample 12");
+      for (int k = 0; k < FRONT_SAMPLES; k++) begin
+        loaded_i[k] = k == 12 ? clipping_value(front_i[1][1][k], 0) : 0;
+        loaded_q[k] = 0;
+      end
+      load_window(FRONT_SAMPLES / 2 - 1);
+      apb_write_checked(REG_STICKY, 32'hF);
+      read_sticky(value);
+      check(value[3:0] == 0, $sformatf("STICKY reads 0x%08h before a clip under APB reset", value));
+      post_job(1, CLIP_SLOT, 1, 0, base);
+      vif.apb_rst_n = 0;
+      #(40.0 * apb_period_ns);
+      vif.apb_rst_n = 1;
+      read_sticky(value);
+      check(value[3:0] == 4'h8, $sformatf("STICKY reads 0x%08h after a clip during an APB reset", value));
+      wait_idle();
+
+      // APB reset swept across a clear of the clip bit, which clears once or not at all, and only bit 3
+      once = 0;
+      none = 0;
+      for (int step = 0; step < 8; step++) begin
+        check(front_i[2][0][2 * step] != 0, $sformatf("APB reset: lane 2 has no update on sample %0d", 2 * step));
+        for (int k = 0; k < FRONT_SAMPLES; k++) begin
+          loaded_i[k] = k == 2 * step ? clipping_value(front_i[2][0][k], 0) : 0;
+          loaded_q[k] = 0;
+        end
+        front_job(2, 0, base, "APB reset across a clear", value);
+        check(value[3:0] == 4'hA, $sformatf("STICKY reads 0x%08h before the clear", value));
+        apb_reset_during(1, REG_STICKY, 32'h8, (duration + 40.0) * step / 8.0 + rng.range(0, 999) / 1000.0,
+                         rdata, slverr, aborted);
+        read_sticky(value);
+        check(value[3:0] == 4'hA || value[3:0] == 4'h2,
+              $sformatf("STICKY reads 0x%08h after a clear of bit 3 met an APB reset", value));
+        if (value[STICKY_CLIP])
+          none++;
+        else
+          once++;
+      end
+      $display("APB reset across a STICKY clear: %0d clears took effect, %0d did not", once, none);
+
+      // Core reset in mid-traffic clears every bit. Four resets land while the clipping update of
+      // sample 12 (bank 4) of a front pass is at E3, E4, E5 or E6, and one anywhere in a long pass
+      // that clips throughout beside other lanes. They are pulses between two edges, over one edge
+      // or over six, and the first access after each reads 0 when it is served.
+      for (int trial = 0; trial < 5; trial++) begin
+        what = $sformatf("core reset trial %0d", trial);
+        if (trial < 4) begin
+          set_every_sticky(base);
+          clip_at = 12;
+          timed_clip_setup(trial, base, clip_at, 0, 1);
+          check(clip_at == 12, $sformatf("%s: sample 12 has no update", what));
+          taken = llr_taken;
+          post_header_only(trial, TIMED_SLOT, 1);
+          wait_llr_taken(taken + 1);
+          moment = llr_header_cycle - 1 + HEADER_TO_START + START_TO_FIRST_UPDATE + clip_at + UPDATE_TO_READ + trial;
+        end else begin
+          first = rng.range(16, 1024);
+          long_clip_setup(0, base, first, clip_at);
+          load_window();
+          set_every_sticky(base);
+          post_job(0, LONG_SLOT, 1, 1, base);
+          for (int lane = 1; lane < LANES; lane++) begin
+            send_descriptor(lane, LONG_SLOT, make_params(base + 2048 + rng.range(0, 1024), 10, 30));
+            send_llrs(lane, LONG_SLOT, 0, 1, 0);
+            post_job(lane, LONG_SLOT, 1, 1, base);
+          end
+          taken = llr_taken;
+          for (int lane = 0; lane < LANES; lane++)
+            post_header_only(lane, LONG_SLOT, 1);
+          wait_llr_taken(taken + 1);
+          moment = llr_header_cycle + HEADER_TO_START + START_TO_FIRST_UPDATE + rng.range(100, 1500);
+        end
+        stage = "waiting for a clipping update";
+        wait (cycle >= moment);
+        @(negedge vif.clk);
+        #(rng.range(200, 1500) / 1000.0);
+        core_reset_assert();
+        if (trial % 3 == 0) begin
+          #2.0;
+          vif.rst_n = 1;
+          release_cycle = cycle;
+          apb_access_timed(0, REG_STICKY, '0, result);
+        end else
+          fork
+            begin
+              wait_cycles(trial % 3 == 1 ? 1 : 6);
+              core_reset_release();
+            end
+            begin
+              @(posedge vif.rst_n);
+              apb_access_timed(0, REG_STICKY, '0, result);
+            end
+          join
+        check(result.slverr || result.rdata[3:0] == 0,
+              $sformatf("%s: first STICKY read after the release gives 0x%08h", what, result.rdata));
+        wait_cycles(10);
+        read_sticky(value);
+        check(value[3:0] == 0, $sformatf("%s: STICKY reads 0x%08h after the core reset", what, value));
+        wait_cycles(300);
+        read_sticky(value);
+        check(value[3:0] == 0, $sformatf("%s: STICKY reads 0x%08h 300 cycles after the core reset", what, value));
+
+        // Nothing from before the reset sets the bit once the banks run again
+        write_codes();
+        prepare_clip_slots(base);
+        for (int k = 0; k < FRONT_SAMPLES; k++) begin
+          loaded_i[k] = 0;
+          loaded_q[k] = 0;
+        end
+        front_job(trial % LANES, 1, base, what, value);
+        check(value[3:0] == 4'h2, $sformatf("%s: STICKY reads 0x%08h after a front load and pass", what, value));
+      end
+    endtask
+
     task run();
       string names[$];
+      logic [31:0] value;
       fork
         drive_ports();
         monitor_core();
@@ -2918,8 +3701,14 @@ package sic_bench_pkg;
           "bounds": test_bounds();
           "params": test_params();
           "credits": test_credits();
+          "clip": test_clip();
+          "sticky": test_sticky();
           default: fail($sformatf("unknown test %s", names[n]));
         endcase
+
+        // Every test ends on a STICKY read against the bench's expectation
+        read_register(REG_STICKY, value);
+        $display("%s: STICKY reads 0x%01h at the end, %0d reads compared", names[n], value[3:0], sticky_reads);
       end
       finish_bench();
     endtask

@@ -1,4 +1,6 @@
 // Reference model of the canceller: window, slots, jobs and replica samples
+`timescale 1ns/1ps
+
 package sic_ref_pkg;
 
   localparam int WINDOW = 4096;
@@ -190,6 +192,12 @@ package sic_ref_pkg;
     int update_i[$];
     int update_q[$];
 
+    // Clip result, known once the job is retired
+    bit clipped = 0;
+    bit clip_unsure = 0;
+    realtime computed_at = 0.0;
+    realtime retired_at = 0.0;
+
     function int count();
       return update_i.size();
     endfunction
@@ -215,6 +223,10 @@ package sic_ref_pkg;
     int pending_rise_q[WINDOW];
     int pending_fall_q[WINDOW];
 
+    // Samples where lanes could meet in an order that decides a clip
+    int pending_by_lane[LANES][WINDOW];
+    bit contested[WINDOW];
+
     // Lanes and slots
     bit code_chip[LANES][CODE_CHIPS];
     replica_params_t new_params[LANES][MAX_SLOTS];
@@ -230,6 +242,9 @@ package sic_ref_pkg;
     replica_job jobs[$];
     int next_job_id;
     longint updates_computed;
+
+    // Retired jobs with their clip result, for the bench to collect
+    replica_job retired_jobs[$];
 
     // LLR transfer in progress
     bit in_transfer;
@@ -270,9 +285,13 @@ package sic_ref_pkg;
       replica_params_t zero;
       zero = '{default: 0};
       jobs.delete();
+      retired_jobs.delete();
       in_transfer = 0;
       for (int i = 0; i < WINDOW; i++) begin
         window_defined[i] = 0;
+        contested[i] = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          pending_by_lane[lane][i] = 0;
         pending_count[i] = 0;
         pending_rise_i[i] = 0;
         pending_fall_i[i] = 0;
@@ -466,14 +485,69 @@ package sic_ref_pkg;
       return code_chip[lane][chip & 255] ? -value : value;
     endfunction
 
+    // Updates of a pass over a buffer of symbol_count symbols, in window order
+    function void pass_updates(int lane, int slot, int buffer, int symbol_count, replica_params_t params,
+                               bit subtract, int base, output int first, ref int update_i[$], ref int update_q[$]);
+      int delta;
+      int packet_samples;
+      int high;
+      update_i.delete();
+      update_q.delete();
+      delta = sample_distance(base, params.start);
+      packet_samples = 512 * symbol_count;
+      first = (delta < 0) ? -delta : 0;
+      high = packet_samples - 1 - delta;
+      if (high > WINDOW - 1)
+        high = WINDOW - 1;
+      for (int i = first; i <= high; i++) begin
+        int n;
+        int c;
+        int y;
+        int t;
+        int q;
+        int value_i;
+        int value_q;
+        n = i + delta;
+        c = n >> 1;
+        if ((n & 1) == 0)
+          y = 64 * chip_value(lane, slot, buffer, symbol_count, c);
+        else
+          y = 41 * (chip_value(lane, slot, buffer, symbol_count, c) + chip_value(lane, slot, buffer, symbol_count, c + 1))
+            - 9 * (chip_value(lane, slot, buffer, symbol_count, c - 1) + chip_value(lane, slot, buffer, symbol_count, c + 2));
+        t = ((params.phase * 64 + params.freq * n) & 16'hFFFF) >> 8;
+        q = floor_div(longint'(y) * params.amplitude, 64);
+        value_i = clamp_output(floor_div(longint'(q) * cos_table[t], 512));
+        value_q = clamp_output(floor_div(longint'(q) * sin_table[t], 512));
+        if (subtract) begin
+          value_i = -value_i;
+          value_q = -value_q;
+        end
+        update_i.push_back(value_i);
+        update_q.push_back(value_q);
+      end
+    endfunction
+
+    // What a pass written now would add, without changing any state. A subtract reads the new
+    // buffer at the given length in words, since its completing transfer may still be due.
+    function void preview_pass(int lane, int slot, bit subtract, int base, int words, output int first,
+                               ref int update_i[$], ref int update_q[$]);
+      int buffer;
+      int symbol_count;
+      if (subtract) begin
+        buffer = new_buffer[lane][slot];
+        symbol_count = 4 * words;
+        pass_updates(lane, slot, buffer, symbol_count, new_params[lane][slot], 1, base, first, update_i, update_q);
+      end else begin
+        buffer = 1 - new_buffer[lane][slot];
+        symbol_count = buffer_valid[lane][slot][buffer] ? 4 * length_words[lane][slot][buffer] : 0;
+        pass_updates(lane, slot, buffer, symbol_count, current_params[lane][slot], 0, base, first, update_i, update_q);
+      end
+    endfunction
+
     function void compute_pass(replica_job job);
       replica_params_t params;
       int buffer;
       int symbol_count;
-      int delta;
-      int packet_samples;
-      int low;
-      int high;
       bit use_buffer;
       int lane;
       int slot;
@@ -493,43 +567,20 @@ package sic_ref_pkg;
       for (int w = 0; w < symbol_count / 4; w++)
         if (!word_defined[lane][slot][buffer][w])
           fail($sformatf("stimulus left word %0d of lane %0d slot %0d undefined before a pass", w, lane, slot));
-      delta = sample_distance(job.base, params.start);
-      packet_samples = 512 * symbol_count;
-      low = (delta < 0) ? -delta : 0;
-      high = packet_samples - 1 - delta;
-      if (high > WINDOW - 1)
-        high = WINDOW - 1;
-      job.first_index = low;
-      for (int i = low; i <= high; i++) begin
-        int n;
-        int c;
-        int y;
-        int t;
-        int q;
-        int update_i;
-        int update_q;
-        n = i + delta;
-        c = n >> 1;
-        if ((n & 1) == 0)
-          y = 64 * chip_value(lane, slot, buffer, symbol_count, c);
-        else
-          y = 41 * (chip_value(lane, slot, buffer, symbol_count, c) + chip_value(lane, slot, buffer, symbol_count, c + 1))
-            - 9 * (chip_value(lane, slot, buffer, symbol_count, c - 1) + chip_value(lane, slot, buffer, symbol_count, c + 2));
-        t = ((params.phase * 64 + params.freq * n) & 16'hFFFF) >> 8;
-        q = floor_div(longint'(y) * params.amplitude, 64);
-        update_i = clamp_output(floor_div(longint'(q) * cos_table[t], 512));
-        update_q = clamp_output(floor_div(longint'(q) * sin_table[t], 512));
-        if (job.subtract) begin
-          update_i = -update_i;
-          update_q = -update_q;
-        end
-        job.update_i.push_back(update_i);
-        job.update_q.push_back(update_q);
+      pass_updates(lane, slot, buffer, symbol_count, params, job.subtract, job.base, job.first_index,
+                   job.update_i, job.update_q);
+      for (int k = 0; k < job.count(); k++) begin
+        int i;
+        i = job.first_index + k;
         pending_count[i]++;
-        track_pending(i, update_i, update_q, 1);
+        pending_by_lane[lane][i]++;
+        track_pending(i, job.update_i[k], job.update_q[k], 1);
+        if (lanes_pending(i) > 1 && sample_at_risk(i))
+          contested[i] = 1;
       end
       updates_computed += job.count();
       job.computed = 1;
+      job.computed_at = $realtime;
 
       // Commit on the last window's subtract
       if (job.subtract && job.last_window) begin
@@ -538,6 +589,33 @@ package sic_ref_pkg;
         new_buffer[lane][slot] = 1 - buffer;
         new_state[lane][slot] = BUFFER_EMPTY;
       end
+    endfunction
+
+    function int lanes_pending(int index);
+      int count;
+      count = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (pending_by_lane[lane][index] != 0)
+          count++;
+      return count;
+    endfunction
+
+    // Some order of the pending updates of this sample would leave the range, or the sample is unknown
+    function bit sample_at_risk(int index);
+      if (pending_count[index] == 0)
+        return 0;
+      if (!window_defined[index])
+        return 1;
+      return window_i[index] + pending_rise_i[index] > 32767 || window_i[index] + pending_fall_i[index] < -32768
+             || window_q[index] + pending_rise_q[index] > 32767 || window_q[index] + pending_fall_q[index] < -32768;
+    endfunction
+
+    // An update computed but not yet retired may still set STICKY.clip
+    function bit clip_may_rise();
+      for (int i = 0; i < WINDOW; i++)
+        if (sample_at_risk(i))
+          return 1;
+      return 0;
     endfunction
 
     // Sums of pending updates, to see whether any order could saturate
@@ -571,14 +649,25 @@ package sic_ref_pkg;
         index = job.first_index + k;
         sum_i = window_i[index] + job.update_i[k];
         sum_q = window_q[index] + job.update_q[k];
-        if (saturate_sample(sum_i) != sum_i || saturate_sample(sum_q) != sum_q)
+
+        // A sum of exactly +32,767 or -32,768 is in range and does not clip
+        if (saturate_sample(sum_i) != sum_i || saturate_sample(sum_q) != sum_q) begin
           saturations++;
+          job.clipped = 1;
+        end
+        if (!window_defined[index] || contested[index])
+          job.clip_unsure = 1;
         window_i[index] = saturate_sample(sum_i);
         window_q[index] = saturate_sample(sum_q);
         pending_count[index]--;
+        pending_by_lane[job.lane][index]--;
         track_pending(index, job.update_i[k], job.update_q[k], -1);
+        if (pending_count[index] == 0)
+          contested[index] = 0;
       end
       job.retired = 1;
+      job.retired_at = $realtime;
+      retired_jobs.push_back(job);
       foreach (jobs[j])
         if (jobs[j] == job) begin
           jobs.delete(j);
