@@ -116,12 +116,10 @@ TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/sic_lane.lef),$(LANE_VIEWS),$(LA
 TOP_LANE_LEF = $(TOP_LANE_VIEWS)/sic_lane.lef
 TOP_LANE_LIB = $(TOP_LANE_VIEWS)/sic_lane_slow.lib $(TOP_LANE_VIEWS)/sic_lane_fast.lib
 
-# Release 1.3 is a metal-only ECO of this top (eco/eco.mk). That ECO's
-# layout and sign-off run are the delivered top, which the system checks,
-# the hand-off views and the release bars take.
-include eco/eco.mk
-DELIVERED_TOP_DIR := $(ECO_DIR)
-DELIVERED_TOP_TOML := signoff/sic_top_eco.toml
+# The delivered top is this one: the system checks, the hand-off views and
+# the release bars take its layout and sign-off run.
+DELIVERED_TOP_DIR := $(TOP_DIR)
+DELIVERED_TOP_TOML := signoff/sic_top.toml
 
 .PHONY: early-views-lane synth-top floorplan-top pdn-top place-top early-top early-top-synth
 
@@ -152,9 +150,20 @@ $(TOP_DIR)/synth.v: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_LA
 $(TOP_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: flow/sic_top/%.tcl $(TOP_FLOW) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 	export LANE_VIEWS=$(TOP_LANE_VIEWS); $(call layout,$(TOP_DIR),$<,$*)
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v flow/sic_top/released_interface.def
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb
+
+# The released top's interface (outline, rows, pins, TopMetal2 straps and
+# their vias), which the floorplan places pins from and the frozen check
+# compares against. Written once from release 1.3's final layout, in a build
+# of its tag: make released-interface RELEASED_LAYOUT=that/build/sic_top_eco/final.def
+RELEASED_LAYOUT ?=
+.PHONY: released-interface
+released-interface:
+	test -n "$(RELEASED_LAYOUT)" || { echo "released-interface: name RELEASED_LAYOUT" >&2; exit 1; }
+	python3 scripts/interface_def.py --def $(RELEASED_LAYOUT) --tech-lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		--layers TopVia2 TopMetal2 --out flow/sic_top/released_interface.def --source "the release 1.3 top (v1.3, make gds-eco)"
 
 # Constraints of every mode on the placed top, with ideal clocks
 early-top: $(TOP_DIR)/place.def $(TOP_LANE_LIB) $(TOP_LANE_VIEWS)/sic_lane_typ.lib
@@ -208,7 +217,7 @@ early-lane: $(LANE_DIR)/place.def
 $(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
 
 # What CI runs on every landing
-ci: function-lane function-top ci-eco ci-lane early-lane early-top-synth checks test-checks test-idle-ratio
+ci: function-lane function-top sticky-clip test-sticky-clip ci-lane early-lane early-top-synth checks test-checks test-idle-ratio
 
 # Own checks
 #
@@ -247,8 +256,7 @@ reset-x:
 # The same on the routed netlists of the top and the lane, with the kit's
 # cell models. Its first run failed on the scan outputs, whose chains ended
 # on flops without reset; the stitching now ends every chain on a flop with one.
-# The delivered top is release 1.3's, whose banks' clip flags and STICKY.clip
-# are checked too (CLIP_FLAGS).
+# The banks' clip flags and STICKY.clip are checked too (CLIP_FLAGS).
 reset-x-routed: $(DELIVERED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 	$(call own_check,reset_x_routed,reset_x_tb,+define+CLIP_FLAGS $(SIM_MODELS) $(DELIVERED_TOP_DIR)/final.v $(LANE_DIR)/final.v tests/reset_x_tb.sv)
 
@@ -302,10 +310,9 @@ scan_top_lengths = $$(awk '/^chain / { printf "+chain%s_length=%s ", $$2, $$3 }'
 	$$(awk '/^chain / { for (lane = 0; lane < 4; lane++) printf "+chain%s_length=%s ", 4 + 2 * lane + $$2, $$3 }' $(SCAN_LANE_REPORT)) \
 	+scan_flops=$$(( $$(grep -c '^ *sg13g2_sdf' $(1)) + $$(grep -c '^ *sic_lane ' $(1)) * $$(grep -c '^ *sg13g2_sdf' $(2)) ))
 
-# Clocked flip-flops on no chain must each stand in eco/offchain_flops.tsv
-# with its reason: the spare flops of the release 1.3 ECO.
+# Every clocked flip-flop of the top must be on a chain
 scan-top: $(DELIVERED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
-	python3 scripts/offchain_flops.py $(SCAN_TOP_NETLIST) eco/offchain_flops.tsv
+	python3 scripts/offchain_flops.py $(SCAN_TOP_NETLIST)
 	$(call own_check,scan_top,scan_shift_top_tb,$(SIM_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_LANE_NETLIST) tests/scan_shift_check.sv tests/scan_shift_top_tb.sv,$(call scan_top_lengths,$(SCAN_TOP_NETLIST),$(SCAN_TOP_LANE_NETLIST)))
 
 # The same with the middle flop of top chain 3 and of lane chain 1 left open,
@@ -316,9 +323,23 @@ test-scan-top: $(DELIVERED_TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 	tclsh tests/cases/scan_break.tcl $(SCAN_TOP_LANE_NETLIST) $(SCAN_LANE_REPORT) 1 782 $(CHECKS_DIR)/scan_top_bad/sic_lane.v
 	$(call own_check_fails,scan_top_bad,scan_shift_top_tb,$(SIM_MODELS) $(CHECKS_DIR)/scan_top_bad/sic_top.v $(CHECKS_DIR)/scan_top_bad/sic_lane.v tests/scan_shift_check.sv tests/scan_shift_top_tb.sv,$(call scan_top_lengths,$(SCAN_TOP_NETLIST),$(SCAN_TOP_LANE_NETLIST)),chain 3 gives no known bit)
 	for chain in 5 7 9 11; do grep "chain $$chain gives no known bit" $(CHECKS_DIR)/scan_top_bad.log || exit 1; done
-	sed '$$d' eco/offchain_flops.tsv > $(CHECKS_DIR)/scan_top_bad/offchain_short.tsv
-	! python3 scripts/offchain_flops.py $(SCAN_TOP_NETLIST) $(CHECKS_DIR)/scan_top_bad/offchain_short.tsv > $(CHECKS_DIR)/scan_top_bad/offchain.log
-	grep 'offchain: FAIL: .* is clocked and on no scan chain, and not listed' $(CHECKS_DIR)/scan_top_bad/offchain.log
+	python3 tests/cases/unscanned_register.py $(SCAN_TOP_NETLIST) 'u_regs.sticky_clip' $(CHECKS_DIR)/scan_top_bad/sic_top_unscanned.v
+	! python3 scripts/offchain_flops.py $(CHECKS_DIR)/scan_top_bad/sic_top_unscanned.v > $(CHECKS_DIR)/scan_top_bad/offchain.log
+	grep 'offchain: FAIL: .* is clocked and on no scan chain' $(CHECKS_DIR)/scan_top_bad/offchain.log
+
+# STICKY.clip's latency and set-wins priority in exact core cycles, on the
+# register block alone; the top's bench sees them only across the APB
+# synchronizer
+.PHONY: sticky-clip test-sticky-clip
+STICKY_CLIP_FILES = rtl/sic_pkg.sv rtl/sync_bit.sv rtl/sic_regs.sv tests/sticky_clip_tb.sv
+
+sticky-clip:
+	$(call own_check,sticky_clip,sticky_clip_tb,$(STICKY_CLIP_FILES))
+
+# The same with a clear that wins over a set in the same cycle
+test-sticky-clip:
+	$(call patched,rtl/sic_regs.sv,tests/cases/sticky_clip_clear_wins.patch,$(CHECKS_DIR)/sticky_clip_bad)
+	$(call own_check_fails,sticky_clip_bad,sticky_clip_tb,$(subst rtl/sic_regs.sv,$(CHECKS_DIR)/sticky_clip_bad/sic_regs.sv,$(STICKY_CLIP_FILES)),,set against clear)
 
 # Murphi models of the scheduler's messages and the bank pipeline, outside CI
 .PHONY: model test-model model-tools
@@ -365,7 +386,7 @@ PEAK_TOP := $(SIGNOFF_DIR)/sic_top_peak
 
 signoff-peak:
 	$(SIGNOFF) run signoff/sic_lane_peak.toml --only power,ir,lvs -j $(SIGNOFF_JOBS) --out $(PEAK_LANE)
-	$(SIGNOFF) run signoff/sic_top_eco_peak.toml --only power,ir -D lane_report=$(PEAK_LANE)/report.json -j $(SIGNOFF_JOBS) --out $(PEAK_TOP)
+	$(SIGNOFF) run signoff/sic_top_peak.toml --only power,ir -D lane_report=$(PEAK_LANE)/report.json -j $(SIGNOFF_JOBS) --out $(PEAK_TOP)
 
 # Capacitance of the kit's decap cells between VDD and VSS at each corner
 .PHONY: decap-cap test-decap-cap
@@ -385,11 +406,11 @@ test-decap-cap:
 # its levels finds it. Flat timing reads the parasitics of both runs.
 SIGNOFF_LANE := $(SIGNOFF_DIR)/sic_lane
 SIGNOFF_TOP := $(SIGNOFF_DIR)/sic_top
-DELIVERED_TOP_SIGNOFF := $(SIGNOFF_DIR)/sic_top_eco
+DELIVERED_TOP_SIGNOFF := $(SIGNOFF_TOP)
 FLAT_DIR := $(BUILD_DIR)/flat
 .PHONY: signoff signoff-lane signoff-top flat-timing test-flat-budgets handoff
 
-signoff: signoff-lane signoff-top signoff-eco flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-reset-x-routed sticky-clip test-sticky-clip test-antenna-lef lane-pin-antennas \
+signoff: signoff-lane signoff-top flat-timing test-flat-budgets power-runs idle-ratio checks test-checks scan-top test-scan-top reset-x-routed test-reset-x-routed sticky-clip test-sticky-clip test-antenna-lef lane-pin-antennas \
 	signoff-peak spare-report test-spare-report fill-report test-decap-cap
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from both whole runs.
@@ -406,7 +427,6 @@ signoff-top: $(TOP_DIR)/final.gds signoff-lane
 release:
 	$(SIGNOFF) run signoff/sic_lane.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_lane
 	$(SIGNOFF) run signoff/sic_top.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_top
-	$(SIGNOFF) run signoff/sic_top_eco.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_eco
 
 # Both levels flat, each lane with its own parasitics, at every corner, and
 # the lanes' register clock as the top's flow estimates it from their view
@@ -451,16 +471,17 @@ lane-pin-antennas: $(DELIVERED_TOP_DIR)/final.gds
 # Final layouts against those of an earlier build, such as a previous
 # release: databases, DEF and netlists by checksum, cells by kind, and GDS
 # as streams with their time stamps set aside and shape by shape.
-# REFERENCE_BUILD names the other build.
+# REFERENCE_BUILD names the other build, COMPARE_LEVELS the levels.
 .PHONY: compare-layouts test-compare-layouts
 REFERENCE_BUILD ?=
+COMPARE_LEVELS ?= sic_lane sic_top
 compare-layouts:
 	test -n "$(REFERENCE_BUILD)" || { echo "compare-layouts: name REFERENCE_BUILD" >&2; exit 1; }
-	@for level in sic_lane sic_top; do for file in final.odb final.def final.v; do \
+	@for level in $(COMPARE_LEVELS); do for file in final.odb final.def final.v; do \
 		a=$$(sha256sum < $(REFERENCE_BUILD)/$$level/$$file) && b=$$(sha256sum < $(BUILD_DIR)/$$level/$$file) || exit 1; \
 		if [ "$$a" = "$$b" ]; then echo "compare-layouts: $$level/$$file identical"; else echo "compare-layouts: $$level/$$file DIFFERENT"; fail=1; fi; \
 	done; done; \
-	for level in sic_lane sic_top; do \
+	for level in $(COMPARE_LEVELS); do \
 		python3 scripts/def_mix.py $$level $(REFERENCE_BUILD)/$$level/final.def $(BUILD_DIR)/$$level/final.def || exit 1; \
 		$(PYTHON_EXE) scripts/compare_layouts.py $(REFERENCE_BUILD)/$$level/final.gds $(BUILD_DIR)/$$level/final.gds || fail=1; \
 	done; exit $${fail:-0}
@@ -648,13 +669,13 @@ handoff: views-top handoff-sdc-check test-handoff-sdc-check
 	@$(call written,sic_lane/sic_lane_budgets.rst,scripts/lane_budgets.py from the lane constraints and the last flat run (make flat-timing))
 	$(call same_table,$(LANE_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
 # Top with the lanes merged
-	@$(call deliver,$(DELIVERED_TOP_DIR)/final.gds,sic_top/sic_top.gds,top layout with the lanes merged: release 1.3 ECO (make gds-eco))
+	@$(call deliver,$(DELIVERED_TOP_DIR)/final.gds,sic_top/sic_top.gds,top layout with the lanes merged (make gds-top))
 	@$(call deliver,$(TOP_VIEWS)/sic_top.lef,sic_top/sic_top.lef,top abstract with antenna values (make views-top))
 	@$(call deliver,$(TOP_VIEWS)/sic_top_antenna.tsv,sic_top/sic_top_antenna.tsv,antenna values of the top abstract (scripts/antenna_lef.py))
 	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(TOP_VIEWS)/sic_top_$(corner).lib,sic_top/sic_top_$(corner).lib,top timing view at $(corner) (make views-top)) &&) true
-	@$(call deliver,$(DELIVERED_TOP_DIR)/final.v,sic_top/sic_top.v,top routed netlist: release 1.3 ECO (make gds-eco))
-	@$(call deliver,$(DELIVERED_TOP_DIR)/final.def,sic_top/sic_top.def,top routed layout as DEF: release 1.3 ECO (make gds-eco))
-	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(DELIVERED_TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef,sic_top/sic_top_$(call signoff_corner,$(corner)).spef,top parasitics at $(corner) (make signoff-eco)) &&) true
+	@$(call deliver,$(DELIVERED_TOP_DIR)/final.v,sic_top/sic_top.v,top routed netlist (make gds-top))
+	@$(call deliver,$(DELIVERED_TOP_DIR)/final.def,sic_top/sic_top.def,top routed layout as DEF (make gds-top))
+	@$(foreach corner,$(VIEW_CORNERS),$(call deliver,$(DELIVERED_TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef,sic_top/sic_top_$(call signoff_corner,$(corner)).spef,top parasitics at $(corner) (make signoff-top)) &&) true
 	@$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(VIEW_CORNERS) pretree,$(call deliver,$(HANDOFF_SDC_DIR)/sic_top_$(mode)_$(corner).sdc,sic_top/sic_top_$(mode)_$(corner).sdc,top constraints without the helper (make handoff-sdc)) &&)) true
 	@$(call deliver,$(HANDOFF_SDC_CHECKS)/summary.txt,figures/handoff_sdc_check.txt,hand-off constraints against the project constraints (make handoff-sdc-check))
 # Flat timing, power and the idle figure

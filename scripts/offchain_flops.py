@@ -1,10 +1,11 @@
 """Clocked flip-flops of a routed netlist that no scan chain holds, against a list.
 
-usage: offchain_flops.py NETLIST LIST
+usage: offchain_flops.py NETLIST [LIST]
 
 A flip-flop without scan pins whose clock pin is on a net that a tie does not
 drive is off the chains. Each must stand in LIST (instance, tab, reason), and
 each listed instance must be such a flip-flop; the script fails otherwise.
+Without LIST, no flip-flop may be off the chains.
 """
 
 import sys
@@ -13,9 +14,10 @@ from netlist_sim import read_netlist
 
 
 def main():
-    netlist, listing = sys.argv[1:3]
+    netlist = sys.argv[1]
+    listing = sys.argv[2:3]
     listed = {}
-    for line in open(listing):
+    for line in open(listing[0]) if listing else []:
         if not line.strip() or line.startswith('#'):
             continue
         name, reason = line.rstrip('\n').split('\t', 1)
@@ -41,7 +43,7 @@ def main():
     failures = []
     for name in off:
         if name not in listed:
-            failures.append('%s is clocked and on no scan chain, and not listed' % name)
+            failures.append('%s is clocked and on no scan chain%s' % (name, ', and not listed' if listing else ''))
     for name in listed:
         if name not in off:
             failures.append('%s is listed but is no clocked flip-flop off the chains' % name)
