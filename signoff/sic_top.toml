@@ -17,6 +17,21 @@ synth = "build/sic_top/synth.v"
 def = "build/sic_top/final.def"
 gds = "build/sic_top/final.gds"
 
+# Chip integration holds release 1.3's top, so its outline, its pins and the
+# TopMetal2 supply straps with their TopVia2 vias must not change. The start
+# is that top's interface, written from its final layout into the committed
+# DEF that the floorplan also reads; everything below TopVia2 may change.
+[frozen]
+start = "flow/sic_top/released_interface.def"
+keep = ["pins", "outline"]
+layers = ["TopVia2", "TopMetal2"]
+reason = "release 1.4 is a full-layer revision of the top inside the chip interface of release 1.3"
+
+# The same interface with one pin moved must fail the pin comparison
+[[fault]]
+patch = "tests/faults/moved_pin.patch"
+fails = "frozen:pins"
+
 # The top's DRC runs the kit's main rules: its extra rules run on one core
 # and a release over 10,000 cells leaves them out too
 [decks]

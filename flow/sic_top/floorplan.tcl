@@ -146,21 +146,61 @@ foreach row [$block getRows] {
 }
 
 # Pins
-# Segment stream to the west and the detector, decoder and despreader ports to
-# the east, each stream in the corner beside the lanes whose band it reaches
-# first. Clocks, resets, scan and APB come in at the middle of the north edge
-# and run down the gap between lanes 0 and 1.
-set die_top [expr {$top + $bottom}]
-set north_corner $north_lane_y
-set south_corner [expr {$south_lane_y + $lane_height}]
-set_io_pin_constraint -region left:$north_corner-$die_top -pin_names [lmap port [get_ports {seg_in_*}] {get_name $port}]
-set_io_pin_constraint -region left:0-$south_corner -pin_names [lmap port [get_ports {seg_out_*}] {get_name $port}]
-set_io_pin_constraint -region right:$north_corner-$die_top \
-    -pin_names [lmap port [get_ports {desc_* llr_*}] {get_name $port}]
-set_io_pin_constraint -region right:0-$south_corner -pin_names [lmap port [get_ports {res_*}] {get_name $port}]
-set_io_pin_constraint -region top:[expr {$middle - $lane_gap / 2}]-[expr {$middle + $lane_gap / 2}] \
-    -pin_names [lmap port [get_ports {clk rst_n apb_* scan_*}] {get_name $port}]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# Chip integration holds the pins of the released top, so each pin takes the
+# shape, layer and place that the released interface gives it. They were first
+# placed by region: segment streams to the west, detector, decoder and
+# despreader ports to the east, and clocks, resets, scan and APB at the middle
+# of the north edge, down the gap between lanes 0 and 1.
+proc released_pins {file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set text [read [set channel [open $file]]]
+    close $channel
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < 0} {
+        error "floorplan: no PINS section in $file"
+    }
+    set placed 0
+    foreach statement [split [string range $text [string first ";" $text $start]+1 $end] ";"] {
+        if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
+        # supply pins come with the grid
+        if {[regexp {\+\s*SPECIAL\M} $statement]} continue
+        if {![regexp {\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} \
+                  $statement -> layer_name x1 y1 x2 y2]
+            || ![regexp {\+\s*(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> status x y orient]} {
+            error "floorplan: pin $name in $file not read"
+        }
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "floorplan: pin $name or layer $layer_name of $file is not in the design"
+        }
+        switch $orient {
+            N { set box [list $x1 $y1 $x2 $y2] }
+            S { set box [list [expr {-$x2}] [expr {-$y2}] [expr {-$x1}] [expr {-$y1}]] }
+            E { set box [list $y1 [expr {-$x2}] $y2 [expr {-$x1}]] }
+            W { set box [list [expr {-$y2}] $x1 [expr {-$y1}] $x2] }
+            default { error "floorplan: pin $name has orientation $orient" }
+        }
+        lassign $box left bottom right top
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+        $pin setPlacementStatus $status
+        incr placed
+    }
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {![llength [$bterm getBPins]] && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend missing [$bterm getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "floorplan: [llength $missing] ports have no pin in $file, first [lindex $missing 0]"
+    }
+    puts "floorplan: $placed pins placed as in $file"
+}
+released_pins $released_interface
 
 # Scan flops
 scan_swap $scan_twins scan_en

@@ -56,6 +56,9 @@ set bank_depth 120.0
 set bank_region_width 360.0
 set queue_width 600.0
 
+# Pins, outline and supply straps of the released top
+set released_interface $flow_root/sic_top/released_interface.def
+
 # Top signals run up to TopMetal1; TopMetal2 carries the supplies.
 set signal_layers {Metal2 TopMetal1}
 
