@@ -1,11 +1,11 @@
 # sic_top ECO: repair on the extracted routes of the routed top
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] repair.tcl]
 source $flow_root/lib/eco.tcl
 
 set clock_tree_built 1
 stage_open route
+source [file join [file dirname [info script]] repair.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set half_height [expr {([$core yMin] + [$core yMax]) / 2}]

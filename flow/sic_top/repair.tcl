@@ -1,5 +1,8 @@
 # sic_top repair procedures, shared by the routing and ECO stages
 
+# Settings of the layout tool's repair for the top (tools/)
+source [file join [file dirname [info script]] .. .. tools top_repair.tcl]
+
 # Limits on slew, load and fanout
 # The scan enable and the test mode are constant in both modes, so the timer
 # gives their nets no slew and sees no limit broken on them. Their case
@@ -21,7 +24,48 @@ proc without_test_cases {script} {
     return $result
 }
 
+# Bank read data
+# A bank's read data pins allow 64 fF, and a register that sits more than
+# 60 um from its pin puts the net near that limit. The limit repair then hung
+# a chain of x1 buffers on it (five, 1.2 ns, on a path with 1.4 ns left after
+# the 6.95 ns read at the slow corner). One buf_4 at the pin drives the wire
+# instead.
+proc buffer_read_data {} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 60.0]
+    set buffered 0
+    foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
+        set macro [$block findInst [get_full_name $cell]]
+        foreach iterm [$macro getITerms] {
+            if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set loads {}
+            set far 0
+            foreach load [$net getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal]} continue
+                lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                set box [[$load getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} { set far 1 }
+            }
+            if {!$far} continue
+            set name [$macro getName]_[regsub -all {[][]} [[$iterm getMTerm] getName] _]buffer
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+                -buffer_name $name -net_name $name
+            incr buffered
+        }
+    }
+    puts "route: $buffered bank read data nets buffered at the pin"
+}
+
 proc repair_limits {} {
+    buffer_read_data
     without_test_cases {
         repair_design -slew_margin 60 -cap_margin 20 -max_wire_length 800
     }
@@ -62,9 +106,39 @@ proc size_weak_drivers {} {
     puts "route: $sized weak drivers sized up"
 }
 
+# Scan data into the lanes
+# Each lane's scan inputs come from the scan_in ports at the middle of the
+# north edge, up to 1.3 mm away, with half a period in functional mode. The
+# repair left x1 buffers at the head of these wires (0.33 ns for one), so
+# every buffer and inverter between such a port and a lane takes a drive of
+# 8, which adds no cell and no wire.
+proc size_scan_feeds {} {
+    set block [ord::get_db_block]
+    set sized 0
+    foreach port [get_ports scan_in*] {
+        set net [[$block findBTerm [get_name $port]] getNet]
+        while {$net ne "NULL"} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive]} continue
+                if {$drive < 8 && [replace_cell [$inst getName] sg13g2_${kind}_8]} { incr sized }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { set next [$output getNet] }
+                }
+            }
+            set net $next
+        }
+    }
+    puts "route: $sized buffers on the scan feeds sized up"
+}
+
 proc repair_drivers {} {
     repair_limits
     size_weak_drivers
+    size_scan_feeds
 }
 
 proc limits_broken {} {

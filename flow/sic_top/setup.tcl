@@ -66,10 +66,11 @@ set signal_layers {Metal2 TopMetal1}
 # The top's own four chains. No chain may end on the first stage of a
 # synchronizer, whose output could then reach a scan_out port metastable; the
 # sync_bit and reset_sync wrappers both call that register stage1. Nor may
-# one end on a flop of the APB clock, since the scan outputs are timed
+# one end on a flop of the APB clock (the APB slave and its reset
+# synchronizer), since the scan outputs are timed
 # against the core clock and the path would cross between the two.
 set scan_chains 4
-set scan_no_last {*.stage1* u_apb.*}
+set scan_no_last {*.stage1* u_apb.* u_apb_reset.*}
 set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
