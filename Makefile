@@ -154,8 +154,8 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v flow/sic_top/released_interface.def
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb
 
-# The released top's interface (outline, rows, pins, TopMetal2 straps and
-# their vias), which the floorplan places pins from and the frozen check
+# The released top's interface (outline, rows, lanes and banks, pins,
+# TopMetal2 straps and their vias), which the floorplan places pins from and the frozen check
 # compares against. Written once from release 1.3's final layout, in a build
 # of its tag: make released-interface RELEASED_LAYOUT=that/build/sic_top_eco/final.def
 RELEASED_LAYOUT ?=
@@ -163,7 +163,8 @@ RELEASED_LAYOUT ?=
 released-interface:
 	test -n "$(RELEASED_LAYOUT)" || { echo "released-interface: name RELEASED_LAYOUT" >&2; exit 1; }
 	python3 scripts/interface_def.py --def $(RELEASED_LAYOUT) --tech-lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-		--layers TopVia2 TopMetal2 --out flow/sic_top/released_interface.def --source "the release 1.3 top (v1.3, make gds-eco)"
+		--layers TopVia2 TopMetal2 --components sic_lane RM_IHPSG13_2P_512x32_c2_bm_bist \
+		--out flow/sic_top/released_interface.def --source "the release 1.3 top (v1.3, make gds-eco)"
 
 # Constraints of every mode on the placed top, with ideal clocks
 early-top: $(TOP_DIR)/place.def $(TOP_LANE_LIB) $(TOP_LANE_VIEWS)/sic_lane_typ.lib
@@ -191,7 +192,7 @@ $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): $(TOP_DIR)/%.odb: flow/sic_top/%.tcl $(TO
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb
-$(TOP_DIR)/route.odb $(TOP_DIR)/eco.odb: flow/sic_top/repair.tcl
+$(TOP_DIR)/route.odb $(TOP_DIR)/eco.odb: flow/sic_top/repair.tcl tools/top_repair.tcl
 
 # The lanes' views and layout must come from the same routed lane.
 $(TOP_DIR)/final.gds: flow/sic_top/finish.tcl $(TOP_DIR)/eco.odb $(TOP_FLOW) $(LANE_VIEWS)/sic_lane_typ.lib $(LANE_DIR)/final.gds

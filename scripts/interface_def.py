@@ -1,12 +1,14 @@
 """Write the interface of a routed layout as a DEF: outline, rows, pins and
 the wiring on some layers.
 
-usage: interface_def.py --def DEF --tech-lef LEF --layers L1 L2 ... --out OUT [--source TEXT]
+usage: interface_def.py --def DEF --tech-lef LEF --layers L1 L2 ... --out OUT
+                        [--components MASTER ...] [--source TEXT]
 
-The result keeps the DIEAREA, every ROW, the whole PINS section, and of the
-special and regular nets only the wires and vias that lie on the named layers
-(a via counts when any of its layers is named), with the via definitions that
-those use. Components, tracks and the rest are left out. The script fails on
+The result keeps the DIEAREA, every ROW, the whole PINS section, the
+components of the named masters (the macros), and of the special and regular
+nets only the wires and vias that lie on the named layers (a via counts when
+any of its layers is named), with the via definitions that those use. Other
+components, tracks and the rest are left out. The script fails on
 any wiring statement that it cannot read, and on one that mixes a named and
 an unnamed layer, rather than drop it.
 """
@@ -149,6 +151,7 @@ def main():
     parser.add_argument('--tech-lef', required=True)
     parser.add_argument('--layers', nargs='+', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--components', nargs='*', default=[])
     parser.add_argument('--source', default='')
     args = parser.parse_args()
     keep = set(args.layers)
@@ -177,6 +180,17 @@ def main():
         fail('fill on the named layers is not written')
     used = sorted(name for name in used_special | used_regular if name in defined)
     pin_count = len(re.findall(r'^\s*-\s', parts['PINS'], re.M))
+    components = []
+    if args.components:
+        if parts['COMPONENTS'] is None:
+            fail('%s has no COMPONENTS section' % args.def_path)
+        for statement in parts['COMPONENTS'].split(';'):
+            match = re.match(r'\s*-\s+(\S+)\s+(\S+)', statement)
+            if match and match.group(2) in args.components:
+                components.append(' '.join(statement.split()) + ' ;')
+        missing = set(args.components) - {line.split()[2] for line in components}
+        if missing:
+            fail('no component of %s' % ', '.join(sorted(missing)))
     with open(args.out, 'w') as out:
         out.write('# Interface of %s: outline, rows, pins and the wiring on %s.\n'
                   % (args.source or args.def_path, ' '.join(args.layers)))
@@ -188,6 +202,11 @@ def main():
             for name in used:
                 out.write('    %s ;\n' % defined[name][1])
             out.write('END VIAS\n')
+        if components:
+            out.write('COMPONENTS %d ;\n' % len(components))
+            for line in components:
+                out.write('    ' + line + '\n')
+            out.write('END COMPONENTS\n')
         out.write('PINS %d ;%sEND PINS\n' % (pin_count, parts['PINS']))
         out.write('SPECIALNETS %d ;\n' % len(special))
         for net in special:
@@ -199,8 +218,8 @@ def main():
                 out.write('    ' + net.strip() + '\n')
             out.write('END NETS\n')
         out.write('END DESIGN\n')
-    print('interface_def: %d pins, %d rows, %d of %d special wiring statements and %d of %d net statements kept, %d vias defined'
-          % (pin_count, len(rows), special_counts[0], special_counts[1], regular_counts[0], regular_counts[1], len(used)))
+    print('interface_def: %d components, %d pins, %d rows, %d of %d special wiring statements and %d of %d net statements kept, %d vias defined'
+          % (len(components), pin_count, len(rows), special_counts[0], special_counts[1], regular_counts[0], regular_counts[1], len(used)))
 
 
 if __name__ == '__main__':
