@@ -236,3 +236,94 @@ that differs from its role.
      - The table gives D-pin and reset checks in rows of their own.
      - plan run, ``reports/eco_plan_timing.rpt``
 
+
+Release 1.4 revision plan
+-------------------------
+
+The revision plan of release 1.4 (*Watzmann-SIC release 1.4 revision
+plan*) was read before the first layout for faults between what chip
+integration sees, the scan chains, the reset and clock gating of the nine
+registers that 1.3 added, and what a 1.3 part and a 1.4 part do
+differently. Rows F1 to F8 are its faults. The read confirmed that a bank's
+clip flag falls one edge after a clipping update: ``sum_write`` is high in
+the same E5 cycle and holds the bank's clock gate open for that edge
+(``clock_enable`` in ``sic_bank``), so ``STICKY.clip`` is not set again
+after software clears it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The released interface lists the supply pins ``VDD`` and ``VSS``
+       first. The floorplan has no supply ports yet, so placing pins from
+       the file stopped on them.
+     - high
+     - The floorplan skips the supply pins, which the grid stage builds as
+       in 1.2, and fails on any signal port without a pin. The frozen check
+       compares the supply pins and straps of the final layout.
+     - floorplan log (425 signal pins placed), frozen check
+   * - F2
+     - The chip balances ``clk`` to the top's mean register arrival of 1.3
+       (2.57 ns at slow). A new tree moves that mean, and the difference
+       comes out of the port budgets at the chip, which the top's sign-off
+       cannot see.
+     - high
+     - The integration notes give the 1.4 means and state that the chip
+       rebalances to them. Buffers at the clock pin that would have brought
+       the mean back were tried: the timer did not read their delay until
+       the next repair, four went in for two, and the mean came out 0.22 ns
+       late, so they were taken out.
+     - the top's sign-off clock figures against 1.3's, in the run record
+   * - F3
+     - The plan left open whether the mutant disagreement changes the RTL.
+       If it does, a 1.3 part and a 1.4 part differ at reset release while
+       both read the same ``ID``.
+     - high
+     - The cause was found first (run record, section "Release 1.4"), and
+       the plan states the outcome. Equivalence proves the 1.4 netlist
+       against the same RTL as 1.3's ECO netlist.
+     - mutants check at draws 4 and 5, equivalence
+   * - F4
+     - The no-last rule of the chains named ``u_apb.*`` but not the APB
+       reset synchronizer ``u_apb_reset``, whose second stage is on
+       ``apb_clk``. A chain ending there would drive ``scan_out`` from the
+       APB clock.
+     - low
+     - ``u_apb_reset.*`` joins the rule. The chains of the 1.4 layout end
+       on core clock registers.
+     - scan chain report, scan shift check
+   * - F5
+     - The frozen check holds pins, outline and straps, but the abstract's
+       antenna values, the decap and the pin loads come from the new
+       routing.
+     - low
+     - The integration notes give the new antenna table and decap figure,
+       and ask the chip to run its antenna check again.
+     - hand-off antenna table
+   * - F6
+     - The floorplan places pins from the same file that the frozen check
+       reads, so for pins the check proves that the flow followed the file.
+     - low
+     - The file is written by a committed generator from a rebuild of
+       ``v1.3`` whose sign-off figures equal those of the release run. The
+       outline and straps are still built independently.
+     - 1.3 rebuild, run record
+   * - F7
+     - The committed lane budget table carries flat figures from the 1.3
+       top, and the hand-off compares it with the latest flat run.
+     - low
+     - The table is renewed from the 1.4 flat run before the release run.
+     - hand-off table comparison
+   * - F8
+     - Both parts read ``ID`` 0x5349_4302, and each needs its own scan
+       pattern set.
+     - low
+     - The integration notes give the chain lengths of both releases, so a
+       chain-length flush tells them apart.
+     - scan shift check
