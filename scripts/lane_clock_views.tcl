@@ -5,7 +5,6 @@
 # REPORTS_DIR (scratch), LANE_VIEWS.
 
 source [file dirname [info script]]/../flow/sic_top/setup.tcl
-source [file dirname [info script]]/../flow/sic_top/repair.tcl
 
 # The top with the lanes' slow views, as the routing and ECO stages see it
 set corners {slow}
@@ -13,6 +12,7 @@ set clock_tree_built 1
 read_db $::env(TOP_DB)
 kit_read $corners $macros 0
 foreach file [dict get $block_liberty slow] { read_liberty $file }
+source [file dirname [info script]]/../flow/sic_top/repair.tcl
 stage_constraints
 read_spef -corner func_slow $::env(TOP_SPEF)
 
