@@ -18,8 +18,8 @@ What chip integration sees
 
 The chip holds the 1.3 top, so 1.4 keeps its interface. The die, the core
 rows, every pin (shape, layer and place) and the TopMetal2 supply straps
-with their TopVia2 vias stay as they are. We write them once from the 1.3
-final layout into a committed DEF (``flow/sic_top/released_interface.def``,
+with their TopVia2 vias stay as they are. We write them, with the places of
+the lanes and banks, once from the 1.3 final layout into a committed DEF (``flow/sic_top/released_interface.def``,
 made by ``make released-interface``). The floorplan places every signal pin
 from that file instead of placing pins by region, and the power grid script
 is the one of 1.2, on the same outline. Sign-off's frozen check compares
@@ -27,7 +27,9 @@ the 1.4 final layout against the same file, with pins and outline kept and
 TopVia2 and TopMetal2 held. A copy of the file with one pin moved must fail
 that check. The top's abstract therefore has the same pins, while its
 obstructions below TopMetal2, its timing views, netlist and parasitics are
-new. The port budgets of both levels and the lane budgets do not change.
+new. The port budgets of both levels and the lane budgets do not change,
+but the top's mean register clock arrival comes from a new tree, so the chip
+balances its clock to the 1.4 figures in the integration notes.
 
 Scan
 ----
@@ -50,8 +52,9 @@ Reset and clock gating of the new registers
 Each bank's clip flag sits in the bank's E5 stage with ``sum_write`` and
 ``sum_last``. It is clocked by the bank's gated clock and cleared by the
 bank's asynchronous reset, like the rest of that stage. It is high for the
-one E5 cycle of a clipping update, so the bank's clock must run for one more
-edge after that cycle to lower it. ``STICKY.clip`` is on the core clock in
+one E5 cycle of a clipping update. The bank's clock runs one more edge
+after that cycle to lower it, because ``sum_write`` is high in the same
+cycle and holds the bank's clock gate open. ``STICKY.clip`` is on the core clock in
 the register block, cleared by the core reset and by a write of one to bit 3,
 and a set in the same cycle as a clear wins. The reset check runs on the new
 routed netlist with the nine flops named, and must see each of them known
@@ -60,11 +63,12 @@ after reset.
 What a 1.3 part and a 1.4 part do differently
 ---------------------------------------------
 
-In function, nothing. The same RTL is built, apart from any change that the
-mutant disagreement (see the run record, section "Release 1.4") calls for,
-and ``ID`` reads 0x5349_4302 on both, so software cannot tell them apart.
-Test can: the chain lengths and orders differ, and each part needs its own
-pattern set. Timing differs within the sign-off margins, since the top is
+In function, nothing. The mutant disagreement turned out to be a fault of
+the sign-off check's own model (run record, section "Release 1.4"), so the
+RTL is release 1.3's unchanged, and equivalence proves the 1.4 netlist
+against it as it proved 1.3's ECO netlist. ``ID`` reads 0x5349_4302 on both,
+so software cannot tell them apart. Test can: the chain lengths and orders
+differ, and each part needs its own pattern set. Timing differs within the sign-off margins, since the top is
 placed and routed again. Power and the idle ratio move with the new layout.
 
 Checks for the revision
