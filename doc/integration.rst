@@ -12,15 +12,18 @@ are specified in *Watzmann-SIC interface*, and the design behind them in
 
 ``make handoff`` collects the views into ``build/handoff`` from the
 signed-off build as it stands. The figures below are those of release
-1.3. Its top is the release 1.2 top changed in the metal and via layers
-alone by the release 1.3 ECO (``STICKY.clip`` and revision 02 of ``ID``;
-*Watzmann-SIC release 1.3 ECO plan*), and its lane is the release 1.2 lane,
-unchanged. The figures come from the sign-off runs lane-signoff-9 and
-top-eco-signoff-1, the flat run flat-9, the power and IR drop runs at the
-fast corner lane-peak-2 and top-eco-peak-1 (``make signoff-peak``), and the
-make target named beside them. The ECO keeps the 1.2 top's cells, places,
-pins and outline (sign-off's frozen check), so the outline, pin, decap and
-spare figures are those of both. Figures marked *(est.)* are estimates.
+1.4, a full-layer revision of the release 1.3 top with the same function
+(*Watzmann-SIC release 1.4 revision plan*) and the release 1.2 lane,
+unchanged. The figures come from the sign-off runs lane-signoff-10 and
+top-signoff-10, the flat run flat-10, the power and IR drop runs at the
+fast corner lane-peak-3 and top-peak-3 (``make signoff-peak``), and the
+make target named beside them. The top keeps release 1.3's outline, pins
+and TopMetal2 straps with their vias (sign-off's frozen check against the
+released interface), so a chip that holds the 1.3 top takes the 1.4 top in
+the same place. What changes for the chip is inside: timing views,
+netlist, parasitics, the abstract's antenna values, decap, power and the
+scan chains' lengths, all given below. Figures marked *(est.)* are
+estimates.
 
 Outline and pins
 ----------------
@@ -32,13 +35,13 @@ block                 die (um)                core (um)               placed
 ``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
 ====================  ======================  ======================  ==============================
 
-Both sizes are from top-eco-signoff-1 and lane-signoff-9. Inside the top, lanes
+Both sizes are from top-signoff-10 and lane-signoff-10. Inside the top, lanes
 0 and 1 stand in R0 on the north edge of the core, with their lower left
 corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
 mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
 
 Every signal pin of the top lies on the die edge. The counts and places
-below are those of the top-eco-signoff-1 layout.
+below are those of the top-signoff-10 layout, the same as release 1.3's.
 
 =====  ======================================  ====  ==================  ==================================
 edge   ports                                   pins  layers              place along the edge (um)
@@ -255,9 +258,10 @@ it. In the top the fast corner gives the smaller share, because the supply
 rises by more than the drop does.
 
 The decap cells described below hold 0.81 nF between VDD and VSS in each
-lane and 3.37 nF in the top at the typical corner, 6.63 nF for the block
-(6.31 nF at slow, 6.89 nF at fast, ``make fill-report`` on the
-lane-signoff-9 and top-signoff-9 layouts, whose decap the ECO keeps). They do not enter the static
+lane and 3.31 nF in the top at the typical corner, 6.56 nF for the block
+(6.24 nF at slow, 6.82 nF at fast, ``make fill-report`` on the
+lane-signoff-10 and top-signoff-10 layouts; release 1.3 had 3.37 nF in the
+top). They do not enter the static
 figures above, but the chip's dynamic analysis can count on them.
 
 Spare cells, decap and diodes
@@ -267,9 +271,8 @@ Both levels are laid out so that a later fix can change metal and vias
 alone and keep the base layers of this release. Each level holds clusters
 of spare cells, fills its free row space with decap, and keeps only the
 antenna diodes that it needs. The figures are those of
-``make spare-report`` and ``make fill-report`` on the lane-signoff-9 and
-top-signoff-9 layouts, that is the 1.2 base before the release 1.3 ECO,
-which used 51 of the top's spares (see below).
+``make spare-report`` and ``make fill-report`` on the lane-signoff-10 and
+top-signoff-10 layouts. Release 1.4 uses none of the spares.
 
 Spare cells
 ~~~~~~~~~~~
@@ -279,37 +282,33 @@ hold their inputs low, each driving at most seven inputs. The cluster
 centres follow the registers of the placed design, and each cluster sits as
 close to its centre as the rows allow.
 
-=================  ==================  ===========  ============  ===========  ===========
-kind               cell                per cluster  ``sic_lane``  ``sic_top``  top, used
-                                                                               in 1.3
-=================  ==================  ===========  ============  ===========  ===========
-inverter           ``sg13g2_inv_2``    2            72            136          10
-buffer             ``sg13g2_buf_2``    1            36            68           1
-NAND               ``sg13g2_nand2_1``  2            72            136          16
-NOR                ``sg13g2_nor2_1``   2            72            136          3
-AND-OR-invert      ``sg13g2_a21oi_1``  1            36            68           9
-OR-AND-invert      ``sg13g2_o21ai_1``  1            36            68           0
-multiplexer        ``sg13g2_mux2_1``   1            36            68           1
-XNOR               ``sg13g2_xnor2_1``  1            36            68           2
-flop with reset    ``sg13g2_dfrbp_1``  2            72            136          9
-tie low            ``sg13g2_tielo``    4            144           272          --
-=================  ==================  ===========  ============  ===========  ===========
+=================  ==================  ===========  ============  ===========
+kind               cell                per cluster  ``sic_lane``  ``sic_top``
+=================  ==================  ===========  ============  ===========
+inverter           ``sg13g2_inv_2``    2            72            136
+buffer             ``sg13g2_buf_2``    1            36            68
+NAND               ``sg13g2_nand2_1``  2            72            136
+NOR                ``sg13g2_nor2_1``   2            72            136
+AND-OR-invert      ``sg13g2_a21oi_1``  1            36            68
+OR-AND-invert      ``sg13g2_o21ai_1``  1            36            68
+multiplexer        ``sg13g2_mux2_1``   1            36            68
+XNOR               ``sg13g2_xnor2_1``  1            36            68
+flop with reset    ``sg13g2_dfrbp_1``  2            72            136
+tie low            ``sg13g2_tielo``    4            144           272
+=================  ==================  ===========  ============  ===========
 
-The release 1.3 ECO used 51 of the top's spares, from clusters c06, c09,
-c25, c26, c33, c34, c36, c43, c44, c60 and c61 (``runs/sic_top_eco_spares.tsv``
-lists them); the rest, and every spare of the lanes, are free for a later
-fix. Their ties stay in place, with the used cells' inputs taken off them.
-The figures below count the spares as placed in release 1.2.
+The release 1.3 ECO, a metal-only change of the 1.2 top, used 51 of these
+spares; release 1.4 places the full set again and all of them are free.
 
 =========================================  ============  ===========
 figure                                     ``sic_lane``  ``sic_top``
 =========================================  ============  ===========
 clusters                                   36            68
-logic cells                                19,815        41,141
-spares, share of the logic cells           2.36%         2.15%
-spares with their ties                     3.09%         2.81%
-register to its nearest cluster, largest   116.0 um      132.7 um
-register to its nearest cluster, mean      61.6 um       61.6 um
+logic cells                                19,815        43,768
+spares, share of the logic cells           2.36%         2.02%
+spares with their ties                     3.09%         2.64%
+register to its nearest cluster, largest   116.0 um      130.8 um
+register to its nearest cluster, mean      61.6 um       60.6 um
 =========================================  ============  ===========
 
 Logic cells are the placed standard cells other than spares, fill, decap
@@ -342,14 +341,14 @@ the gaps too narrow for a decap cell.
 ==========================  ============  ============
 figure                      ``sic_lane``  ``sic_top``
 ==========================  ============  ============
-``sg13g2_decap_8``          20,915        91,845
-``sg13g2_decap_4``          3,954         6,415
-plain fill cells            9,677         16,440
-decap area (um2)            294,334       1,213,062
+``sg13g2_decap_8``          20,915        90,099
+``sg13g2_decap_4``          3,954         6,217
+plain fill cells            9,677         16,506
+decap area (um2)            294,334       1,189,450
 share of the filler area    91.8%         96.5%
-capacitance, slow (nF)      0.774         3.211
-capacitance, typical (nF)   0.813         3.373
-capacitance, fast (nF)      0.845         3.506
+capacitance, slow (nF)      0.774         3.148
+capacitance, typical (nF)   0.813         3.308
+capacitance, fast (nF)      0.845         3.438
 ==========================  ============  ============
 
 The capacitance is the cell count times the capacitance of each cell
@@ -367,9 +366,8 @@ input pins, which covers whatever wire a top brings to the pin. Its own
 antenna repair needed no further diode, as metal bridges cured every net.
 The top puts no diode at the lane pins. Its antenna check after detailed
 routing reads the lane abstract's values, and its repair adds a bridge or
-a diode only where a net breaks a rule. That left 14 diodes in the top, 11
-from the routing stage and 3 from the ECO rounds, and none of them is on a
-net to a lane pin. A metal fix changes wire lengths, so it must pass the
+a diode only where a net breaks a rule. That left 29 diodes in the top
+(14 in release 1.3), from the routing stage and the ECO rounds. A metal fix changes wire lengths, so it must pass the
 same antenna check. It can cure a failing net with a metal bridge only,
 because a new diode changes the base layers.
 
@@ -378,28 +376,28 @@ Scan
 
 Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
 own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
-lengths are those that the stitching reported for the top-signoff-9 and
-lane-signoff-9 layouts, which the ECO did not change. ``make scan-top``,
-which shifts through all twelve on the routed netlists, passed on the ECO
-top with its lanes, with all 18,825 scan flops shifted through. The nine
-flops of release 1.3 are on no chain; scan neither sets nor reads them, and
-the new logic is not covered by scan test (``eco/offchain_flops.tsv``
-lists each with its reason, and the scan check fails on any other clocked
-flop off the chains).
+lengths are those that the stitching reported for the top-signoff-10 and
+lane-signoff-10 layouts. ``make scan-top``, which shifts through all twelve
+on the routed netlists, passed with all 18,834 scan flops shifted through,
+and the off-chain check found no clocked flop of the top off the chains.
+The release 1.3 top had 1,576, 1,577, 1,576 and 1,576 flops in chains 0 to
+3 and its nine clip flops on no chain, so a chain-length flush tells a 1.3
+part from a 1.4 part, whose ``ID`` reads the same. Each needs its own
+pattern set, because the chain order follows each layout's placement.
 
 ======================  ====================================  =====
 chain                   scan_in and scan_out bit              flops
 ======================  ====================================  =====
-0, 2, 3                 0, 2, 3 (top)                         1,576
-1                       1 (top)                               1,577
+0, 2                    0, 2 (top)                            1,578
+1, 3                    1, 3 (top)                            1,579
 4, 6, 8, 10             4+2l, lane l's chain 0                1,565
 5, 7, 9, 11             5+2l, lane l's chain 1                1,565
 ======================  ====================================  =====
 
-That is 6,305 flops in the top and 3,130 in each lane. Shift runs at
+That is 6,314 flops in the top and 3,130 in each lane. Shift runs at
 25 MHz, with ``clk`` and ``apb_clk`` driven from one 40 ns tester clock,
 ``scan_en`` and ``scan_mode`` high and both resets held high. The longest
-chain loads in 1,577 cycles, 63 us. ``scan_mode`` opens every clock gate and
+chain loads in 1,579 cycles, 63 us. ``scan_mode`` opens every clock gate and
 passes both resets from their ports. Every chain ends on a core clock flop
 with a reset, never on a synchronizer's first stage or an APB clock flop,
 so every ``scan_out`` is known after a functional reset and its path stays

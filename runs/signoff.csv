@@ -39,19 +39,19 @@ sic_top,bench_unload_cycles,2341
 sic_top,bench_updates_per_cycle,3.8527
 sic_top,bench_workload_end_ns,257403
 sic_top,bench_workload_start_ns,27607.7
-sic_top,cell_area_um2,748779
+sic_top,cell_area_um2,772261
 sic_top,core_area_um2,6.87607e+06
 sic_top,die_area_um2,6.9419e+06
-sic_top,excepted_endpoints,292
+sic_top,excepted_endpoints,320
 sic_top,exceptions,9
-sic_top,hold_slack_ns,0.106841
+sic_top,hold_slack_ns,0.103963
 sic_top,max_delays_ns,8.68
 sic_top,period_ns,8.68
-sic_top,power_mw,150.466
-sic_top,setup_slack_ns,0.444822
-sic_top,synth_cells,27133
-sic_top,timed_endpoints,28976
-sic_top,wire_length_um,5.12393e+06
+sic_top,power_mw,152.454
+sic_top,setup_slack_ns,0.437623
+sic_top,synth_cells,27163
+sic_top,timed_endpoints,29021
+sic_top,wire_length_um,5.30027e+06
 sic_top_eco,bench_cycles,26474
 sic_top_eco,bench_forced_read_rate,0.5074
 sic_top_eco,bench_four_lane_rate,3.9597
