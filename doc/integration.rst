@@ -176,46 +176,48 @@ centre line, where the twelve lane and bank clock gates sit. Each lane gets
 its gated branch at its clock pin and has its own tree inside. The chip's
 tree should deliver ``clk`` to the pin so that the chip's registers at the
 block's ports are clocked at the block's mean arrival below. Any difference
-between the two comes out of the port budgets.
+between the two comes out of the port budgets. The top of release 1.4 has
+a new clock tree, so its mean differs from release 1.3's (2.57, 1.59 and
+1.04 ns at slow, typical and fast), and a chip built for the 1.3 top must
+balance ``clk`` to the table below.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - both levels, every register (flat-9)
-     - skew, both levels (flat-9)
-     - top's registers, mean (top-eco-signoff-1)
-     - inside a lane from its pin, mean (lane-signoff-9)
-     - ``apb_clk``, mean (top-eco-signoff-1)
+     - both levels, every register (flat-10)
+     - skew, both levels (flat-10)
+     - top's registers, mean (top-signoff-10)
+     - inside a lane from its pin, mean (lane-signoff-10)
+     - ``apb_clk``, mean (top-signoff-10)
    * - slow
-     - 2.56 to 2.93
-     - 0.38
-     - 2.57
+     - 2.45 to 2.75
+     - 0.30
+     - 2.46
      - 0.92
-     - 1.00
+     - 1.02
    * - typical
-     - 1.58 to 1.84
-     - 0.26
-     - 1.59
+     - 1.52 to 1.71
+     - 0.20
+     - 1.53
      - 0.58
-     - 0.60
+     - 0.61
    * - fast
-     - 1.03 to 1.21
-     - 0.18
-     - 1.04
+     - 0.99 to 1.13
+     - 0.14
+     - 1.00
      - 0.39
      - 0.38
 
 All figures are in ns from the clock pin driven by ``sg13g2_buf_2``. The
 flat figures are the latest arrival with the 5% late derate, over the
 18,739 core clock registers of both levels, and each lane's registers have
-their mean at 2.74 to 2.78 ns (slow), 1.70 to 1.74 ns (typical) and 1.10
-to 1.14 ns (fast). The 127 unused spare flops of the top and the 72 of
-each lane are on no clock tree and are not counted; the nine flops of
-release 1.3 hang on leaves of the trees and are counted. The sign-off means lie midway between early and late arrival and
+their mean at 2.63 to 2.69 ns (slow), 1.65 to 1.68 ns (typical) and 1.09
+to 1.11 ns (fast). The 136 spare flops of the top and the 72 of each lane
+are on no clock tree and are not counted. The sign-off means lie midway between early and late arrival and
 count only the top's own registers, because the top's run times each lane
 by its abstract. The top's registers on port paths lie within 0.20 ns of
-that mean (top-eco-signoff-1). The limits across both levels are 5.1 ns of
+that mean (top-signoff-10). The limits across both levels are 5.1 ns of
 insertion and 0.8 ns of skew. The Liberty
 views of the top carry clock tree paths for the top's own registers only,
 so the chip should balance to this table rather than to the views.
@@ -244,10 +246,10 @@ drop.
 =====  =======  =================  ==========  =============  ============
 level  corner   run                power (mW)  IR drop (%)    IR drop (mV)
 =====  =======  =================  ==========  =============  ============
-lane   typical  lane-signoff-9     20.9        0.053          0.64
-lane   fast     lane-peak-2        25.6        0.054          0.72
-top    typical  top-eco-signoff-1  150.6       0.151          1.81
-top    fast     top-eco-peak-1     184.6       0.142          1.87
+lane   typical  lane-signoff-10    20.9        0.053          0.64
+lane   fast     lane-peak-3        25.6        0.054          0.72
+top    typical  top-signoff-10     152.5       0.153          1.84
+top    fast     top-peak-3         186.9       0.144          1.90
 =====  =======  =================  ==========  =============  ============
 
 The top's power holds its own cells, the eight banks and the four lanes,
@@ -419,17 +421,17 @@ itself is not covered by the specification and was not simulated.
 =======================================  ===============  ========
 power, typical corner                    workload         idle
 =======================================  ===============  ========
-standard cells, top                      48.7             10.7
+standard cells, top                      50.6             10.8
 standard cells, each lane                20.9             0.02
-standard cells, block                    132.4            10.8
+standard cells, block                    134.4            10.9
 residual banks (SRAM)                    18.1             0.02
-block in all                             150.6            10.8
+block in all                             152.5            10.9
 =======================================  ===============  ========
 
 The figures are in mW, from the sign-off power check on the sustained
-workload and on the idle bench run of the top-eco-signoff-1 and
-lane-signoff-9 layouts (``make power-runs``). Idle standard-cell power is
-8.16% of full load (10.8 of 132.4 mW, ``make idle-ratio``), against the limit of 15%. The
+workload and on the idle bench run of the top-signoff-10 and
+lane-signoff-10 layouts (``make power-runs``). Idle standard-cell power is
+8.14% of full load (10.9 of 134.4 mW, ``make idle-ratio``), against the limit of 15%. The
 bank figures are the top's macro power less the four lanes, which the top's
 run counts at their own run's 20.9 mW each. Activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -450,29 +452,28 @@ and the commit.
      - made by
    * - ``sic_top``
      - ``sic_top.gds`` with the lanes merged, ``sic_top.def``, ``sic_top.v``
-     - ``make gds-eco`` (the ECO on the ``make gds-top`` layout), signed
-       off in top-eco-signoff-1
+     - ``make gds-top``, signed off in top-signoff-10
    * - ``sic_top``
      - ``sic_top.lef`` with antenna values and their table
        ``sic_top_antenna.tsv``, ``sic_top_*.lib`` at three corners
-     - ``make views-top`` on the ECO database, ``scripts/antenna_lef.py``
+     - ``make views-top``, ``scripts/antenna_lef.py``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
-     - top-eco-signoff-1
+     - top-signoff-10
    * - ``sic_top``
      - ``sic_top_MODE_CORNER.sdc`` and ``sic_top_MODE_pretree.sdc`` for
        both modes
      - ``make handoff-sdc``
    * - ``sic_lane``
      - ``sic_lane.gds``, ``sic_lane.def``, ``sic_lane.v``
-     - ``make gds-lane``, signed off in lane-signoff-9
+     - ``make gds-lane``, signed off in lane-signoff-10
    * - ``sic_lane``
      - ``sic_lane.lef`` with antenna values and their table
        ``sic_lane_antenna.tsv``, ``sic_lane_*.lib`` at three corners
      - ``make views-lane``, ``scripts/antenna_lef.py``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
-     - lane-signoff-9
+     - lane-signoff-10
    * - ``sic_lane``
      - ``sic_lane_MODE_CORNER.sdc`` and ``sic_lane_MODE_pretree.sdc`` for
        both modes, ``sic_lane_budgets.rst``
@@ -483,7 +484,7 @@ and the commit.
      - ``make handoff-sdc-check``
    * - ``figures``
      - ``flat_*.figures``, ``flat_*_budgets.tsv``
-     - ``make flat-timing`` (flat-9)
+     - ``make flat-timing`` (flat-10)
    * - ``figures``
      - ``power_runs.txt``, ``idle_ratio.txt``
      - ``make power-runs``, ``make idle-ratio``
@@ -502,14 +503,14 @@ capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off reports setup
 and hold at all three corners, and the targets hold at the slow corner for
 setup and at the slow and fast corners for hold.
 
-The top's sign-off timing (setup +0.461 ns, hold +0.107 ns in top-eco-signoff-1)
+The top's sign-off timing (setup +0.438 ns, hold +0.104 ns in top-signoff-10)
 times each lane by its Liberty abstract, so it is an estimate *(est.)*, and
 the same holds for any chip timing through the views. Flat timing times
-both levels from their netlists and parasitics and gives setup +0.320 ns
-(slow) and hold +0.081 ns (fast) (flat-9). No figure here rests on a
+both levels from their netlists and parasitics and gives setup +0.416 ns
+(slow) and hold +0.081 ns (fast) (flat-10). No figure here rests on a
 typical-only SRAM model, because both SRAM macros have slow, typical and
 fast views in the PDK. Power and IR drop are signed off at the typical
-corner and at the fast corner (lane-peak-2 and top-eco-peak-1), where the
+corner and at the fast corner (lane-peak-3 and top-peak-3), where the
 supply current peaks, but not at slow.
 
 Reusing the lane
@@ -517,7 +518,7 @@ Reusing the lane
 
 The lane partition can be placed in another top from its abstract, its
 timing views and its constraint set, without a new layout, as long as the
-new top meets the lane's port budgets. The abstract of lane-signoff-9 is
+new top meets the lane's port budgets. The abstract of lane-signoff-10 is
 1,281.6 x 646.38 um, closes Metal1 to TopMetal1 over the whole outline and
 has all 234 signal pins on its south edge (181 on Metal2, 53 on Metal4).
 Its supply pins are its TopMetal1 straps, which the new top joins from
@@ -529,7 +530,7 @@ The new top must do what ``sic_top`` does around it:
 * drive ``clk`` with a gated core clock whose branch is balanced so that the
   top's registers at the lane's ports are clocked at the lane's mean register
   arrival, which lies 0.92, 0.58 and 0.39 ns inside the lane's clock pin at
-  slow, typical and fast (lane-signoff-9);
+  slow, typical and fast (lane-signoff-10);
 * drive ``rst_n`` from its own synchronized core reset, as the lane has no
   synchronizer;
 * meet every lane port's budget in every placed context, late at the slow
@@ -540,19 +541,19 @@ The new top must do what ``sic_top`` does around it:
   whose pins carry the antenna values of the lane's nets behind them
   (``sic_lane_antenna.tsv`` lists them), and repair only the nets that the
   check finds. ``sic_top`` does so and places no diode at the lane pins.
-  Its repair left 14 diodes in the whole top, none on a net to a lane
+  Its repair left 29 diodes in the whole top, 3 of them on nets to a lane
   pin, and its check sees all 736 lane input pins (184 in each lane) at
-  11.8% of their limit or less (``make lane-pin-antennas`` on the
-  top-eco-signoff-1 layout). Each lane input also has the lane's own diode at
+  11.9% of their limit or less (``make lane-pin-antennas`` on the
+  top-signoff-10 layout). Each lane input also has the lane's own diode at
   the pin;
 * route the scan ports to its own chain ends, two chains of 1,565 flops.
 
 The lane's constraint set holds the revised budgets. The generated table
 *Lane port budgets*, which stands beside the constraints and in the
 hand-off, gives for every budget line its first and revised value, how far
-it moved and the worst context and margin in the last flat run. In flat-9
-the least late margin is 0.10 ns, on ``upd_last`` out of ``u_lane0``, and the
-least early margin 0.15 ns, on ``upd_i`` out of ``u_lane3``. A new top
+it moved and the worst context and margin in the last flat run. In flat-10
+the least late margin is 0.04 ns, on ``upd_q`` out of ``u_lane1``, and the
+least early margin 0.26 ns, on ``upd_index`` out of ``u_lane1``. A new top
 should be checked the same way: flat timing of both levels at every corner
 (``scripts/flat_timing.tcl`` through ``make flat-timing``), then
 ``make lane-budgets`` to renew the table. A budget that any context misses

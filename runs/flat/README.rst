@@ -2,7 +2,7 @@ Flat timing figures
 ===================
 
 The files here are written by ``scripts/flat_timing.tcl`` through ``make
-flat-timing`` and copied from ``build/flat/`` for run flat-9, with the release 1.3 ECO top: ``*.figures``
+flat-timing`` and copied from ``build/flat/`` for run flat-10, with the release 1.4 top: ``*.figures``
 hold the slack, clock and boundary figures at each corner (slow, typ and
 fast), with the worst setup from the lane queues to the banks
 (``crossbar_setup_slack_ns``), and ``*_budgets.tsv`` the delay that each
