@@ -65,8 +65,8 @@ proc least_slack {paths} {
 set loop [find_timing_paths -to $sums -path_delay max]
 figure loop_setup_slack_ns [format %.3f [least_slack $loop]]
 
-# Release 1.3: the clip flags, STICKY.clip and the read data bits that the
-# ECO changed, where the netlist has them
+# The clip flags, STICKY.clip and the read data bits that they reach, where
+# the netlist has them
 set flags [get_nets -quiet {u_dp.u_bank*.sum_clip u_regs.sticky_clip}]
 if {[llength $flags]} {
     if {[llength $flags] != 9} { error "flat_timing: [llength $flags] clip flag nets found, not 9" }

@@ -109,8 +109,8 @@ module reset_x_tb;
       check_bit("u_lane3.upd_valid", dut.u_lane3.upd_valid);
       check_bit("u_lane3.pass_end", dut.u_lane3.pass_end);
 `ifdef CLIP_FLAGS
-      // release 1.3: the banks' clip flags and STICKY.clip, by the nets
-      // that the ECO gives their outputs
+      // the banks' clip flags and STICKY.clip, by the nets of their outputs
+      // in the routed netlist
       check_bit("u_dp.u_bank0.sum_clip", dut.\u_dp.u_bank0.sum_clip );
       check_bit("u_dp.u_bank1.sum_clip", dut.\u_dp.u_bank1.sum_clip );
       check_bit("u_dp.u_bank2.sum_clip", dut.\u_dp.u_bank2.sum_clip );
