@@ -523,6 +523,15 @@ flat-timing: $(LANE_PREVIOUS_SDC)
 	cat $(FLAT_DIR)/lane_clocks.tsv
 	$(call lane_budget_table,$(FLAT_DIR)/lane_budgets.rst)
 
+# The lane budget table at 115.2 MHz: the late figures of flat-timing-115m2 at
+# slow against the same early figures. Not part of make signoff: at release
+# 1.5 it fails on the scan_out budget (-0.051 ns), whose chain end at the top
+# takes half the period, and stands as a listed miss in the README.
+.PHONY: lane-budgets-115m2
+lane-budgets-115m2: $(LANE_PREVIOUS_SDC)
+	python3 scripts/lane_budgets.py --sdc constraints/sic_lane_func.sdc --previous $(LANE_PREVIOUS_SDC) \
+		--late $(FLAT_115M2_DIR)/slow.budgets.tsv --early $(FLAT_DIR)/fast.budgets.tsv --out $(FLAT_115M2_DIR)/lane_budgets.rst
+
 # The same table with one lane input made late beyond its budget must fail
 test-flat-budgets: $(LANE_PREVIOUS_SDC)
 	awk -F '\t' -v OFS='\t' '$$1 == "u_lane1" && $$2 == "rst_n" { $$4 = "9.000" } { print }' $(FLAT_DIR)/slow.budgets.tsv > $(FLAT_DIR)/late_bad.tsv

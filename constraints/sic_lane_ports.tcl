@@ -16,8 +16,11 @@
 # corner. Outputs keep 0.0 ns, as the top needs none held past -0.17 ns. The
 # scan ports get budgets of their own for the first time: each lane chain
 # starts and ends at the top's scan ports, whose functional budget is half
-# the period. A port delay in ns holds at both clocks, so the same budgets
-# serve both grades.
+# the period. The same budgets serve both grades. A port delay in ns holds at
+# both clocks for every line but the scan ports: the top's share of a scan
+# path includes its half-period port budget, which grows with the period, and
+# at 115.2 MHz flat timing finds the scan_out budget missed by 0.051 ns
+# (make lane-budgets-115m2, a listed miss of release 1.5).
 #
 # Each line gives the late and the early delay of its ports. The functional
 # constraints apply both; the shift constraints apply the early one, because
