@@ -338,7 +338,7 @@ ungated branches at the fast corner, the APB crossing at the new clock
 ratio, shift mode on the new trees and the frozen chip interface. Each
 finding was timed on the release 1.4 layouts at 8.138 ns and on trial
 layouts of the grade with the layout flow's own parasitics. Rows G1 to G8
-are its faults.
+are its faults; G9 was found later, by the release run.
 
 The read found these sound. One set of lane budgets in ns serves both
 clocks, because each counts from the lane's mean register clock and only
@@ -444,3 +444,21 @@ functional early budgets apply in shift mode as they do in functional mode.
      - low
      - The comment and the notes say what the bound covers.
      - constraints
+   * - G9
+     - Found after the review, by the lane budget table at 115.2 MHz of the
+       release run (flat115-2), not by the read. The lane's scan chains
+       start and end at the top's scan ports, whose functional budget is
+       half the period, so the top's share of a lane scan path grows by
+       0.271 ns at 8.68 ns, and the statement above that one set of
+       budgets in ns serves both clocks does not hold for the scan ports:
+       ``scan_out`` out of lane 2 needs 7.051 ns after the pin against its
+       7.0 ns budget. The lane meets the budget by +0.861 ns and flat
+       timing of the scan feeds has +0.991 ns at 115.2 MHz, so the block
+       times; the split between the levels is what is wrong.
+     - low
+     - Open in release 1.5 (README, listed miss). The scan budgets should
+       follow the period as the top's do: 7.0 and 5.6 ns at 8.138 ns plus
+       half of a longer period's growth, which leaves the 8.138 ns
+       constraints and the layouts unchanged and needs the lane's
+       115.2 MHz sign-off again.
+     - ``make lane-budgets-115m2`` (fails)

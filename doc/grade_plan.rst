@@ -175,7 +175,9 @@ ports                                  late 1.4    late 1.5    early 1.4  early 
 The four contexts are the lanes as the top places them, and the budgets
 must hold in each at both clocks. Since every figure is in ns from the
 lane's mean register clock, only the lane's own register-to-register paths
-and the top's see the shorter period.
+and the top's see the shorter period. (Note added after the release run: this
+does not hold for the scan ports, whose chain ends at the top take half
+the period; *Watzmann-SIC plan faults*, G9.)
 
 What chip integration sees
 --------------------------

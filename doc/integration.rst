@@ -18,18 +18,15 @@ are specified in *Watzmann-SIC interface*, and the design behind them in
 ``make handoff`` collects the views into ``build/handoff`` from the
 signed-off build as it stands. Release 1.5 lays both levels out again at
 8.138 ns inside the chip interface of release 1.3 (*Watzmann-SIC release
-1.5 grade plan*), and its release run, which will pack the hand-off, has
-not been made yet. Of the figures below, the grades, the clock table
-(section "Clock entry and insertion delay"), the shift clock window
-(section "Scan") and the lane's budgets come from the development sign-off
-runs of the 1.5 layouts (lane122-signoff-3, top122-signoff-1, flat-11).
-The other figures are still those of release 1.4, from the sign-off runs
-lane-signoff-10 and top-signoff-10, the flat run flat-10 and the power and
-IR drop runs at the fast corner lane-peak-3 and top-peak-3, and are renewed
-with the release run. The top keeps release 1.3's outline, pins and
-TopMetal2 straps with their vias (sign-off's frozen check against the
-released interface), so a chip that holds an earlier top takes the new one
-in the same place. What changes for the chip is inside: timing views,
+1.5 grade plan*). The figures below come from its release run: the
+sign-off runs lane-signoff-12 and top-signoff-12 at 115.2 MHz and
+lane122-signoff-4 and top122-signoff-2 at 122.88 MHz, all four on the same
+two layouts, the flat runs flat-12 (122.88 MHz, three corners) and
+flat115-2 (115.2 MHz, slow), and the power and IR drop runs at the fast
+corner lane-peak-5, top-peak-5, lane122-peak-2 and top122-peak-2. The top
+keeps release 1.3's outline, pins and TopMetal2 straps with their vias
+(sign-off's frozen check against the released interface), so a chip that
+holds an earlier top takes the new one in the same place. What changes for the chip is inside: timing views,
 netlist, parasitics, the abstract's antenna values, decap, power and the
 clock table. Figures marked *(est.)* are
 estimates.
@@ -44,13 +41,13 @@ block                 die (um)                core (um)               placed
 ``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
 ====================  ======================  ======================  ==============================
 
-Both sizes are from top-signoff-10 and lane-signoff-10. Inside the top, lanes
+Both sizes are from top-signoff-12 and lane-signoff-12. Inside the top, lanes
 0 and 1 stand in R0 on the north edge of the core, with their lower left
 corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
 mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
 
 Every signal pin of the top lies on the die edge. The counts and places
-below are those of the top-signoff-10 layout, the same as release 1.3's.
+below are those of the top-signoff-12 layout, the same as release 1.3's.
 
 =====  ======================================  ====  ==================  ==================================
 edge   ports                                   pins  layers              place along the edge (um)
@@ -202,11 +199,11 @@ the layout is the same.
    :header-rows: 1
 
    * - corner
-     - both levels, every register (flat-11)
-     - skew, both levels (flat-11)
-     - top's registers, mean (top122-signoff-1)
-     - inside a lane from its pin, mean (lane122-signoff-3)
-     - ``apb_clk``, mean (top122-signoff-1)
+     - both levels, every register (flat-12)
+     - skew, both levels (flat-12)
+     - top's registers, mean (top122-signoff-2)
+     - inside a lane from its pin, mean (lane122-signoff-4)
+     - ``apb_clk``, mean (top122-signoff-2)
    * - slow
      - 2.57 to 2.86
      - 0.29
@@ -256,32 +253,39 @@ The static IR drop limit is 3% per rail across the block, shared as 1%
 inside a lane and 2% in the top. Each level was fed at ideal sources on its
 own supply pins (the top on its TopMetal2 straps, a lane on its TopMetal1
 straps) and run on the sustained workload at the typical corner and at the
-fast corner (1.32 V, -40 C), where the supply current is highest. VDD is
-the worse rail at both levels and both corners, and the table gives its
-drop.
+fast corner (1.32 V, -40 C), where the supply current is highest, at the
+core clock of each grade. VDD is the worse rail at both levels, both
+corners and both clocks, and the table gives its drop.
 
-=====  =======  =================  ==========  =============  ============
-level  corner   run                power (mW)  IR drop (%)    IR drop (mV)
-=====  =======  =================  ==========  =============  ============
-lane   typical  lane-signoff-10    20.9        0.053          0.64
-lane   fast     lane-peak-3        25.6        0.054          0.72
-top    typical  top-signoff-10     152.5       0.153          1.84
-top    fast     top-peak-3         186.9       0.144          1.90
-=====  =======  =================  ==========  =============  ============
+=====  =======  ==========  =================  ==========  =============  ============
+level  corner   clock       run                power (mW)  IR drop (%)    IR drop (mV)
+=====  =======  ==========  =================  ==========  =============  ============
+lane   typical  115.2 MHz   lane-signoff-12    20.9        0.050          0.60
+lane   typical  122.88 MHz  lane122-signoff-4  22.3        0.054          0.64
+lane   fast     115.2 MHz   lane-peak-5        25.5        0.051          0.67
+lane   fast     122.88 MHz  lane122-peak-2     27.2        0.054          0.72
+top    typical  115.2 MHz   top-signoff-12     151.2       0.107          1.28
+top    typical  122.88 MHz  top122-signoff-2   160.9       0.114          1.36
+top    fast     115.2 MHz   top-peak-5         185.3       0.102          1.34
+top    fast     122.88 MHz  top122-peak-2      197.2       0.108          1.43
+=====  =======  ==========  =================  ==========  =============  ============
 
 The top's power holds its own cells, the eight banks and the four lanes,
-each lane counted with its own run at the same corner. Across both levels
-the drop is thus 0.20% (2.45 mV of 1.20 V) at typical and 0.20% (2.59 mV of
-1.32 V) at fast, and the drop in the chip's grid up to the straps adds to
-it. In the top the fast corner gives the smaller share, because the supply
-rises by more than the drop does.
+each lane counted with its own run at the same corner and clock. Power
+scales with the clock, 6.4% more at 122.88 MHz than at 115.2 MHz. Across
+both levels the drop at 122.88 MHz is thus 0.17% (2.00 mV of 1.20 V) at
+typical and 0.16% (2.15 mV of 1.32 V) at fast, and at 115.2 MHz 0.16%
+(1.88 mV) and 0.15% (2.01 mV); the drop in the chip's grid up to the straps
+adds to it. In the top the fast corner gives the smaller share, because the
+supply rises by more than the drop does. Release 1.4's top dropped 0.15%
+at typical at 115.2 MHz; the new top's repair buffers draw less.
 
-The decap cells described below hold 0.81 nF between VDD and VSS in each
-lane and 3.31 nF in the top at the typical corner, 6.56 nF for the block
-(6.24 nF at slow, 6.82 nF at fast, ``make fill-report`` on the
-lane-signoff-10 and top-signoff-10 layouts; release 1.3 had 3.37 nF in the
-top). They do not enter the static
-figures above, but the chip's dynamic analysis can count on them.
+The decap cells described below hold 0.83 nF between VDD and VSS in each
+lane and 3.35 nF in the top at the typical corner, 6.66 nF for the block
+(6.34 nF at slow, 6.93 nF at fast, ``make fill-report`` on the
+lane-signoff-12 and top-signoff-12 layouts; release 1.4 had 0.81 nF in
+each lane and 3.31 nF in the top). They do not enter the static figures
+above, but the chip's dynamic analysis can count on them.
 
 Spare cells, decap and diodes
 -----------------------------
@@ -290,8 +294,8 @@ Both levels are laid out so that a later fix can change metal and vias
 alone and keep the base layers of this release. Each level holds clusters
 of spare cells, fills its free row space with decap, and keeps only the
 antenna diodes that it needs. The figures are those of
-``make spare-report`` and ``make fill-report`` on the lane-signoff-10 and
-top-signoff-10 layouts. Release 1.4 uses none of the spares.
+``make spare-report`` and ``make fill-report`` on the lane-signoff-12 and
+top-signoff-12 layouts. Release 1.5 uses none of the spares.
 
 Spare cells
 ~~~~~~~~~~~
@@ -317,17 +321,18 @@ tie low            ``sg13g2_tielo``    4            144           272
 =================  ==================  ===========  ============  ===========
 
 The release 1.3 ECO, a metal-only change of the 1.2 top, used 51 of these
-spares; release 1.4 places the full set again and all of them are free.
+spares; releases 1.4 and 1.5 place the full set again at both levels, and
+all of them are free.
 
 =========================================  ============  ===========
 figure                                     ``sic_lane``  ``sic_top``
 =========================================  ============  ===========
 clusters                                   36            68
-logic cells                                19,815        43,768
-spares, share of the logic cells           2.36%         2.02%
-spares with their ties                     3.09%         2.64%
-register to its nearest cluster, largest   116.0 um      130.8 um
-register to its nearest cluster, mean      61.6 um       60.6 um
+logic cells                                19,546        41,816
+spares, share of the logic cells           2.39%         2.11%
+spares with their ties                     3.13%         2.76%
+register to its nearest cluster, largest   132.8 um      135.0 um
+register to its nearest cluster, mean      61.5 um       61.1 um
 =========================================  ============  ===========
 
 Logic cells are the placed standard cells other than spares, fill, decap
@@ -360,14 +365,14 @@ the gaps too narrow for a decap cell.
 ==========================  ============  ============
 figure                      ``sic_lane``  ``sic_top``
 ==========================  ============  ============
-``sg13g2_decap_8``          20,915        90,099
-``sg13g2_decap_4``          3,954         6,217
-plain fill cells            9,677         16,506
-decap area (um2)            294,334       1,189,450
-share of the filler area    91.8%         96.5%
-capacitance, slow (nF)      0.774         3.148
-capacitance, typical (nF)   0.813         3.308
-capacitance, fast (nF)      0.845         3.438
+``sg13g2_decap_8``          21,269        91,253
+``sg13g2_decap_4``          4,064         6,442
+plain fill cells            9,577         16,138
+decap area (um2)            299,628       1,205,740
+share of the filler area    92.1%         96.6%
+capacitance, slow (nF)      0.788         3.191
+capacitance, typical (nF)   0.827         3.353
+capacitance, fast (nF)      0.860         3.485
 ==========================  ============  ============
 
 The capacitance is the cell count times the capacitance of each cell
@@ -381,13 +386,15 @@ Diodes
 ~~~~~~
 
 The lane has one antenna diode (``sg13g2_antennanp``) at each of its 184
-input pins, which covers whatever wire a top brings to the pin. Its own
-antenna repair needed no further diode, as metal bridges cured every net.
-The top puts no diode at the lane pins. Its antenna check after detailed
-routing reads the lane abstract's values, and its repair adds a bridge or
-a diode only where a net breaks a rule. That left 29 diodes in the top
-(14 in release 1.3), from the routing stage and the ECO rounds. A metal fix changes wire lengths, so it must pass the
-same antenna check. It can cure a failing net with a metal bridge only,
+input pins (``port_diode_*``), which covers whatever wire a top brings to
+the pin. Its own antenna repair added 6 more diodes, where a metal bridge
+did not cure a net (release 1.4's lane needed none). The top puts no diode
+at the lane pins. Its antenna check after detailed routing reads the lane
+abstract's values, and its repair adds a bridge or a diode only where a
+net breaks a rule. That left 41 diodes in the top (29 in release 1.4, 14
+in release 1.3), from the routing stage and the ECO rounds, none of them
+on a net to a lane pin. A metal fix changes wire lengths, so it must pass
+the same antenna check. It can cure a failing net with a metal bridge only,
 because a new diode changes the base layers.
 
 Scan
@@ -395,14 +402,17 @@ Scan
 
 Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
 own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
-lengths are those that the stitching reported for the top-signoff-10 and
-lane-signoff-10 layouts. ``make scan-top``, which shifts through all twelve
+lengths are those that the stitching reported for the top-signoff-12 and
+lane-signoff-12 layouts. ``make scan-top``, which shifts through all twelve
 on the routed netlists, passed with all 18,834 scan flops shifted through,
 and the off-chain check found no clocked flop of the top off the chains.
 The release 1.3 top had 1,576, 1,577, 1,576 and 1,576 flops in chains 0 to
 3 and its nine clip flops on no chain, so a chain-length flush tells a 1.3
-part from a 1.4 part, whose ``ID`` reads the same. Each needs its own
-pattern set, because the chain order follows each layout's placement.
+part from a later one, whose ``ID`` reads the same. A 1.4 part and a 1.5
+part have the same chain lengths and the same ``ID``, so neither a flush
+nor a register read tells them apart; the chip's own part marking must.
+Each release needs its own pattern set, because the chain order follows
+each layout's placement, and the patterns of 1.5 serve both of its grades.
 
 ======================  ====================================  =====
 chain                   scan_in and scan_out bit              flops
@@ -444,23 +454,27 @@ the scheduler state, the APB and register block, the stream engines'
 control and the clock trunks up to the gates stay active. Stopping ``clk``
 itself is not covered by the specification and was not simulated.
 
-=======================================  ===============  ========
-power, typical corner                    workload         idle
-=======================================  ===============  ========
-standard cells, top                      50.6             10.8
-standard cells, each lane                20.9             0.02
-standard cells, block                    134.4            10.9
-residual banks (SRAM)                    18.1             0.02
-block in all                             152.5            10.9
-=======================================  ===============  ========
+=======================================  ==========  ========  ==========  ========
+typical corner, mW                       115.2 MHz             122.88 MHz
+---------------------------------------  --------------------  --------------------
+part of the block                        workload    idle      workload    idle
+=======================================  ==========  ========  ==========  ========
+standard cells, top                      49.6        10.7      52.6        11.4
+standard cells, each lane                20.9        0.02      22.3        0.02
+standard cells, block                    133.1       10.8      141.7       11.5
+residual banks (SRAM)                    18.1        0.02      19.2        0.02
+block in all                             151.2       10.8      160.9       11.5
+=======================================  ==========  ========  ==========  ========
 
 The figures are in mW, from the sign-off power check on the sustained
-workload and on the idle bench run of the top-signoff-10 and
-lane-signoff-10 layouts (``make power-runs``). Idle standard-cell power is
-8.14% of full load (10.9 of 134.4 mW, ``make idle-ratio``), against the limit of 15%. The
-bank figures are the top's macro power less the four lanes, which the top's
-run counts at their own run's 20.9 mW each. Activity comes from a
-simulation without cell delays, so glitch power is left out.
+workload and on the idle bench run of the top-signoff-12 and
+lane-signoff-12 layouts at each grade's clock (``make power-runs``). Idle
+standard-cell power is 8.14% of full load at 115.2 MHz (10.8 of
+133.1 mW) and 8.13% at 122.88 MHz (11.5 of 141.7 mW, ``make
+idle-ratio``), against the limit of 15%. The bank figures are the top's
+macro power less the four lanes, which the top's run counts at their own
+run's workload power each. Activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 Views and corners
 -----------------
@@ -478,14 +492,14 @@ and the commit.
      - made by
    * - ``sic_top``
      - ``sic_top.gds`` with the lanes merged, ``sic_top.def``, ``sic_top.v``
-     - ``make gds-top``, signed off in top-signoff-10
+     - ``make gds-top``, signed off in top-signoff-12 and top122-signoff-2
    * - ``sic_top``
      - ``sic_top.lef`` with antenna values and their table
        ``sic_top_antenna.tsv``, ``sic_top_*.lib`` at three corners
      - ``make views-top``, ``scripts/antenna_lef.py``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
-     - top-signoff-10
+     - top-signoff-12
    * - ``sic_top``
      - ``sic_top_func_GRADE_CORNER.sdc`` and ``sic_top_func_GRADE_pretree.sdc``
        for both grades, ``sic_top_shift_CORNER.sdc`` and
@@ -493,14 +507,14 @@ and the commit.
      - ``make handoff-sdc``
    * - ``sic_lane``
      - ``sic_lane.gds``, ``sic_lane.def``, ``sic_lane.v``
-     - ``make gds-lane``, signed off in lane-signoff-10
+     - ``make gds-lane``, signed off in lane-signoff-12 and lane122-signoff-4
    * - ``sic_lane``
      - ``sic_lane.lef`` with antenna values and their table
        ``sic_lane_antenna.tsv``, ``sic_lane_*.lib`` at three corners
      - ``make views-lane``, ``scripts/antenna_lef.py``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
-     - lane-signoff-10
+     - lane-signoff-12
    * - ``sic_lane``
      - ``sic_lane_func_GRADE_CORNER.sdc``, ``sic_lane_func_GRADE_pretree.sdc``,
        ``sic_lane_shift_CORNER.sdc``, ``sic_lane_shift_pretree.sdc``,
@@ -511,10 +525,13 @@ and the commit.
        with the project's
      - ``make handoff-sdc-check``
    * - ``figures``
-     - ``flat_*.figures``, ``flat_*_budgets.tsv``
-     - ``make flat-timing`` (flat-10)
+     - ``flat_*.figures``, ``flat_*_budgets.tsv`` at 122.88 MHz, and
+       ``flat_115m2_slow.figures``
+     - ``make flat-timing`` (flat-12), ``make flat-timing-115m2``
+       (flat115-2)
    * - ``figures``
-     - ``power_runs.txt``, ``idle_ratio.txt``
+     - ``power_runs.txt``, ``idle_ratio_115m2.txt``,
+       ``idle_ratio_122m88.txt``
      - ``make power-runs``, ``make idle-ratio``
    * - (top)
      - ``integration.rst``, ``MANIFEST.txt``
@@ -531,24 +548,29 @@ capacitance scaled by 1.12 at slow and 0.88 at fast. Sign-off reports setup
 and hold at all three corners, and the targets hold at the slow corner for
 setup and at the slow and fast corners for hold.
 
-The top's sign-off timing (setup +0.438 ns, hold +0.104 ns in top-signoff-10)
-times each lane by its Liberty abstract, so it is an estimate *(est.)*, and
-the same holds for any chip timing through the views. Flat timing times
-both levels from their netlists and parasitics and gives setup +0.416 ns
-(slow) and hold +0.081 ns (fast) (flat-10). No figure here rests on a
-typical-only SRAM model, because both SRAM macros have slow, typical and
-fast views in the PDK. Power and IR drop are signed off at the typical
-corner and at the fast corner (lane-peak-3 and top-peak-3), where the
-supply current peaks, but not at slow.
+The timing views and parasitics are the same for both grades; the grade
+is in the constraints. The top's sign-off timing (setup +0.921 ns at
+115.2 MHz in top-signoff-12, +0.456 ns at 122.88 MHz in top122-signoff-2,
+hold +0.101 ns in both) times each lane by its Liberty abstract, so it is
+an estimate *(est.)*, and the same holds for any chip timing through the
+views. Flat timing times both levels from their netlists and parasitics
+and gives setup +0.318 ns (slow) and hold +0.071 ns (fast) at 122.88 MHz
+(flat-12), and setup +0.826 ns at slow at 115.2 MHz (flat115-2). No figure
+here rests on a typical-only SRAM model, because both SRAM macros have
+slow, typical and fast views in the PDK. Power and IR drop are signed off
+at the typical corner and at the fast corner (lane-peak-5, top-peak-5,
+lane122-peak-2, top122-peak-2), where the supply current peaks, but not at
+slow.
 
 Reusing the lane
 ----------------
 
 The lane partition can be placed in another top from its abstract, its
 timing views and its constraint set, without a new layout, as long as the
-new top meets the lane's port budgets. The abstract of lane-signoff-10 is
+new top meets the lane's port budgets. The abstract of lane-signoff-12 is
 1,281.6 x 646.38 um, closes Metal1 to TopMetal1 over the whole outline and
-has all 234 signal pins on its south edge (181 on Metal2, 53 on Metal4).
+has all 234 signal pins on its south edge (196 on Metal2, 38 on Metal4;
+release 1.4's lane had 181 and 53).
 Its supply pins are its TopMetal1 straps, which the new top joins from
 TopMetal2 with a macro grid of connections only. The lane may be placed in
 R0 or MX, as in ``sic_top``.
@@ -557,8 +579,9 @@ The new top must do what ``sic_top`` does around it:
 
 * drive ``clk`` with a gated core clock whose branch is balanced so that the
   top's registers at the lane's ports are clocked at the lane's mean register
-  arrival, which lies 0.92, 0.58 and 0.39 ns inside the lane's clock pin at
-  slow, typical and fast (lane-signoff-10);
+  arrival, which lies 0.98, 0.62 and 0.41 ns inside the lane's clock pin at
+  slow, typical and fast (lane122-signoff-4; release 1.4's lane: 0.92, 0.58
+  and 0.39 ns);
 * drive ``rst_n`` from its own synchronized core reset, as the lane has no
   synchronizer;
 * meet every lane port's budget in every placed context, late at the slow
@@ -573,19 +596,29 @@ The new top must do what ``sic_top`` does around it:
   whose pins carry the antenna values of the lane's nets behind them
   (``sic_lane_antenna.tsv`` lists them), and repair only the nets that the
   check finds. ``sic_top`` does so and places no diode at the lane pins.
-  Its repair left 29 diodes in the whole top, 3 of them on nets to a lane
-  pin, and its check sees all 736 lane input pins (184 in each lane) at
-  11.9% of their limit or less (``make lane-pin-antennas`` on the
-  top-signoff-10 layout). Each lane input also has the lane's own diode at
+  Its repair left 41 diodes in the whole top, none of them on a net to a
+  lane pin, and its check sees all 736 lane input pins (184 in each lane)
+  at 16.4% of their limit or less (``make lane-pin-antennas`` on the
+  top-signoff-12 layout). Each lane input also has the lane's own diode at
   the pin;
 * route the scan ports to its own chain ends, two chains of 1,565 flops.
 
 The lane's constraint set holds the revised budgets. The generated table
 *Lane port budgets*, which stands beside the constraints and in the
 hand-off, gives for every budget line its first and revised value, how far
-it moved and the worst context and margin in the last flat run. In flat-10
-the least late margin is 0.04 ns, on ``upd_q`` out of ``u_lane1``, and the
-least early margin 0.26 ns, on ``upd_index`` out of ``u_lane1``. A new top
+it moved and the worst context and margin in the last flat run. The
+budgets are in ns and are the same at both grades; the table comes from
+flat timing at 122.88 MHz. In flat-12 the least late margin is 0.159 ns,
+on ``job_window`` into ``u_lane2``, and the least early margin 0.157 ns,
+on ``upd_index`` out of ``u_lane1``. At 115.2 MHz one line misses: the
+lane's chains end at the top's scan ports, whose functional budget is half
+the period, so the top's share of the ``scan_out`` path grows with the
+period, and in flat115-2 it needs 7.051 ns after the pin of lane 2
+against the lane's 7.0 ns budget (``make lane-budgets-115m2``). The lane
+itself meets that budget by +0.861 ns at 115.2 MHz, and flat timing of the
+scan feeds has +0.991 ns, so the block times; a new top must not take the
+lane's scan budgets as fixed in ns, but as 7.0 and 5.6 ns at 8.138 ns plus
+half of any longer period's growth. A new top
 should be checked the same way: flat timing of both levels at every corner
 (``scripts/flat_timing.tcl`` through ``make flat-timing``), then
 ``make lane-budgets`` to renew the table. A budget that any context misses
