@@ -529,8 +529,7 @@ flat-timing: $(LANE_PREVIOUS_SDC)
 # takes half the period, and stands as a listed miss in the README.
 .PHONY: lane-budgets-115m2
 lane-budgets-115m2: $(LANE_PREVIOUS_SDC)
-	python3 scripts/lane_budgets.py --sdc constraints/sic_lane_func.sdc --previous $(LANE_PREVIOUS_SDC) \
-		--late $(FLAT_115M2_DIR)/slow.budgets.tsv --early $(FLAT_DIR)/fast.budgets.tsv --out $(FLAT_115M2_DIR)/lane_budgets.rst
+	$(call lane_budget_table,$(FLAT_115M2_DIR)/lane_budgets.rst,$(FLAT_115M2_DIR)/slow.budgets.tsv)
 
 # The same table with one lane input made late beyond its budget must fail
 test-flat-budgets: $(LANE_PREVIOUS_SDC)
@@ -691,8 +690,9 @@ written = { test -s $(HANDOFF_DIR)/$(1) || { echo "handoff: $(1) was not written
 	echo "handoff: $(1) written" && printf '%s\t-\t%s\n' '$(1)' '$(2)' >> $(HANDOFF_SOURCES); }
 
 # $(call lane_budget_table,FILE) writes the lane budget table from the last flat run
+# $(call lane_budget_table,OUT[,LATE]) takes the late figures from LATE, by default flat timing's at 122.88 MHz
 lane_budget_table = python3 scripts/lane_budgets.py --sdc constraints/sic_lane_func.sdc --previous $(LANE_PREVIOUS_SDC) \
-	--late $(FLAT_DIR)/slow.budgets.tsv --early $(FLAT_DIR)/fast.budgets.tsv --out $(1)
+	--late $(or $(2),$(FLAT_DIR)/slow.budgets.tsv) --early $(FLAT_DIR)/fast.budgets.tsv --out $(1)
 
 # $(call same_table,COMMITTED,REGENERATED) fails when the committed table is out of date
 same_table = diff -u $(1) $(2) || { echo "handoff: $(1) differs from the last flat run; make lane-budgets and commit it" >&2; exit 1; }
