@@ -1,8 +1,9 @@
 // APB slave in the APB domain, with a four-phase handshake into the core
 // domain. We capture each access into held registers, raise the request and
 // complete the APB transfer once the synchronized acknowledge comes back. The
-// core answers a request that was already pending when its reset ended with
-// an error, and we end an access ourselves only when the core stays in reset.
+// core leaves a request unanswered that is still up when its reset ends, so
+// we end an access that saw the core in reset ourselves, with an error, once
+// the core has been back long enough to have answered a request it served.
 module sic_apb_slave (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
@@ -35,6 +36,9 @@ module sic_apb_slave (
   state_t     state;
   logic [1:0] settle_count;
   logic [2:0] reset_count;
+  logic [2:0] quiet_count;
+  logic       hit;
+  logic       hit_now;
   logic       ack_sync;
   logic       core_alive_raw;
   logic       core_alive;
@@ -67,15 +71,39 @@ module sic_apb_slave (
 
   assign start = (state == IDLE) && apb_sel && apb_enable && !apb_ready && !ack_sync;
 
-  // The core answers within four APB cycles of leaving reset, and our view
-  // of its reset lags the release by up to four, so we give up after eight.
+  // Core reset seen during the access, or already at its start
+  assign hit_now = hit || !core_alive;
+
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      hit <= 1'b0;
+    end else if (start) begin
+      hit <= !core_alive;
+    end else if (state == WAIT && !core_alive) begin
+      hit <= 1'b1;
+    end
+  end
+
+  // A core that stays in reset for eight cycles ends the access at once.
+  // Once the core is back, a request that it served is answered within
+  // 5 core and 3 APB cycles, so eight quiet cycles mean that it found the
+  // request pending after its reset and will not answer.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       reset_count <= 3'd0;
-    end else if (state == WAIT && !core_alive && !ack_sync) begin
-      reset_count <= reset_count + 3'd1;
+      quiet_count <= 3'd0;
     end else begin
-      reset_count <= 3'd0;
+      if (state == WAIT && !core_alive) begin
+        reset_count <= reset_count + 3'd1;
+      end else begin
+        reset_count <= 3'd0;
+      end
+
+      if (state == WAIT && hit_now && core_alive) begin
+        quiet_count <= quiet_count + 3'd1;
+      end else begin
+        quiet_count <= 3'd0;
+      end
     end
   end
 
@@ -122,15 +150,23 @@ module sic_apb_slave (
           end
         end
 
-        // A core that stays in reset never answers, so we end the access
-        // with an error. The core may still leave reset and see the request,
-        // so we settle again before the held registers may change.
+        // An acknowledge counts only while we see the core out of reset,
+        // which also lets one from before a reset drain from its
+        // synchronizer. The core may still leave reset and see the request
+        // after we give up on it, so we settle again before the held
+        // registers may change.
         WAIT: begin
-          if (ack_sync) begin
+          if (ack_sync && core_alive) begin
             req <= 1'b0;
             apb_ready <= 1'b1;
             apb_slverr <= ack_slverr;
             apb_rdata <= ack_rdata;
+            state <= IDLE;
+          end else if (quiet_count == 3'd7) begin
+            req <= 1'b0;
+            apb_ready <= 1'b1;
+            apb_slverr <= 1'b1;
+            apb_rdata <= 32'd0;
             state <= IDLE;
           end else if (reset_count == 3'd7) begin
             req <= 1'b0;

@@ -1,9 +1,10 @@
 // Register file in the core domain, with the core side of the APB handshake.
 // A synchronized request captures the held access, the next cycle decodes it,
 // performs any write and registers the read data, and the acknowledge then
-// stays high until the request falls. A request that is already pending when
-// the core leaves reset started during the reset, and we answer it with an
-// error and no effect.
+// stays high until the request falls. A request that is still up when the
+// core leaves reset may have been served before the reset, so we leave it
+// unanswered and wait for it to fall. The APB side ends that access with an
+// error.
 module sic_regs
   import sic_pkg::*;
 (
@@ -63,7 +64,6 @@ module sic_regs
 
   state_t      state;
   logic        req_sync;
-  logic        stale;
   logic [11:0] access_addr;
   logic [31:0] access_wdata;
   logic        access_write;
@@ -115,20 +115,21 @@ module sic_regs
     end
   end
 
+  // A request found pending after reset goes straight to ACK, which raises no
+  // acknowledge and only waits for the request to fall. The response
+  // registers then keep what they hold, because the APB side may be taking an
+  // acknowledge from before the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= START;
-      stale <= 1'b0;
       apb_ack <= 1'b0;
     end else begin
       case (state)
         START: begin
-          stale <= req_sync;
-          state <= req_sync ? ACCESS : IDLE;
+          state <= req_sync ? ACK : IDLE;
         end
 
         IDLE: begin
-          stale <= 1'b0;
           if (req_sync) begin
             state <= ACCESS;
           end
@@ -167,7 +168,7 @@ module sic_regs
   assign read_lane = reg_lane;
   assign code_lane = access_addr[6:5];
 
-  assign writing = (state == ACCESS) && access_write && !stale;
+  assign writing = (state == ACCESS) && access_write;
 
   // Job check against the queue and the slot range
   assign new_job_lane = access_wdata[1:0];
@@ -217,11 +218,11 @@ module sic_regs
     end
   end
 
-  // Response, held while the acknowledge is high
+  // Response, written only for a served request
   always_ff @(posedge clk) begin
     if (state == ACCESS) begin
-      apb_rdata <= (access_write || stale) ? 32'd0 : read_value;
-      apb_slverr <= stale || !listed || (access_write && hit_job && job_refused);
+      apb_rdata <= access_write ? 32'd0 : read_value;
+      apb_slverr <= !listed || (access_write && hit_job && job_refused);
     end
   end
 

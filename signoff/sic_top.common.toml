@@ -88,7 +88,7 @@ reason = "direction, address and data are held while the request is up, and the 
 scheme = "qualified"
 from = ["u_regs.apb_slverr", "u_regs.apb_rdata"]
 to = ["u_apb.apb_slverr", "u_apb.apb_rdata"]
-reason = "the response is set before the acknowledge rises and held until the request falls, and the APB side takes it on the synchronized acknowledge"
+reason = "the response is written only in the cycle that raises the acknowledge of a served request and is held until the next served request, which the APB side raises only after it has taken this one; a request still up after a core reset is never answered and leaves the response as it is, and the APB side takes the response only on a synchronized acknowledge seen while it sees the core out of reset"
 
 # Bit 0 of a descriptor is ignored, as the interface specifies
 [[allow]]
