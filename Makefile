@@ -460,7 +460,8 @@ $(LANE_PREVIOUS_SDC):
 	git show v1.4:constraints/sic_lane_func.sdc > $@ || { echo "lane budgets: no tag v1.4 to take release 1.4's lane constraints from" >&2; exit 1; }
 .PHONY: signoff signoff-lane signoff-top flat-timing test-flat-budgets handoff
 
-signoff: signoff-lane signoff-top signoff-lane-122m88 signoff-top-122m88 flat-timing flat-timing-115m2 test-flat-budgets power-runs idle-ratio \
+signoff: signoff-lane signoff-top signoff-lane-122m88 signoff-top-122m88 flat-timing flat-timing-115m2 flat-timing-shift lane-budgets-115m2 \
+	test-flat-budgets test-flat-figures power-runs idle-ratio \
 	checks test-checks scan-top test-scan-top reset-x-routed test-reset-x-routed sticky-clip test-sticky-clip test-antenna-lef lane-pin-antennas \
 	signoff-peak spare-report test-spare-report fill-report test-decap-cap buffer-report test-buffer-report
 
@@ -491,23 +492,29 @@ release:
 			--out $(SIGNOFF_DIR)/release_$(level)$(call grade_suffix,$(grade)) &&)) true
 
 # Both levels flat, each lane with its own parasitics, at every corner of the
-# 122.88 MHz grade and at the slow corner of 115.2 MHz, and the lanes'
-# register clock as the top's flow estimates it from their view. The lane
-# budgets are in ns and hold at both clocks, so their table comes from the
-# faster grade.
+# 122.88 MHz grade, at the slow corner of 115.2 MHz and in scan shift at the
+# slow and fast corners, and the lanes' register clock as the top's flow
+# estimates it from their view. Each run fails on setup or hold below zero at
+# any corner that it times, on insertion delay over 5.1 ns or on skew over
+# 0.8 ns, and its lane budget table fails on a missed budget. The functional
+# budgets give the top's share of a scan path beyond its half-period scan
+# port budget, so their table at 115.2 MHz takes the late figures of that
+# clock and the early ones of the 122.88 MHz run, which do not depend on the
+# period.
 FLAT_115M2_DIR := $(BUILD_DIR)/flat_115m2
+FLAT_SHIFT_DIR := $(BUILD_DIR)/flat_shift
 
-# $(call flat_run,GRADE,FOLDER,CORNERS) times both levels flat at each corner
+# $(call flat_run,GRADE,FOLDER,CORNERS[,MODE]) times both levels flat at each corner
 flat_run = mkdir -p $(2) && for pair in $(foreach corner,$(3),$(corner)=$(call signoff_corner,$(corner))); do \
 		corner=$${pair%%=*}; spef=$${pair\#*=}; \
-		SIC_GRADE=$(1) CORNER=$$corner MODE=func LANE_NETLIST=$(LANE_DIR)/final.v TOP_NETLIST=$(DELIVERED_TOP_DIR)/final.v \
+		SIC_GRADE=$(1) CORNER=$$corner MODE=$(or $(4),func) LANE_NETLIST=$(LANE_DIR)/final.v TOP_NETLIST=$(DELIVERED_TOP_DIR)/final.v \
 		LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$$spef.spef TOP_SPEF=$(DELIVERED_TOP_SIGNOFF)/parasitics/$$spef.spef \
 		REPORT=$(2)/$$corner.figures PATHS=$(2)/$$corner.paths BUDGETS=$(2)/$$corner.budgets.tsv \
 		$(PNR) scripts/flat_timing.tcl > $(2)/$$corner.log 2>&1 || { tail -20 $(2)/$$corner.log; exit 1; }; \
-		grep -q setup_slack_ns $(2)/$$corner.figures || exit 1; \
-	done
+	done && python3 scripts/flat_figures.py $(foreach corner,$(3),$(2)/$(corner).figures) | tee $(2)/judged.txt && \
+	grep -qx 'flat_figures: 0 failures in $(words $(3)) files' $(2)/judged.txt
 
-.PHONY: flat-timing-115m2
+.PHONY: flat-timing-115m2 flat-timing-shift test-flat-figures
 flat-timing-115m2:
 	$(call flat_run,115m2,$(FLAT_115M2_DIR),slow)
 	cat $(FLAT_115M2_DIR)/slow.figures
@@ -523,27 +530,57 @@ flat-timing: $(LANE_PREVIOUS_SDC)
 	cat $(FLAT_DIR)/lane_clocks.tsv
 	$(call lane_budget_table,$(FLAT_DIR)/lane_budgets.rst)
 
-# The lane budget table at 115.2 MHz: the late figures of flat-timing-115m2 at
-# slow against the same early figures. Not part of make signoff: at release
-# 1.5 it fails on the scan_out budget (-0.051 ns), whose chain end at the top
-# takes half the period, and stands as a listed miss in the README.
+# The top holds its reset port high in shift, and the test mode passes it
+# straight to the lanes, so the lanes' reset is constant there.
+flat-timing-shift:
+	$(call flat_run,122m88,$(FLAT_SHIFT_DIR),slow fast,shift)
+	$(call shift_budget_table,$(FLAT_SHIFT_DIR)/lane_budgets.rst)
+
+# The functional lane budget table at 115.2 MHz
 .PHONY: lane-budgets-115m2
 lane-budgets-115m2: $(LANE_PREVIOUS_SDC)
-	$(call lane_budget_table,$(FLAT_115M2_DIR)/lane_budgets.rst,$(FLAT_115M2_DIR)/slow.budgets.tsv)
+	$(call lane_budget_table,$(FLAT_115M2_DIR)/lane_budgets.rst,$(FLAT_115M2_DIR)/slow.budgets.tsv,115m2)
+
+# Figures over each limit must fail the judgement, one limit at a time, as
+# must a figure that is missing or a line that cannot be read
+FLAT_FIGURE_TESTS := $(BUILD_DIR)/flat_figure_tests
+test-flat-figures:
+	mkdir -p $(FLAT_FIGURE_TESTS)
+	for case in setup_slack_ns=-0.500 hold_slack_ns=-0.010 clock_latency_max_ns=5.200 clock_skew_ns=1.200; do \
+		name=$${case%%=*}; value=$${case#*=}; \
+		awk -v name=$$name -v value=$$value '$$1 == name { $$2 = value } { print }' $(FLAT_DIR)/slow.figures > $(FLAT_FIGURE_TESTS)/$$name.figures; \
+		! python3 scripts/flat_figures.py $(FLAT_FIGURE_TESTS)/$$name.figures > $(FLAT_FIGURE_TESTS)/$$name.log || exit 1; \
+		grep -x "flat_figures: FAIL: $(FLAT_FIGURE_TESTS)/$$name.figures: $$name $$value, at [a-z]* [0-9.]*" $(FLAT_FIGURE_TESTS)/$$name.log || exit 1; \
+		grep -x "flat_figures: 1 failures in 1 files" $(FLAT_FIGURE_TESTS)/$$name.log || exit 1; \
+	done
+	grep -v '^clock_skew_ns ' $(FLAT_DIR)/slow.figures > $(FLAT_FIGURE_TESTS)/no_skew.figures
+	! python3 scripts/flat_figures.py $(FLAT_FIGURE_TESTS)/no_skew.figures > $(FLAT_FIGURE_TESTS)/no_skew.log
+	grep -x "flat_figures: FAIL: $(FLAT_FIGURE_TESTS)/no_skew.figures: no clock_skew_ns" $(FLAT_FIGURE_TESTS)/no_skew.log
+	sed 's/^setup_slack_ns .*/setup_slack_ns INF/' $(FLAT_DIR)/slow.figures > $(FLAT_FIGURE_TESTS)/unread.figures
+	! python3 scripts/flat_figures.py $(FLAT_FIGURE_TESTS)/unread.figures > $(FLAT_FIGURE_TESTS)/unread.log
+	grep -x "flat_figures: FAIL: $(FLAT_FIGURE_TESTS)/unread.figures:1: cannot read 'setup_slack_ns INF' as a name and a number" $(FLAT_FIGURE_TESTS)/unread.log
 
 # The same table with one lane input made late beyond its budget must fail
 test-flat-budgets: $(LANE_PREVIOUS_SDC)
 	awk -F '\t' -v OFS='\t' '$$1 == "u_lane1" && $$2 == "rst_n" { $$4 = "9.000" } { print }' $(FLAT_DIR)/slow.budgets.tsv > $(FLAT_DIR)/late_bad.tsv
-	! python3 scripts/lane_budgets.py --sdc constraints/sic_lane_func.sdc --previous $(LANE_PREVIOUS_SDC) --late $(FLAT_DIR)/late_bad.tsv \
+	! python3 scripts/lane_budgets.py --mode func --grade 122m88 --sdc constraints/sic_lane_func.sdc --previous $(LANE_PREVIOUS_SDC) --late $(FLAT_DIR)/late_bad.tsv \
 		--early $(FLAT_DIR)/fast.budgets.tsv --out $(FLAT_DIR)/lane_budgets_bad.rst 2> $(FLAT_DIR)/lane_budgets_bad.log
 	grep "1 budget lines missed" $(FLAT_DIR)/lane_budgets_bad.log
 	grep -E '^``rst_n``.* 9\.000 +u_lane1 +-[0-9.]+ miss' $(FLAT_DIR)/lane_budgets_bad.rst
 	sed 's/^\(lane_inputs [0-9.]*\) [-0-9.]* rst_n$$/\1 rst_n/' constraints/sic_lane_ports.tcl > $(FLAT_DIR)/lane_ports_bad.tcl
 	sed 's|^source constraints/sic_lane_ports.tcl$$|source $(FLAT_DIR)/lane_ports_bad.tcl|' constraints/sic_lane_func.sdc > $(FLAT_DIR)/lane_func_bad.sdc
-	! python3 scripts/lane_budgets.py --sdc $(FLAT_DIR)/lane_func_bad.sdc --previous $(LANE_PREVIOUS_SDC) --late $(FLAT_DIR)/slow.budgets.tsv \
+	! python3 scripts/lane_budgets.py --mode func --grade 122m88 --sdc $(FLAT_DIR)/lane_func_bad.sdc --previous $(LANE_PREVIOUS_SDC) --late $(FLAT_DIR)/slow.budgets.tsv \
 		--early $(FLAT_DIR)/fast.budgets.tsv --out $(FLAT_DIR)/lane_budgets_bad_line.rst 2> $(FLAT_DIR)/lane_budgets_bad_line.log
 	grep -E "lane_ports_bad.tcl:[0-9]+: cannot read 'lane_inputs [0-9.]+ rst_n' as 'lane_inputs LATE EARLY PORTS'" $(FLAT_DIR)/lane_budgets_bad_line.log
 	test ! -e $(FLAT_DIR)/lane_budgets_bad_line.rst
+	sed 's/^\(lane_scan_[a-z]*\) [0-9.]* /\1 1.0 /' constraints/sic_lane_ports.tcl > $(FLAT_SHIFT_DIR)/lane_ports_11ns.tcl
+	test $$(grep -c '^lane_scan_[a-z]* 1\.0 ' $(FLAT_SHIFT_DIR)/lane_ports_11ns.tcl) = 2
+	sed 's|^source constraints/sic_lane_ports.tcl$$|source $(FLAT_SHIFT_DIR)/lane_ports_11ns.tcl|' constraints/sic_lane_shift.sdc > $(FLAT_SHIFT_DIR)/lane_shift_11ns.sdc
+	! python3 scripts/lane_budgets.py --mode shift --sdc $(FLAT_SHIFT_DIR)/lane_shift_11ns.sdc --late $(FLAT_SHIFT_DIR)/slow.budgets.tsv \
+		--early $(FLAT_SHIFT_DIR)/fast.budgets.tsv --constant rst_n --out $(FLAT_SHIFT_DIR)/lane_budgets_11ns.rst 2> $(FLAT_SHIFT_DIR)/lane_budgets_11ns.log
+	grep "2 budget lines missed" $(FLAT_SHIFT_DIR)/lane_budgets_11ns.log
+	grep -E '^``scan_in\[\*\]`` +in +11\.00 .* miss$$' $(FLAT_SHIFT_DIR)/lane_budgets_11ns.rst
+	grep -E '^``scan_out\[\*\]`` +out +11\.00 .* miss$$' $(FLAT_SHIFT_DIR)/lane_budgets_11ns.rst
 
 # What the antenna checker sees at the lanes' pins in the routed top, which
 # reads the lane abstract with its antenna values
@@ -673,6 +710,7 @@ HANDOFF_SOURCES := $(BUILD_DIR)/handoff_sources.tsv
 TOP_VIEWS := $(DELIVERED_TOP_DIR)/views
 VIEW_CORNERS := slow typ fast
 LANE_BUDGETS := constraints/sic_lane_budgets.rst
+LANE_SHIFT_BUDGETS := constraints/sic_lane_shift_budgets.rst
 SIGNOFF_REPORTS := $(SIGNOFF_LANE)/report.json $(DELIVERED_TOP_SIGNOFF)/report.json \
 	$(SIGNOFF_DIR)/sic_lane_122m88/report.json $(SIGNOFF_DIR)/sic_top_122m88/report.json $(POWER_RUNS:%=%/report.json)
 .PHONY: views-top lane-budgets
@@ -689,10 +727,15 @@ deliver = { test -s $(1) || { echo "handoff: $(1) is missing or empty" >&2; exit
 written = { test -s $(HANDOFF_DIR)/$(1) || { echo "handoff: $(1) was not written" >&2; exit 1; }; \
 	echo "handoff: $(1) written" && printf '%s\t-\t%s\n' '$(1)' '$(2)' >> $(HANDOFF_SOURCES); }
 
-# $(call lane_budget_table,FILE) writes the lane budget table from the last flat run
-# $(call lane_budget_table,OUT[,LATE]) takes the late figures from LATE, by default flat timing's at 122.88 MHz
-lane_budget_table = python3 scripts/lane_budgets.py --sdc constraints/sic_lane_func.sdc --previous $(LANE_PREVIOUS_SDC) \
-	--late $(or $(2),$(FLAT_DIR)/slow.budgets.tsv) --early $(FLAT_DIR)/fast.budgets.tsv --out $(1)
+# $(call lane_budget_table,OUT[,LATE,GRADE]) writes the functional lane budget
+# table, with the late figures from LATE at GRADE, by default flat timing's at
+# 122.88 MHz
+lane_budget_table = python3 scripts/lane_budgets.py --mode func --grade $(or $(3),122m88) --sdc constraints/sic_lane_func.sdc \
+	--previous $(LANE_PREVIOUS_SDC) --late $(or $(2),$(FLAT_DIR)/slow.budgets.tsv) --early $(FLAT_DIR)/fast.budgets.tsv --out $(1)
+
+# $(call shift_budget_table,OUT) writes the scan shift one from flat timing in shift
+shift_budget_table = python3 scripts/lane_budgets.py --mode shift --sdc constraints/sic_lane_shift.sdc \
+	--late $(FLAT_SHIFT_DIR)/slow.budgets.tsv --early $(FLAT_SHIFT_DIR)/fast.budgets.tsv --constant rst_n --out $(1)
 
 # $(call same_table,COMMITTED,REGENERATED) fails when the committed table is out of date
 same_table = diff -u $(1) $(2) || { echo "handoff: $(1) differs from the last flat run; make lane-budgets and commit it" >&2; exit 1; }
@@ -756,9 +799,10 @@ test-antenna-lef: $(LANE_VIEWS)/sic_lane_abstract.lef
 	grep -Fx 'antenna_lef: FAIL: pin desc_wvalid: no net in the DEF' $(ANTENNA_TESTS)/no_desc_wvalid.log
 	test ! -e $(ANTENNA_TESTS)/no_buf_1_gate.lef && test ! -e $(ANTENNA_TESTS)/no_desc_wvalid.lef
 
-# The committed lane budget table, renewed from the last flat run
+# The committed lane budget tables, renewed from the last flat runs
 lane-budgets: $(LANE_PREVIOUS_SDC)
 	$(call lane_budget_table,$(LANE_BUDGETS))
+	$(call shift_budget_table,$(LANE_SHIFT_BUDGETS))
 
 handoff: $(LANE_PREVIOUS_SDC) views-top handoff-sdc-check test-handoff-sdc-check
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_SOURCES)
@@ -775,6 +819,9 @@ handoff: $(LANE_PREVIOUS_SDC) views-top handoff-sdc-check test-handoff-sdc-check
 	$(call lane_budget_table,$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
 	@$(call written,sic_lane/sic_lane_budgets.rst,scripts/lane_budgets.py from the lane constraints and the last flat run (make flat-timing))
 	$(call same_table,$(LANE_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
+	$(call shift_budget_table,$(HANDOFF_DIR)/sic_lane/sic_lane_shift_budgets.rst)
+	@$(call written,sic_lane/sic_lane_shift_budgets.rst,scripts/lane_budgets.py from the lane's shift constraints and flat timing in shift (make flat-timing-shift))
+	$(call same_table,$(LANE_SHIFT_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_shift_budgets.rst)
 # Top with the lanes merged
 	@$(call deliver,$(DELIVERED_TOP_DIR)/final.gds,sic_top/sic_top.gds,top layout with the lanes merged (make gds-top))
 	@$(call deliver,$(TOP_VIEWS)/sic_top.lef,sic_top/sic_top.lef,top abstract with antenna values (make views-top))
@@ -789,6 +836,7 @@ handoff: $(LANE_PREVIOUS_SDC) views-top handoff-sdc-check test-handoff-sdc-check
 	@$(foreach corner,slow typ fast,$(call deliver,$(FLAT_DIR)/$(corner).figures,figures/flat_$(corner).figures,flat timing at $(corner) (make flat-timing)) && \
 		$(call deliver,$(FLAT_DIR)/$(corner).budgets.tsv,figures/flat_$(corner)_budgets.tsv,lane port delays at $(corner) (make flat-timing)) &&) true
 	@$(call deliver,$(FLAT_115M2_DIR)/slow.figures,figures/flat_115m2_slow.figures,flat timing at slow at 115.2 MHz (make flat-timing-115m2))
+	@$(foreach corner,slow fast,$(call deliver,$(FLAT_SHIFT_DIR)/$(corner).figures,figures/flat_shift_$(corner).figures,flat timing in shift at $(corner) (make flat-timing-shift)) &&) true
 	python3 scripts/power_figures.py $(foreach run,$(POWER_RUNS),$(notdir $(run))=$(run)/report.json) > $(HANDOFF_DIR)/figures/power_runs.txt
 	@$(call written,figures/power_runs.txt,scripts/power_figures.py from the power runs (make power-runs))
 # An idle ratio over its limit still goes in, where its FAIL line shows it;

@@ -76,4 +76,19 @@ proc lane_outputs {late early ports} {
     set_output_delay {*}$outside -min $early [get_ports $ports]
 }
 
+# The lane's scan chains start and end at the top's scan ports, whose
+# functional budget is half the period, so a scan line gives the top's share
+# of the path beyond that budget.
+set scan_port_budget [expr {$core_period / 2.0}]
+proc lane_scan_inputs {share early ports} {
+    global outside scan_port_budget
+    set_input_delay {*}$outside -max [expr {$scan_port_budget + $share}] [get_ports $ports]
+    set_input_delay {*}$outside -min $early [get_ports $ports]
+}
+proc lane_scan_outputs {share early ports} {
+    global outside scan_port_budget
+    set_output_delay {*}$outside -max [expr {$scan_port_budget + $share}] [get_ports $ports]
+    set_output_delay {*}$outside -min $early [get_ports $ports]
+}
+
 source constraints/sic_lane_ports.tcl

@@ -16,15 +16,14 @@
 # corner. Outputs keep 0.0 ns, as the top needs none held past -0.17 ns. The
 # scan ports get budgets of their own for the first time: each lane chain
 # starts and ends at the top's scan ports, whose functional budget is half
-# the period. The same budgets serve both grades. A port delay in ns holds at
-# both clocks for every line but the scan ports: the top's share of a scan
-# path includes its half-period port budget, which grows with the period, and
-# at 115.2 MHz flat timing finds the scan_out budget missed by 0.051 ns
-# (make lane-budgets-115m2, a listed miss of release 1.5).
+# the period. The same budgets serve both grades, and a
+# port delay in ns holds at both clocks for every line but the scan ports,
+# whose lines follow the top's scan port budget.
 #
 # Each line gives the late and the early delay of its ports. The functional
-# constraints apply both; the shift constraints apply the early one, because
-# the tree and the boundary registers are the same in both modes.
+# constraints apply both. The shift constraints apply the early one, because
+# the tree and the boundary registers are the same in both modes, and 10 ns
+# late.
 
 # Descriptor and LLR writes
 lane_inputs 3.3 -0.10 desc_wvalid
@@ -63,5 +62,10 @@ lane_outputs 2.1 0.0 upd_last
 lane_inputs 2.6 0.15 rst_n
 
 # Scan chains
-lane_inputs 5.6 -0.30 {scan_in[*]}
-lane_outputs 7.0 0.0 {scan_out[*]}
+# Each chain starts and ends at a scan port of the top, so a scan line gives
+# the top's share of the path beyond that port's budget: half the period in
+# the functional mode and 10 ns in shift. The shares are those of the 5.6 and
+# 7.0 ns set at 122.88 MHz (flat timing finds 1.151 and 2.711 ns), and flat
+# timing at both clocks and in shift holds them to the placed contexts.
+lane_scan_inputs 1.531 -0.30 {scan_in[*]}
+lane_scan_outputs 2.931 0.0 {scan_out[*]}

@@ -30,7 +30,7 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$outside -min -0.55 [get_ports scan_en]
 
-# Scan data, functional ports and reset
+# Functional ports and reset
 # Late delays are 10 ns, and the early ones are the functional budgets.
 proc lane_inputs {late early ports} {
     global outside
@@ -43,9 +43,20 @@ proc lane_outputs {late early ports} {
     set_output_delay {*}$outside -min $early [get_ports $ports]
 }
 
-source constraints/sic_lane_ports.tcl
+# Scan data
+# The chains start and end at the top's scan ports, whose shift budget is
+# 10 ns, and the top's share of the path beyond it is the same as in the
+# functional mode, on the same clock tree.
+set scan_port_budget 10.0
+proc lane_scan_inputs {share early ports} {
+    global outside scan_port_budget
+    set_input_delay {*}$outside -max [expr {$scan_port_budget + $share}] [get_ports $ports]
+    set_input_delay {*}$outside -min $early [get_ports $ports]
+}
+proc lane_scan_outputs {share early ports} {
+    global outside scan_port_budget
+    set_output_delay {*}$outside -max [expr {$scan_port_budget + $share}] [get_ports $ports]
+    set_output_delay {*}$outside -min $early [get_ports $ports]
+}
 
-# The scan data comes straight from the top's scan ports, whose shift budget
-# is 10 ns, and flat timing finds it up to 0.4 ns further on at the lane.
-set_input_delay {*}$outside -max 11.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 11.0 [get_ports {scan_out[*]}]
+source constraints/sic_lane_ports.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the lane port budgets: release 1.4's set, the revised set and flat timing."""
+"""Table of the lane port budgets of one mode: release 1.4's set, the revised set and flat timing."""
 
 import argparse
 import hashlib
@@ -11,9 +11,12 @@ SCRIPT = "scripts/lane_budgets.py"
 HEADER = ["lane", "port", "direction", "late_ns", "early_ns"]
 CONTEXTS = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 PREVIOUS_RELEASE = "1.4"
-RELEASE = "1.5"
+GRADES = "constraints/grades.tcl"
 
 COMMANDS = {"lane_inputs": "input", "lane_outputs": "output"}
+SCAN_COMMANDS = {"lane_scan_inputs": "input", "lane_scan_outputs": "output"}
+SCAN_MAXIMUM = "[expr {$scan_port_budget + $share}]"
+HALF_PERIOD = "[expr {$core_period / 2.0}]"
 NUMBER = re.compile(r"-?[0-9]+(\.[0-9]+)?\Z")
 PORT = re.compile(r"[A-Za-z_][A-Za-z0-9_]*(\[(\*|[0-9]+)\])?\Z")
 TCL_LINE = re.compile(r"(\s*(\{[^{}]*\}|[^\s{}\\;$\"]+))*\s*\Z")
@@ -35,36 +38,79 @@ def port_pattern(word):
 # Budget procs
 #
 # Release 1.4's procs take a late delay and hold one fixed minimum delay per
-# direction. The revised procs take both delays from each line.
+# direction. The revised procs take both delays from each line, or in shift
+# one fixed late delay per direction and the early one from each line. The
+# scan procs add a line's share to the top's scan port budget.
 
-def read_procs(path, text, previous):
-    early = {}
+def grade_period(grade):
+    match = re.search(r"set sic_grade_periods \{([^}]*)\}", Path(GRADES).read_text())
+    if not match:
+        raise BudgetError(f"{GRADES}: no grade table")
+    words = match.group(1).split()
+    periods = dict(zip(words[0::2], words[1::2]))
+    if grade not in periods or len(words) % 2:
+        raise BudgetError(f"{GRADES}: no period for grade {grade}")
+    return float(periods[grade])
+
+
+def proc_body(path, text, name, arguments):
+    bodies = re.findall(r"^proc " + name + r" \{([^}]*)\} \{\n(.*?)^\}", text, re.M | re.S)
+    if len(bodies) != 1:
+        raise BudgetError(f"{path}: {len(bodies)} definitions of proc {name}, not one")
+    found, body = bodies[0]
+    if found.split() != arguments.split():
+        raise BudgetError(f"{path}: proc {name} takes {{{found}}}, not {{{arguments}}}")
+    return body
+
+
+def read_procs(path, text, previous, grade):
+    procs = {"early": {}, "late": {}, "scan": None}
     arguments = "late ports" if previous else "late early ports"
     for name, direction in COMMANDS.items():
-        bodies = re.findall(r"^proc " + name + r" \{([^}]*)\} \{\n(.*?)^\}", text, re.M | re.S)
-        if len(bodies) != 1:
-            raise BudgetError(f"{path}: {len(bodies)} definitions of proc {name}, not one")
-        found, body = bodies[0]
-        if found.split() != arguments.split():
-            raise BudgetError(f"{path}: proc {name} takes {{{found}}}, not {{{arguments}}}")
+        body = proc_body(path, text, name, arguments)
         maximum = re.findall(r"-max\s+(\S+)", body)
-        if maximum != ["$late"]:
+        if previous and maximum != ["$late"]:
             raise BudgetError(f"{path}: proc {name} has maximum delays {maximum}, not $late alone")
+        if not previous:
+            if len(maximum) != 1 or not (maximum[0] == "$late" or NUMBER.match(maximum[0])):
+                raise BudgetError(f"{path}: proc {name} has maximum delays {maximum}, not $late or one number")
+            if maximum[0] != "$late":
+                procs["late"][direction] = float(maximum[0])
 
         minimum = re.findall(r"-min\s+(\S+)", body)
         if previous:
             if len(minimum) != 1 or not NUMBER.match(minimum[0]):
                 raise BudgetError(f"{path}: proc {name} has minimum delays {minimum}, not one number")
-            early[direction] = float(minimum[0])
+            procs["early"][direction] = float(minimum[0])
         elif minimum != ["$early"]:
             raise BudgetError(f"{path}: proc {name} has minimum delays {minimum}, not $early alone")
-    return early
+    if previous:
+        return procs
+
+    for name in SCAN_COMMANDS:
+        body = proc_body(path, text, name, "share early ports")
+        if re.findall(r"-max\s+(\[[^]]*\]|\S+)", body) != [SCAN_MAXIMUM]:
+            raise BudgetError(f"{path}: proc {name} does not take {SCAN_MAXIMUM} as its maximum delay")
+        if re.findall(r"-min\s+(\S+)", body) != ["$early"]:
+            raise BudgetError(f"{path}: proc {name} has no minimum delay of $early alone")
+    budgets = re.findall(r"^set scan_port_budget (.*\S)\s*$", text, re.M)
+    if len(budgets) != 1:
+        raise BudgetError(f"{path}: {len(budgets)} settings of scan_port_budget, not one")
+    if NUMBER.match(budgets[0]):
+        procs["scan"] = float(budgets[0])
+    elif budgets[0] == HALF_PERIOD:
+        if grade is None:
+            raise BudgetError(f"{path}: its scan port budget is half the period, and no grade was given")
+        procs["scan"] = grade_period(grade) / 2.0
+    else:
+        raise BudgetError(f"{path}: cannot read the scan port budget {budgets[0]!r}")
+    return procs
 
 
 # Budget lines
 
-def read_line(path, number, line, previous, early):
-    form = "LATE PORTS" if previous else "LATE EARLY PORTS"
+def read_line(path, number, line, previous, procs):
+    form = "LATE PORTS" if previous else "SHARE EARLY PORTS" if line.split()[0] in SCAN_COMMANDS else "LATE EARLY PORTS"
     command = line.split()[0]
     problem = f"{path}:{number}: cannot read {line.strip()!r} as '{command} {form}'"
     if not TCL_LINE.match(line):
@@ -81,15 +127,20 @@ def read_line(path, number, line, previous, early):
     if not ports or not all(PORT.match(port) for port in ports):
         raise BudgetError(f"{problem}: {words[-1]} is not a list of ports")
 
-    direction = COMMANDS[command]
+    if command in SCAN_COMMANDS:
+        direction = SCAN_COMMANDS[command]
+        late = procs["scan"] + float(delays[0])
+    else:
+        direction = COMMANDS[command]
+        late = procs["late"].get(direction, float(delays[0]))
     return {
         "file": path,
         "number": number,
         "direction": direction,
         "words": ports,
         "patterns": [port_pattern(port) for port in ports],
-        "late": float(delays[0]),
-        "early": early[direction] if previous else float(delays[1]),
+        "late": late,
+        "early": procs["early"][direction] if previous else float(delays[1]),
     }
 
 
@@ -104,9 +155,10 @@ def budget_sources(path, text):
     return sources
 
 
-def read_constraints(path, previous):
+def read_constraints(path, previous, grade=None):
     text = Path(path).read_text()
-    early = read_procs(path, text, previous)
+    procs = read_procs(path, text, previous, grade)
+    commands = COMMANDS if previous else {**COMMANDS, **SCAN_COMMANDS}
 
     lines = []
     for source, source_text in budget_sources(path, text):
@@ -114,9 +166,9 @@ def read_constraints(path, previous):
             stripped = line.strip()
             if not stripped or stripped.startswith("#") or stripped.startswith("proc "):
                 continue
-            if stripped.split()[0] in COMMANDS:
-                lines.append(read_line(source, number, line, previous, early))
-            elif re.search(r"lane_(inputs|outputs)", stripped):
+            if stripped.split()[0] in commands:
+                lines.append(read_line(source, number, line, previous, procs))
+            elif re.search(r"lane_(scan_)?(inputs|outputs)", stripped):
                 raise BudgetError(f"{source}:{number}: cannot read {stripped!r}, which uses a budget proc")
     if not lines:
         raise BudgetError(f"{path}: no lane_inputs or lane_outputs lines")
@@ -131,7 +183,11 @@ def read_constraints(path, previous):
 
 
 def pair(lines, path, previous_lines, previous_path):
-    """Give every revised line the release 1.4 line with the same ports."""
+    """Give every revised line the release 1.4 line with the same ports, where there is a previous set."""
+    if previous_lines is None:
+        for line in lines:
+            line["previous"] = None
+        return
     previous = {(line["direction"], tuple(line["words"])): line for line in previous_lines}
     for line in lines:
         key = (line["direction"], tuple(line["words"]))
@@ -175,7 +231,7 @@ def read_delays(path):
     return rows
 
 
-def assign(lines, rows, path, corner):
+def assign(lines, rows, path, corner, constant):
     """Give every measured port to exactly one budget line."""
     for line in lines:
         line.setdefault("rows", {})[corner] = []
@@ -188,9 +244,18 @@ def assign(lines, rows, path, corner):
             raise BudgetError(f"{path}: port {row['port']} is an {row['direction']}, budgeted as an {line['direction']}")
         line["rows"][corner].append(row)
 
-    # every context must report the same ports of a line
+    # every context must report the same ports of a line, and none of a line
+    # whose ports the top holds constant in this mode
     for line in lines:
         name = " ".join(line["words"])
+        held = all(word in constant for word in line["words"])
+        if any(word in constant for word in line["words"]) and not held:
+            raise BudgetError(f"{name} is one line, and only some of its ports are named constant")
+        if held:
+            if line["rows"][corner]:
+                raise BudgetError(f"{path}: {name} is named constant but has delays")
+            line.setdefault("ports", {})[corner] = set()
+            continue
         ports = {lane: {row["port"] for row in line["rows"][corner] if row["lane"] == lane} for lane in CONTEXTS}
         missing = [lane for lane in CONTEXTS if not ports[lane]]
         if missing:
@@ -255,11 +320,13 @@ def moves(lines, key):
             f"to {fixed(largest[key])} ns).")
 
 
-def build(sdc, previous_sdc, late_path, early_path):
-    lines = read_constraints(sdc, previous=False)
-    pair(lines, sdc, read_constraints(previous_sdc, previous=True), previous_sdc)
-    assign(lines, read_delays(late_path), late_path, "late")
-    assign(lines, read_delays(early_path), early_path, "early")
+def build(sdc, previous_sdc, late_path, early_path, grade, mode, constant):
+    lines = read_constraints(sdc, previous=False, grade=grade)
+    pair(lines, sdc, read_constraints(previous_sdc, previous=True) if previous_sdc else None, previous_sdc)
+    assign(lines, read_delays(late_path), late_path, "late", constant)
+    assign(lines, read_delays(early_path), early_path, "early", constant)
+    held = [line for line in lines if not line["ports"]["late"]]
+    lines = [line for line in lines if line["ports"]["late"]]
     for line in lines:
         if line["ports"]["late"] != line["ports"]["early"]:
             raise BudgetError(f"{late_path} and {early_path} report different ports of {' '.join(line['words'])}")
@@ -301,36 +368,59 @@ def build(sdc, previous_sdc, late_path, early_path):
             if key not in least or margin < least[key][0]:
                 least[key] = (margin, line["name"], lane)
 
-    header = ["ports", "dir", f"{PREVIOUS_RELEASE} late", f"{RELEASE} late", "moved",
-              f"{PREVIOUS_RELEASE} early", f"{RELEASE} early", "moved",
-              "flat late", "context", "margin", "flat early", "context", "margin"]
+    if previous_sdc:
+        header = ["ports", "dir", f"{PREVIOUS_RELEASE} late", "late", "moved",
+                  f"{PREVIOUS_RELEASE} early", "early", "moved"]
+    else:
+        header = ["ports", "dir", "late", "early"]
+        body = [row[:2] + [row[3], row[6]] + row[8:] for row in body]
+    header += ["flat late", "context", "margin", "flat early", "context", "margin"]
     misses = sum(1 for line in lines if line["misses"])
+    inputs = [f"{Path(name).name}" for name in sorted({line['file'] for line in lines})]
+    if previous_sdc:
+        inputs.append(f"release {PREVIOUS_RELEASE}'s set in {Path(previous_sdc).name}")
     text = [
-        f".. Generated by {SCRIPT} from {' and '.join(Path(name).name for name in sorted({line['file'] for line in lines}))}, release {PREVIOUS_RELEASE}'s set in",
-        f"   {Path(previous_sdc).name}, {Path(late_path).name} (sha256 {digest(late_path)}) and",
+        f".. Generated by {SCRIPT} from {', '.join(inputs)},",
+        f"   {Path(late_path).name} (sha256 {digest(late_path)}) and",
         f"   {Path(early_path).name} (sha256 {digest(early_path)}). Edit the script or its inputs, not this file.",
         "",
-        "Lane port budgets",
-        "=================",
-        "",
-        "Each row is one ``lane_inputs`` or ``lane_outputs`` line of the lane's",
-        f"constraints. The budget columns give release {PREVIOUS_RELEASE}'s set and the",
-        f"set of release {RELEASE}, revised for the 122.88 MHz grade, with the late and early",
-        "delay of each line and how far each moved. Times are in ns from the mean",
-        "clock arrival at the lane's registers. One set serves both speed grades.",
-        "The scan ports' chains end at the top's scan ports, whose budget is half",
-        "the period, so the top's share of a scan path grows with the period, and",
-        "a scan budget that holds at 122.88 MHz can miss at 115.2 MHz; ``make",
-        "lane-budgets-115m2`` gives this table at that clock. The scan ports had",
-        f"no budget line in release {PREVIOUS_RELEASE} and show none there.",
-        "",
+    ]
+    if mode == "func":
+        text += [
+            "Lane port budgets",
+            "=================",
+            "",
+            "Each row is one budget line of the lane's functional constraints. The",
+            f"budget columns give release {PREVIOUS_RELEASE}'s set and the revised set, with the late",
+            "and early delay of each line and how far each moved. Times are in ns",
+            "from the mean clock arrival at the lane's registers. One set serves both",
+            "speed grades. The scan lines give the top's share of a scan path beyond",
+            "its scan port budget, which is half the period, so their late delays",
+            f"follow the clock. This table is at {grade_period(grade):g} ns. The scan ports had no",
+            f"budget line in release {PREVIOUS_RELEASE} and show none there.",
+            "",
+        ]
+    else:
+        text += [
+            "Lane port budgets in scan shift",
+            "===============================",
+            "",
+            "Each row is one budget line of the lane's scan shift constraints. The",
+            "late delay is 10 ns on the functional ports and reset, and on the scan",
+            "data ports the top's scan port budget of 10 ns and the top's share of",
+            "the path beyond it. The early delays are the functional ones. Times are",
+            "in ns from the mean clock arrival at the lane's registers.",
+            "",
+        ]
+    text += [
         "The flat columns give the worst of the four placed contexts in flat",
         "timing, late at the slow corner and early at the fast one, and the margin",
-        f"that the release {RELEASE} budget leaves. A negative margin is a miss. For an input",
-        "the late figure is its arrival at the lane pin and the early figure its",
+        "that the budget leaves. A negative margin is a miss. For an input the",
+        "late figure is its arrival at the lane pin and the early figure its",
         "earliest change. For an output the late figure is the time the top needs",
         "after the pin and the early figure the time until which the top needs it",
-        "held.",
+        "held. A line whose ports the top holds constant has no flat figure and no",
+        "row.",
         "",
     ]
     text += rst_table(header, body)
@@ -339,24 +429,29 @@ def build(sdc, previous_sdc, late_path, early_path):
         f"Least late margin {margin_text(least['late'][0])} ns ({least['late'][1]}, {least['late'][2]}). "
         f"Least early margin {margin_text(least['early'][0])} ns ({least['early'][1]}, {least['early'][2]}). "
         f"Lines that miss their budget: {misses}.",
-        "",
-        moves(lines, "late"),
-        moves(lines, "early"),
     ]
+    if held:
+        text += ["", "Held constant by the top in this mode, so not timed: "
+                 + ", ".join(f"``{' '.join(line['words'])}``" for line in held) + "."]
+    if previous_sdc:
+        text += ["", moves(lines, "late"), moves(lines, "early")]
     return "\n".join(text) + "\n", misses
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--sdc", required=True, help="the lane's functional constraints")
-    parser.add_argument("--previous", required=True, help=f"the same file of release {PREVIOUS_RELEASE}")
+    parser.add_argument("--sdc", required=True, help="the lane's constraints of one mode")
+    parser.add_argument("--mode", required=True, choices=["func", "shift"], help="the mode of those constraints")
+    parser.add_argument("--grade", help=f"speed grade in {GRADES}, for the functional scan port budget")
+    parser.add_argument("--previous", help=f"release {PREVIOUS_RELEASE}'s functional constraints, to compare with")
+    parser.add_argument("--constant", nargs="*", default=[], help="lane ports that the top holds constant in this mode")
     parser.add_argument("--late", required=True, help="port delays of the slow corner")
     parser.add_argument("--early", required=True, help="port delays of the fast corner")
     parser.add_argument("--out", help="file to write; standard output if left out")
     options = parser.parse_args()
 
     try:
-        table, misses = build(options.sdc, options.previous, options.late, options.early)
+        table, misses = build(options.sdc, options.previous, options.late, options.early, options.grade, options.mode, set(options.constant))
     except (OSError, BudgetError) as error:
         print(f"lane_budgets: FAIL: {error}", file=sys.stderr)
         return 1
