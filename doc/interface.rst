@@ -31,13 +31,13 @@ the port's reset straight through.
 
 Reset of the core domain alone clears the scheduler, every job, every slot's
 state (buffers invalid, parameters zero), the spreading codes, the stream
-engines and every update in flight. The contents of the residual banks and
-the symbol stores are kept but are not defined for a slot or a window until
-they are written again. While the core domain is in reset, ``seg_in_ready``,
-``desc_ready``, ``llr_ready`` and ``res_req_ready`` are low and
-``seg_out_valid`` and ``res_rsp_valid`` are low. An APB access that starts
-while the core domain is in reset completes with ``apb_slverr`` and has no
-effect, also when the core domain leaves reset before the access
+engines, ``DONE``, ``CONTROL`` and every update in flight. The contents of
+the residual banks and the symbol stores are kept but are not defined for a
+slot or a window until they are written again. While the core domain is in
+reset, ``seg_in_ready``, ``desc_ready``, ``llr_ready`` and ``res_req_ready``
+are low and ``seg_out_valid`` and ``res_rsp_valid`` are low. An APB access
+that starts while the core domain is in reset completes with ``apb_slverr``
+and has no effect, also when the core domain leaves reset before the access
 completes. The APB side learns of the core reset through a two-stage
 synchronizer on ``apb_clk``, so an access that starts within two ``apb_clk``
 cycles before ``rst_n`` rises may either be served normally or complete with
@@ -49,8 +49,10 @@ is low while ``apb_rst_n`` is asserted and for the two ``apb_clk`` cycles of
 its synchronizer. An access in flight when ``apb_rst_n`` asserts takes effect
 exactly once with its own address and data, or not at all.
 
-The first transfer after a reset ends is accepted normally: a port whose ready
-rises in the first cycle after release takes its word in that cycle.
+No core port's ready rises in the first cycle after release. A descriptor
+or an LLR header that is offered across the rise of ``rst_n`` is taken 4 core
+cycles after ``rst_n`` rises, two cycles for the synchronizer and two for the
+port's check.
 
 Sample format and window addressing
 -----------------------------------
@@ -199,14 +201,17 @@ in use      a subtract pass of the buffer has started, not yet committed
 A descriptor is held (``desc_ready`` low while it is offered) while its slot
 has a job queued, running or unfinished, or its new buffer is in use. Once
 taken, it writes the slot's new parameter set and empties the new buffer. The
-port takes at most one descriptor in five cycles.
+port takes at most one descriptor in five cycles, and the next one four
+cycles after a descriptor that is dropped.
 
 A descriptor taken during an LLR transfer of its slot falls between the
 transfer's words as they came at the pins. An LLR word taken in the same
-cycle as the descriptor goes before it, with the old weight. Words taken
-after it are written into the emptied buffer with the new weight, and a
-completing transfer still completes the buffer. ``llr_ready`` is low for the
-one cycle after such a descriptor.
+cycle as the descriptor goes before it, with the old weight. The words taken
+before the descriptor stay in the buffer with the old weight and count
+toward the length that the completing transfer sets. Words taken after it
+are written into the emptied buffer with the new weight, and a completing
+transfer still completes the buffer. ``llr_ready`` is low for the one cycle
+after such a descriptor.
 
 An LLR header is held while its slot's new buffer is complete or in use. A
 transfer is taken whatever jobs are queued for the slot, so a subtract job can
@@ -292,6 +297,10 @@ residual read against later jobs                   free: a read of an open pass 
                                                    updates or not
 segment load against updates                       applied in arrival order at the bank; a load during
                                                    passes is not expected and its result is free
+residual read or unload during a load              each sample read returns its value from before or
+                                                   after its load beat. The load, unload and residual
+                                                   engines take the stream beat register in turn, so a
+                                                   read can wait behind load beats
 unload against jobs                                the unload starts only when every job has finished
 stream beat against lanes for one bank             lanes win; a beat that has waited 8 cycles wins its two
                                                    banks in the next cycle
@@ -307,7 +316,9 @@ Load. Writing ``CONTROL.load`` to 1 enables the load engine. It takes beats on
 beat with ``seg_in_last`` ends the load and clears ``CONTROL.load``. If
 ``seg_in_last`` comes on another beat than 2,047, or beat 2,047 comes without
 it, ``STATUS.seg_error`` is set and the load still ends on the beat that has
-``seg_in_last``, with the count wrapping at 2,048.
+``seg_in_last``, with the count wrapping at 2,048. Writing ``CONTROL.load``
+0 during a load ends the load, and the next load starts again at beat 0.
+Writing it 1 during a load changes nothing.
 
 Unload. Writing 1 to ``CONTROL.unload`` requests an unload. It starts once no
 job is queued, running or unfinished, and sends beats 0 to 2,047 on
@@ -317,8 +328,9 @@ while it runs is ignored.
 
 Jobs run against whatever the window holds. The controller writes a
 window's jobs after its load has ended and requests the unload after the
-last of them. The outcome of a job that runs during a load or an unload is
-free.
+last of them. For a job that runs during a load or an unload, the values
+that the job and the engine leave are free. Both still complete, and the
+unload sends all 2,048 beats.
 
 Read pass. Writing 1 to ``CONTROL.read_open`` opens a read pass: every
 add-back job queued, running or unfinished at that write is marked, and
@@ -336,8 +348,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reads of write-only fields
-return 0. An access to an address not listed completes with ``apb_slverr``;
-a read then returns 0.
+return 0. A write to a read-only register (``ID``, ``CONFIG``, ``STATUS``,
+``BUSY``, ``READY``) completes without ``apb_slverr`` and changes nothing.
+An access to an address not listed completes with ``apb_slverr``; a read
+then returns 0.
 
 ================  =======  ===  ===========================================================================
 address           name     acc  fields
@@ -357,12 +371,21 @@ address           name     acc  fields
 STATUS fields: [2:0], [5:3], [8:6], [11:9] number of jobs of lanes 0 to 3
 waiting to start (0 to 4); [12] idle (no job queued, running or unfinished in any lane);
 [13] read pass open and taking requests; [14] read pass waiting for marked
-add-backs; [15] unload in progress; [16] load enabled.
+add-backs; [15] unload running; [16] load enabled. While a requested unload
+waits for jobs, bit 15 is 0 and ``CONTROL.unload`` reads 1.
 
 A ``JOB`` write to a lane with four jobs waiting to start, or with a slot of
 ``DESC_ENTRIES`` or more, completes with ``apb_slverr``, sets
 ``STICKY.job_error`` and has no effect. The last-window flag of an add-back
 is ignored.
+
+Every ``CONTROL`` write sets load, unload and read_open together. To change
+read_open alone, software writes ``CONTROL`` outside a load, with load 0
+and with unload as it is to stay. A 1 written to unload after an unload has
+ended requests another unload.
+
+A ``CODE`` write for a lane while one of its passes runs is not expected.
+Which chips that pass then uses is free.
 
 Every ``STICKY`` bit is write-1-to-clear: a write clears the bits where its
 data has a 1 and leaves the others. A set wins over a clear in the same
@@ -398,6 +421,19 @@ clear whose access, from the setup phase to ``apb_ready``, overlaps cycles
 ``n`` or ``n+1`` of a clipping update may show either outcome for that
 update, a read returning 0 or 1 and a clear leaving the bit 0 or 1. Every
 other outcome is as listed above.
+
+A decode sees each of the bits below set at most three core cycles after its
+event, and never before it.
+
+=====================  =================================================
+bit                    event
+=====================  =================================================
+``READY``              the last word of the completing transfer is taken
+``DONE``               the job finishes
+``STICKY.desc_error``  the descriptor is taken
+``STICKY.seg_error``   the beat is taken
+``STICKY.job_error``   the refused write is decoded
+=====================  =================================================
 
 Lane partition boundary
 -----------------------
@@ -460,9 +496,17 @@ contention: lane queue, bank request register, macro read, read data
 register, sum register and bank write.
 
 The other figures below also hold without contention, that is with no
-other lane or stream beat wanting the same banks and no earlier response
-waiting. Contention only adds to them, and the testbench checks each of
+other lane or stream beat wanting the same banks, and with no earlier
+response on ``res_rsp_valid`` or in the port's response buffer when the
+response arrives. LLR words written into the lane SRAM that a starting pass
+reads are contention too, and each one delays that pass's first update by up
+to a cycle. Contention only adds to them, and the testbench checks each of
 them exactly in runs built for it.
+
+A figure of k cycles runs from the cycle of the event on the left to the
+cycle of the event on the right. A transfer counts in the cycle in which its
+valid and ready are both high. In "first update" and "last update", an
+update is counted at the lane's output register.
 
 =======================================================  ======  ===========================
 from                                                     cycles  to

@@ -153,11 +153,11 @@ Throughput
 Without bank conflicts four lanes write 4.0 updates per cycle and one lane
 1.0. Two lanes collide only while their indices agree modulo 8, and one
 stall separates them for the rest of the pass. On the sustained workload a
-lane idles about 16 cycles between passes (``pass_end`` to the top, the
+lane idles about 28 cycles between passes (``pass_end`` to the top, the
 scheduler, ``job_valid``, start-up and pipeline fill). Passes average 2,304
-samples, so this costs 0.7%. A residual beat every 30 cycles, forced at
+samples, so this costs 1.2%. A residual beat every 30 cycles, forced at
 worst, takes two banks for a cycle and costs at most 2 / 30 = 0.07 updates
-per cycle. We expected 4 x 0.993 - 0.07 = 3.9 updates per cycle, less a few
+per cycle. We expected 4 x 0.988 - 0.07 = 3.88 updates per cycle, less a few
 collisions at pass starts, against the required 3.5. The bench measures
 3.85 (bench-1, seed 1, and 3.61 to 3.88 on seeds 2 to 9). Without conflicts
 it measures 3.96 for four lanes and 0.99 for one, short of 4.0 and 1.0 by
@@ -168,9 +168,9 @@ Scheduler and slot states
 
 The rules are given in *Watzmann-SIC interface*, sections "Slot state and
 parameter sets", "Jobs and the scheduler" and "Stream engines". Here we
-explain why they are so. The scheduler keeps four jobs per lane in arrival
-order, and each is queued, running (``job_valid`` sent) or unfinished
-(``pass_end`` seen, last write pending).
+explain why they are so. The scheduler keeps up to four waiting jobs per
+lane in arrival order, and up to three more that are running (``job_valid``
+sent) or unfinished (``pass_end`` seen, last write pending).
 
 A job finishes when the datapath reports its last update written at E6, or
 on ``pass_end`` with ``pass_empty``. Each report finishes the oldest
