@@ -41,8 +41,15 @@ and has no effect, also when the core domain leaves reset before the access
 completes. The APB side learns of the core reset through a two-stage
 synchronizer on ``apb_clk``, so an access that starts within two ``apb_clk``
 cycles before ``rst_n`` rises may either be served normally or complete with
-``apb_slverr`` and no effect. An access that a core reset interrupts completes with
-``apb_slverr``, and a write may or may not have taken effect.
+``apb_slverr`` and no effect. An access that a core reset interrupts
+completes with ``apb_slverr`` and read data 0, and a write may or may not
+have taken effect. It completes within 13 ``apb_clk`` cycles after ``rst_n``
+rises, or within 11 after it falls if the reset lasts longer. The same
+synchronizer leaves one window: a core reset that asserts within two
+``apb_clk`` cycles before the ``apb_clk`` edge at which ``apb_ready`` rises
+can leave the access with the response that the core gave before the reset.
+A read then returns the value that the register held, and a write has taken
+effect but may have been cleared by the reset.
 
 Reset of the APB domain alone leaves the core domain running. ``apb_ready``
 is low while ``apb_rst_n`` is asserted and for the two ``apb_clk`` cycles of

@@ -304,7 +304,13 @@ wrappers, so every register lives in the core domain. The held address and
 data have no reset, and a new request is raised only after the previous
 acknowledge has fallen, so an ``apb_rst_n`` in mid-access cannot issue a
 second copy. The core reset is synchronized into the APB domain, so that an
-access during it completes with ``apb_slverr``.
+access during it completes with ``apb_slverr``. A request that is still up
+when the core leaves reset may already have been served, so the register
+block leaves it unanswered and its response registers change only for a
+served request. The APB slave takes an acknowledge only while it sees the
+core out of reset, and ends an access that saw the core in reset itself,
+once the core has been back for 8 ``apb_clk`` cycles, longer than a served
+request takes to be answered (5 core and 3 ``apb_clk`` cycles).
 
 Scan uses mux-D flops in twelve chains, two per lane and four in the top,
 all at the top's ports. A lane has 3,130 flops and the top 6,305, against
