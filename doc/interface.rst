@@ -135,7 +135,7 @@ bits     field        meaning
 =======  ===========  ===============================================================
 
 A descriptor whose slot is ``DESC_ENTRIES`` or more is taken and dropped, and
-sets ``STATUS.desc_error``.
+sets ``STICKY.desc_error``.
 
 LLR transfers
 -------------
@@ -322,7 +322,7 @@ Load. Writing ``CONTROL.load`` to 1 enables the load engine. It takes beats on
 ``seg_in`` into samples ``2k`` and ``2k+1`` with ``k`` counting from 0. The
 beat with ``seg_in_last`` ends the load and clears ``CONTROL.load``. If
 ``seg_in_last`` comes on another beat than 2,047, or beat 2,047 comes without
-it, ``STATUS.seg_error`` is set and the load still ends on the beat that has
+it, ``STICKY.seg_error`` is set and the load still ends on the beat that has
 ``seg_in_last``, with the count wrapping at 2,048. Writing ``CONTROL.load``
 0 during a load ends the load, and the next load starts again at beat 0.
 Writing it 1 during a load changes nothing.
