@@ -42,56 +42,60 @@ figure hold_slack_ns [format %.3f [worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $::env(PATHS)
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $::env(PATHS)
 
-# Worst setup through the crossbar, from the lane queues to the banks, whose
-# wires cross the channels between the bank columns
-set queues [get_cells -hierarchical u_dp.g_lane*u_queue*]
-set banks [get_cells -hierarchical u_dp.u_bank*]
-if {![llength $queues] || ![llength $banks]} { error "flat_timing: no lane queue or bank registers found" }
-set crossbar [find_timing_paths -from $queues -to $banks -path_delay max]
-if {![llength $crossbar]} { error "flat_timing: no path from the lane queues to the banks" }
-figure crossbar_setup_slack_ns [format %.3f [get_property [lindex $crossbar 0] slack]]
-report_checks -from $queues -to $banks -path_delay max -format full_clock_expanded -digits 3 >> $::env(PATHS)
+# Path classes of the functional mode, which shift leaves out, as its 40 ns
+# period sets no limit on them
+if {$mode eq "func"} {
+    # Worst setup through the crossbar, from the lane queues to the banks, whose
+    # wires cross the channels between the bank columns
+    set queues [get_cells -hierarchical u_dp.g_lane*u_queue*]
+    set banks [get_cells -hierarchical u_dp.u_bank*]
+    if {![llength $queues] || ![llength $banks]} { error "flat_timing: no lane queue or bank registers found" }
+    set crossbar [find_timing_paths -from $queues -to $banks -path_delay max]
+    if {![llength $crossbar]} { error "flat_timing: no path from the lane queues to the banks" }
+    figure crossbar_setup_slack_ns [format %.3f [get_property [lindex $crossbar 0] slack]]
+    report_checks -from $queues -to $banks -path_delay max -format full_clock_expanded -digits 3 >> $::env(PATHS)
 
-# Worst setup of the one-cycle read-add-write loop, into the banks' sum registers
-set sums [lmap cell [get_cells u_dp.u_bank*] {
-    if {![regexp {\.sum\\?\[\d+\\?\]\$} [get_full_name $cell]]} continue
-    set cell
-}]
-if {[llength $sums] != 256} { error "flat_timing: [llength $sums] sum registers found, not 256" }
-# A path group each, asynchronous checks apart, so the least of them counts
-proc least_slack {paths} {
-    tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
-}
-set loop [find_timing_paths -to $sums -path_delay max]
-figure loop_setup_slack_ns [format %.3f [least_slack $loop]]
-
-# Worst setup of the other path classes: bank read data, the scan data from
-# the scan_in ports, and the segment stream's inputs and outputs
-proc class_figure {name args} {
-    set paths [find_timing_paths {*}$args -path_delay max]
-    if {![llength $paths]} { error "flat_timing: no path for $name" }
-    figure $name [format %.3f [least_slack $paths]]
-}
-class_figure sram_read_setup_slack_ns -through [get_pins -hierarchical */A_DOUT*]
-class_figure scan_feed_setup_slack_ns -from [get_ports {scan_in[*]}]
-class_figure segment_input_setup_slack_ns -from [get_ports {seg_in_valid seg_in_data[*] seg_in_last seg_out_ready}]
-class_figure segment_output_setup_slack_ns -to [get_ports {seg_in_ready seg_out_valid seg_out_data[*] seg_out_last}]
-
-# The clip flags, STICKY.clip and the read data bits that they reach, where
-# the netlist has them
-set flags [get_nets -quiet {u_dp.u_bank*.sum_clip u_regs.sticky_clip}]
-if {[llength $flags]} {
-    if {[llength $flags] != 9} { error "flat_timing: [llength $flags] clip flag nets found, not 9" }
-    set ends [lmap net $flags { get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"] }]
-    foreach cell [get_cells u_regs.apb_rdata*] {
-        if {[regexp {\[[013]\\?\]\$} [get_full_name $cell]]} { lappend ends $cell }
+    # Worst setup of the one-cycle read-add-write loop, into the banks' sum registers
+    set sums [lmap cell [get_cells u_dp.u_bank*] {
+        if {![regexp {\.sum\\?\[\d+\\?\]\$} [get_full_name $cell]]} continue
+        set cell
+    }]
+    if {[llength $sums] != 256} { error "flat_timing: [llength $sums] sum registers found, not 256" }
+    # A path group each, asynchronous checks apart, so the least of them counts
+    proc least_slack {paths} {
+        tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
     }
-    set late [find_timing_paths -to $ends -path_delay max]
-    set early [find_timing_paths -to $ends -path_delay min]
-    figure clip_setup_slack_ns [format %.3f [least_slack $late]]
-    figure clip_hold_slack_ns [format %.3f [least_slack $early]]
-    report_checks -to $ends -path_delay max -format full_clock_expanded -digits 3 >> $::env(PATHS)
-    report_checks -to $ends -path_delay min -format full_clock_expanded -digits 3 >> $::env(PATHS)
+    set loop [find_timing_paths -to $sums -path_delay max]
+    figure loop_setup_slack_ns [format %.3f [least_slack $loop]]
+
+    # Worst setup of the other path classes: bank read data, the scan data from
+    # the scan_in ports, and the segment stream's inputs and outputs
+    proc class_figure {name args} {
+        set paths [find_timing_paths {*}$args -path_delay max]
+        if {![llength $paths]} { error "flat_timing: no path for $name" }
+        figure $name [format %.3f [least_slack $paths]]
+    }
+    class_figure sram_read_setup_slack_ns -through [get_pins -hierarchical */A_DOUT*]
+    class_figure scan_feed_setup_slack_ns -from [get_ports {scan_in[*]}]
+    class_figure segment_input_setup_slack_ns -from [get_ports {seg_in_valid seg_in_data[*] seg_in_last seg_out_ready}]
+    class_figure segment_output_setup_slack_ns -to [get_ports {seg_in_ready seg_out_valid seg_out_data[*] seg_out_last}]
+
+    # The clip flags, STICKY.clip and the read data bits that they reach, where
+    # the netlist has them
+    set flags [get_nets -quiet {u_dp.u_bank*.sum_clip u_regs.sticky_clip}]
+    if {[llength $flags]} {
+        if {[llength $flags] != 9} { error "flat_timing: [llength $flags] clip flag nets found, not 9" }
+        set ends [lmap net $flags { get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"] }]
+        foreach cell [get_cells u_regs.apb_rdata*] {
+            if {[regexp {\[[013]\\?\]\$} [get_full_name $cell]]} { lappend ends $cell }
+        }
+        set late [find_timing_paths -to $ends -path_delay max]
+        set early [find_timing_paths -to $ends -path_delay min]
+        figure clip_setup_slack_ns [format %.3f [least_slack $late]]
+        figure clip_hold_slack_ns [format %.3f [least_slack $early]]
+        report_checks -to $ends -path_delay max -format full_clock_expanded -digits 3 >> $::env(PATHS)
+        report_checks -to $ends -path_delay min -format full_clock_expanded -digits 3 >> $::env(PATHS)
+    }
 }
 
 # Clock arrival at every flip-flop on the core clock, in both levels; the
