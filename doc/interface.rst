@@ -43,13 +43,15 @@ synchronizer on ``apb_clk``, so an access that starts within two ``apb_clk``
 cycles before ``rst_n`` rises may either be served normally or complete with
 ``apb_slverr`` and no effect. An access that a core reset interrupts
 completes with ``apb_slverr`` and read data 0, and a write may or may not
-have taken effect. It completes within 13 ``apb_clk`` cycles after ``rst_n``
-rises, or within 11 after it falls if the reset lasts longer. The same
-synchronizer leaves one window: a core reset that asserts within two
-``apb_clk`` cycles before the ``apb_clk`` edge at which ``apb_ready`` rises
+have taken effect. It completes at most 13 ``apb_clk`` cycles after
+``rst_n`` rises and, while ``rst_n`` stays low, at most 11 cycles after it
+falls. The same synchronizer leaves one window: a core reset that asserts
+less than three ``apb_clk`` cycles before the edge at which the access
+completes (two before ``apb_ready`` rises and the one in which it is high)
 can leave the access with the response that the core gave before the reset.
 A read then returns the value that the register held, and a write has taken
-effect but may have been cleared by the reset.
+effect but may have been cleared by the reset. The access after it is not
+disturbed.
 
 Reset of the APB domain alone leaves the core domain running. ``apb_ready``
 is low while ``apb_rst_n`` is asserted and for the two ``apb_clk`` cycles of
