@@ -35,9 +35,14 @@ engines, ``DONE``, ``CONTROL`` and every update in flight. The contents of
 the residual banks and the symbol stores are kept but are not defined for a
 slot or a window until they are written again. While the core domain is in
 reset, ``seg_in_ready``, ``desc_ready``, ``llr_ready`` and ``res_req_ready``
-are low and ``seg_out_valid`` and ``res_rsp_valid`` are low. An APB access
-that starts while the core domain is in reset completes with ``apb_slverr``
-and has no effect, also when the core domain leaves reset before the access
+are low and ``seg_out_valid`` and ``res_rsp_valid`` are low.
+
+An APB access counts as started at the ``apb_clk`` edge at which the APB
+side raises its request to the core: two cycles after the setup phase, one
+more for an access right after another, two more after an access that a
+long core reset ended, and four more after an APB reset. An access that
+starts while the core domain is in reset completes with ``apb_slverr`` and
+has no effect, also when the core domain leaves reset before the access
 completes. The APB side learns of the core reset through a two-stage
 synchronizer on ``apb_clk``, so an access that starts within two ``apb_clk``
 cycles before ``rst_n`` rises may either be served normally or complete with
@@ -45,13 +50,15 @@ cycles before ``rst_n`` rises may either be served normally or complete with
 completes with ``apb_slverr`` and read data 0, and a write may or may not
 have taken effect. It completes at most 13 ``apb_clk`` cycles after
 ``rst_n`` rises and, while ``rst_n`` stays low, at most 11 cycles after it
-falls. The same synchronizer leaves one window: a core reset that asserts
-less than three ``apb_clk`` cycles before the edge at which the access
-completes (two before ``apb_ready`` rises and the one in which it is high)
-can leave the access with the response that the core gave before the reset.
-A read then returns the value that the register held, and a write has taken
-effect but may have been cleared by the reset. The access after it is not
-disturbed.
+falls or 9 after the access starts, whichever is later. The same
+synchronizer leaves one window: a core reset that asserts less than three
+``apb_clk`` cycles before the edge at which the access completes (two before
+``apb_ready`` rises and the one in which it is high) can leave the access
+with the response that the core gave before the reset. A read then returns
+the value that the register held, and a write has taken effect but may have
+been cleared by the reset. The access after it is not disturbed. These times
+count from the reset at the synchronizers, which is up to one core period
+after the ``rst_n`` pin.
 
 Reset of the APB domain alone leaves the core domain running. ``apb_ready``
 is low while ``apb_rst_n`` is asserted and for the two ``apb_clk`` cycles of
