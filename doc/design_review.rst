@@ -381,8 +381,9 @@ functional early budgets apply in shift mode as they do in functional mode.
      - high
      - The scan ports get budget lines of their own, from flat timing like
        the other ports (5.6 ns late and -0.30 ns early for ``scan_in``,
-       7.0 ns late for ``scan_out``, 11 ns late in shift), and flat timing
-       and the budget table now cover them.
+       7.0 ns late for ``scan_out``), and flat timing and the budget table
+       now cover them. In shift they are 10 ns plus the same share of the
+       top's path (G9).
      - flat budget table, lane sign-off
    * - G3
      - In shift mode the constraints take ``clk`` and ``apb_clk`` in phase
@@ -456,9 +457,80 @@ functional early budgets apply in shift mode as they do in functional mode.
        timing of the scan feeds has +0.991 ns at 115.2 MHz, so the block
        times; the split between the levels is what is wrong.
      - low
-     - Open in release 1.5 (README, listed miss). The scan budgets should
-       follow the period as the top's do: 7.0 and 5.6 ns at 8.138 ns plus
-       half of a longer period's growth, which leaves the 8.138 ns
-       constraints and the layouts unchanged and needs the lane's
-       115.2 MHz sign-off again.
-     - ``make lane-budgets-115m2`` (fails)
+     - A scan line gives the top's share of the path beyond its scan port
+       budget (1.531 ns in, 2.931 ns out), and each mode adds that budget:
+       half the period in the functional mode, which gives 5.6 and 7.0 ns
+       at 8.138 ns and 5.871 and 7.271 ns at 8.68 ns, and 10 ns in shift.
+       The same flaw had left the shift budgets at 11.0 ns, short of the
+       top's share.
+     - ``make lane-budgets-115m2`` and the shift budget table, both in
+       ``make signoff``
+
+Core reset during an APB access
+-------------------------------
+
+The change that ends an APB access with ``apb_slverr`` when a core reset
+falls after the core has answered it (*Watzmann-SIC interface*, section
+"Clocks and resets") was read against the interface, the specification and
+the RTL of the APB slave and the register block, for orphan acknowledges,
+requests that one side takes as served and the other as pending, back-to-back
+accesses, an APB reset together with a core reset, short resets, the test
+bypass, metastability beyond the stated window, and the bounds at both core
+periods and a slower APB clock. Each case was worked edge by edge and run in
+a zero-delay simulation of the two blocks and both reset synchronizers (1,500
+random cases of five accesses at 8.68/20, 8.138/20, 8.68/40 and 8.138/100
+ns, resets of 0.3 to 12 core cycles and of 40 APB cycles, with an APB reset in
+a fifth of them). It found no wrong data and no hang: the response
+registers cannot change while a request is up after a reset, an
+acknowledge cut short by a reset leaves the APB side's synchronizer before
+the APB side sees the core back, a request that the core serves after its
+reset is answered 120.7 to 123.4 ns after the APB side sees it back,
+against the 160 ns of quiet that it waits, and a request that the core
+leaves pending always meets the APB side's view of the reset. Metastability
+was reasoned about and not simulated, and a reset narrower than a flop's
+minimum pulse width, two resets within one access and APB clocks above
+50 MHz were not studied. Rows A1 to A3 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The interface counted an access's start from its setup phase. The
+       APB side raises its request two cycles later when idle, one more
+       right after another access, two more after an access that a long
+       core reset ended and four more after an APB reset. A write right
+       after a read, with ``rst_n`` low for one core cycle 40.5 ns after
+       the read completed, started 2.46 cycles before ``rst_n`` rose by the
+       old count, yet was served normally, without ``apb_slverr``.
+     - low
+     - The interface counts an access's start from the edge that raises the
+       request and gives the extra cycles. Status and effect agreed in
+       every case.
+     - bench run ``backpressure,cuts`` (the write right after each cut
+       access)
+   * - A2
+     - The bound of 11 ``apb_clk`` cycles after ``rst_n`` falls did not hold
+       when the request came late: after an APB reset, with ``rst_n``
+       falling 0.8 ns after the first edge, the access completed 14.96
+       cycles after the fall.
+     - low
+     - The bound is 11 cycles after the fall or 9 after the access starts,
+       whichever is later.
+     - interface
+   * - A3
+     - The bounds and the window counted from the ``rst_n`` pin, while the
+       reset reaches the APB side's synchronizer up to one core period
+       later (the constraints bound that path to one period). With 1 ns on
+       that path and ``rst_n`` rising 0.7 to 0.9 ns before an APB edge, the
+       access completed 13.01 to 13.05 cycles after the rise.
+     - low
+     - The interface says that the times count from the reset at the
+       synchronizers, up to one core period after the pin.
+     - interface
+
