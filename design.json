@@ -82,7 +82,7 @@
    "+test=gate,credits",
    "+test=resets,inflight",
    "+test=saturate,clip",
-   "+test=backpressure",
+   "+test=backpressure,cuts",
    "+test=workload",
    "+test=idle",
    "+test=collide"

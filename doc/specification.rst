@@ -582,6 +582,11 @@ sticky        release 1.3: ``STICKY.clip`` written 1 and 0 by bit, reads and
 clip          release 1.3: clipping on I and on Q, up and down, in every bank,
               sums exactly at +32,767 and -32,768, and full-scale loads and
               reads, none of which may set the bit (run ``saturate,clip``)
+cuts          ``JOB`` writes and ``STATUS`` reads cut by core resets of 1 to 12
+              cycles that fall anywhere from the setup phase to the edge at which
+              the master takes ``apb_ready``, each followed back to back by a
+              ``CONTROL`` write that is read back, and the time by which a cut
+              access ends (run ``backpressure,cuts``)
 ============  ======================================================================
 
 Release 1.3's bench checks every ``STICKY`` read against the model, which

@@ -138,6 +138,7 @@ package sic_bench_pkg;
       bit write;
       logic [11:0] addr;
       logic [31:0] data;
+      bit back_to_back;
     } apb_request_t;
 
     typedef struct {
@@ -164,14 +165,16 @@ package sic_bench_pkg;
       aborted = result.aborted;
     endtask
 
-    // The same, giving when the setup phase began and when apb_ready was taken
+    // The same, giving when the setup phase began and when apb_ready was taken. A back-to-back
+    // request queued during an access takes the cycle after apb_ready as its setup phase.
     task apb_access_timed(input bit write, input logic [11:0] addr, input logic [31:0] data,
-                          output apb_result_t result);
+                          output apb_result_t result, input bit back_to_back = 0);
       int ticket;
       apb_request_t request;
       request.write = write;
       request.addr = addr;
       request.data = data;
+      request.back_to_back = back_to_back;
       apb_requests.push_back(request);
       ticket = ++apb_issued;
       while (apb_completed < ticket)
@@ -184,13 +187,16 @@ package sic_bench_pkg;
       apb_request_t request;
       apb_result_t result;
       int waited;
+      bit chained = 0;
       forever begin
         wait (apb_requests.size() != 0);
         request = apb_requests.pop_front();
         result = '{default: 0};
-        @(negedge vif.apb_clk);
-        while (!vif.apb_rst_n)
+        if (!chained) begin
           @(negedge vif.apb_clk);
+          while (!vif.apb_rst_n)
+            @(negedge vif.apb_clk);
+        end
         vif.apb_sel = 1;
         vif.apb_enable = 0;
         vif.apb_write = request.write;
@@ -219,7 +225,8 @@ package sic_bench_pkg;
         result.ended = $realtime;
         sticky_access_end(request, result);
         @(negedge vif.apb_clk);
-        vif.apb_sel = 0;
+        chained = apb_requests.size() != 0 && apb_requests[0].back_to_back && vif.apb_rst_n;
+        vif.apb_sel = chained;
         vif.apb_enable = 0;
         apb_results[apb_completed + 1] = result;
         apb_completed++;
@@ -2031,6 +2038,295 @@ package sic_bench_pkg;
       $display("inflight: 12 core resets in mid-pass, the last released at cycle %0d", release_cycle);
     endtask
 
+    // Core resets across single accesses
+
+    int cuts = 0;
+    int cuts_in_window = 0;
+    int cuts_okay_in_window = 0;
+    int cuts_served_after = 0;
+    int cuts_write_effect = 0;
+    int cuts_in_reset = 0;
+    real cuts_latest_slverr = 0.0;
+    int next_in_reset = 0;
+    int next_near_rise = 0;
+    int next_near_rise_served = 0;
+    int next_after_rise = 0;
+
+    // One access with rst_n asserted offset ns after its setup phase, for the given core cycles,
+    // and a CONTROL write of read_open right behind it
+    task access_with_core_reset(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                input real offset, input int cycles, output apb_result_t result,
+                                output apb_result_t next, output realtime fall, output realtime rise);
+      fork
+        apb_access_timed(write, addr, data, result);
+        begin
+          wait (vif.apb_sel);
+          apb_access_timed(1, REG_CONTROL, 32'h4, next, 1);
+        end
+        begin
+          wait (vif.apb_sel);
+          #(clear_of_clock_edge($realtime + offset) - $realtime);
+          core_reset_assert();
+          fall = $realtime;
+          wait_cycles(cycles);
+          core_reset_release();
+          rise = $realtime;
+        end
+      join
+    endtask
+
+    typedef enum {
+      CUT_SLVERR,
+      CUT_IN_RESET,
+      CUT_IN_WINDOW,
+      CUT_SERVED_AFTER,
+      CUT_MISSED
+    } cut_outcome_t;
+
+    // Sorts the response of a cut access by the rules of the interface. An access counts as
+    // started when the APB side raises its request, 1.5 APB cycles after the master drives the
+    // setup phase on a falling edge. An access that a core reset interrupts ends with slverr,
+    // except where rst_n fell less than three APB cycles before the edge at which the master
+    // took apb_ready, or where the access started at most two APB cycles before rst_n rose.
+    // One that started in reset ends with slverr and no effect.
+    //
+    // The interface counts these times from the reset at the synchronizers, which can lag the
+    // pin by one core period, so every rule below allows that period in its own direction.
+    function cut_outcome_t judge_cut(string what, apb_result_t result, realtime fall, realtime rise,
+                                     int cycles, real completion);
+      realtime start;
+      start = result.started + 1.5 * apb_period_ns;
+      cuts++;
+      if (fall - result.started > completion - 3.0 * apb_period_ns - period_ns)
+        cuts_in_window++;
+      check(!result.aborted, $sformatf("%s cut by a core reset was aborted", what));
+
+      // A reset here lasts at most 12 core cycles, about six APB cycles. An access that ends while
+      // rst_n is low therefore always meets the bounds after the fall and after the start, and
+      // only the bound after the rise is checked.
+      if (result.slverr) begin
+        if (result.ended - rise > cuts_latest_slverr)
+          cuts_latest_slverr = result.ended - rise;
+        check(result.ended - rise <= 13.0 * apb_period_ns + period_ns,
+              $sformatf("%s cut by a %0d-cycle core reset completed %0.2f ns after rst_n rose",
+                        what, cycles, result.ended - rise));
+        if (start > fall + period_ns && start < rise - 2.0 * apb_period_ns) begin
+          cuts_in_reset++;
+          return CUT_IN_RESET;
+        end
+        return CUT_SLVERR;
+      end
+
+      if (fall + period_ns > result.ended - 3.0 * apb_period_ns && fall < result.ended) begin
+        cuts_okay_in_window++;
+        return CUT_IN_WINDOW;
+      end
+      if (start >= rise - 2.0 * apb_period_ns) begin
+        cuts_served_after++;
+        return CUT_SERVED_AFTER;
+      end
+      fail($sformatf("%s cut by a %0d-cycle core reset %0.2f ns after its setup phase (%0.2f ns before it would complete) ended without slverr",
+                     what, cycles, fall - result.started, result.started + completion - fall));
+      return CUT_MISSED;
+    endfunction
+
+    // The CONTROL write behind a cut access starts 1.5 or 2.5 APB cycles after its setup phase,
+    // because the handshake of the access before it may still hold the request back. It ends
+    // with slverr and no effect when it started more than two APB cycles before rst_n rose, and
+    // is served when it started after the rise. In between either may happen, but slverr and
+    // effect must still agree.
+    task judge_next(string what, apb_result_t result, apb_result_t next, realtime fall, realtime rise,
+                    int cycles, output bit effect);
+      logic [31:0] control;
+      realtime earliest;
+      realtime latest;
+      real from_rise;
+      string side;
+      bit allowed;
+
+      read_register(REG_CONTROL, control);
+      check(control == 0 || control == 32'h4,
+            $sformatf("CONTROL reads 0x%08h after the %s and the write behind it", control, what));
+      effect = control[2];
+      check(!next.aborted && next.started - result.ended < apb_period_ns,
+            $sformatf("CONTROL write behind the %s did not follow it back to back", what));
+
+      earliest = next.started + 1.5 * apb_period_ns;
+      latest = next.started + 2.5 * apb_period_ns;
+      allowed = next.slverr != effect;
+      if (latest < rise - 2.0 * apb_period_ns) begin
+        next_in_reset++;
+        allowed &= next.slverr;
+      end else if (earliest >= rise + period_ns) begin
+        next_after_rise++;
+        allowed &= !next.slverr;
+      end else begin
+        next_near_rise++;
+        next_near_rise_served += int'(!next.slverr);
+      end
+
+      from_rise = next.started - rise;
+      side = "after";
+      if (from_rise < 0.0)
+        side = "before";
+      check(allowed, $sformatf("CONTROL write back to back after the %s cut by a %0d-cycle core reset %0.2f ns before its completion edge, setup phase %0.2f ns %s rst_n rose, ended with slverr %0d and effect %0d",
+                               what, cycles, result.ended - fall, from_rise < 0.0 ? -from_rise : from_rise,
+                               side, next.slverr, effect));
+    endtask
+
+    task read_id_after_cut(string what);
+      logic [31:0] value;
+      read_register(REG_ID, value);
+      check(value == ID_VALUE, $sformatf("ID reads 0x%08h after a %s cut by a core reset", value, what));
+    endtask
+
+    // An add-back of a slot that the reset has left without a valid buffer, which runs as an
+    // empty pass and sets DONE wherever the write takes effect
+    task cut_job(real offset, int cycles, int lane, int slot, int base, real completion);
+      apb_result_t result;
+      apb_result_t next;
+      realtime fall;
+      realtime rise;
+      logic [31:0] word;
+      logic [31:0] done;
+      replica_job job;
+      string what;
+      cut_outcome_t outcome;
+      bit effect;
+
+      word = pack_job(lane, slot, 0, 0, base);
+      what = $sformatf("JOB write to lane %0d slot %0d", lane, slot);
+      access_with_core_reset(1, REG_JOB, word, offset, cycles, result, next, fall, rise);
+      outcome = judge_cut(what, result, fall, rise, cycles, completion);
+      judge_next(what, result, next, fall, rise, cycles, effect);
+      write_control(0, 0, 0);
+      read_id_after_cut("JOB write");
+
+      // A job that ran after the reset joins the model
+      wait_idle_raw();
+      read_register(REG_DONE + 12'(4 * lane), done);
+      check((done & ~(32'(1) << slot)) == 0, $sformatf("%s: DONE of the lane reads 0x%08h after the cut", what, done));
+      if (done[slot])
+        job = model.add_job(word);
+      wait_idle();
+
+      if (outcome == CUT_IN_WINDOW)
+        check(!done[slot], $sformatf("%s ended without slverr %0.2f ns before its completion edge, but its job ran after the reset",
+                                     what, result.ended - fall));
+      else if (outcome == CUT_SERVED_AFTER)
+        check(done[slot], $sformatf("%s served after a %0d-cycle core reset set no DONE bit", what, cycles));
+      else if (outcome == CUT_IN_RESET)
+        check(!done[slot], $sformatf("%s started in a %0d-cycle core reset, but its job ran after the reset", what, cycles));
+      else if (outcome == CUT_SLVERR && done[slot])
+        cuts_write_effect++;
+    endtask
+
+    // STATUS with the load engine enabled or a read pass open, which a core reset clears
+    task cut_status(real offset, int cycles, int pattern, real completion);
+      apb_result_t result;
+      apb_result_t next;
+      realtime fall;
+      realtime rise;
+      logic [31:0] expected;
+      logic [31:0] held;
+      logic [31:0] after;
+      bit load;
+      bit read_open;
+      bit effect;
+      string what;
+      cut_outcome_t outcome;
+
+      load = pattern != 2;
+      read_open = pattern != 1;
+      apb_write_checked(REG_CONTROL, {29'd0, read_open, 1'b0, load});
+      expected = (32'(1) << STATUS_IDLE) | (32'(load) << STATUS_LOAD) | (32'(read_open) << STATUS_READ_OPEN);
+      read_status(held);
+      check(held == expected, $sformatf("STATUS reads 0x%08h before the cut, expected 0x%08h", held, expected));
+
+      what = $sformatf("STATUS read of 0x%08h", held);
+      access_with_core_reset(0, REG_STATUS, '0, offset, cycles, result, next, fall, rise);
+      outcome = judge_cut(what, result, fall, rise, cycles, completion);
+      judge_next(what, result, next, fall, rise, cycles, effect);
+      read_id_after_cut("STATUS read");
+
+      // The reset clears load and read_open, and only the write behind the cut may open a pass
+      expected = (32'(1) << STATUS_IDLE) | (32'(effect) << STATUS_READ_OPEN);
+      read_status(after);
+      check(after == expected, $sformatf("STATUS reads 0x%08h after the core reset, expected 0x%08h", after, expected));
+      write_control(0, 0, 0);
+
+      if (outcome == CUT_SLVERR || outcome == CUT_IN_RESET)
+        check(result.rdata == 0, $sformatf("%s ended with slverr and read data 0x%08h", what, result.rdata));
+      else if (outcome == CUT_IN_WINDOW)
+        check(result.rdata == held, $sformatf("%s ended without slverr inside the window and returned 0x%08h",
+                                              what, result.rdata));
+      else if (outcome == CUT_SERVED_AFTER)
+        check(result.rdata == 32'(1) << STATUS_IDLE,
+              $sformatf("%s served after the core reset returned 0x%08h", what, result.rdata));
+    endtask
+
+    // JOB writes and STATUS reads cut by core resets of 1 to 12 cycles, with rst_n falling
+    // anywhere from the setup phase to the edge at which the master takes apb_ready
+    task test_cuts();
+      apb_result_t result;
+      logic [31:0] value;
+      real completion;
+      real job_completion;
+      real step;
+      real first;
+      real offset;
+      int steps;
+      int steps_per_cycle;
+      int lengths_per_step;
+      int cycles;
+      int base;
+      int count;
+      replica_job job;
+
+      base = rng.range(0, 20'hFFFFF);
+
+      // Uncut accesses give the completion edge
+      apb_access_timed(0, REG_STATUS, '0, result);
+      check(!result.slverr && !result.aborted, "uncut STATUS read gave slverr");
+      completion = result.ended - result.started;
+      apb_access_timed(1, REG_JOB, pack_job(0, 0, 0, 0, base), result);
+      check(!result.slverr && !result.aborted, "uncut JOB write gave slverr");
+      job = model.add_job(pack_job(0, 0, 0, 0, base));
+      job_completion = result.ended - result.started;
+      wait_idle();
+      read_register(REG_DONE, value);
+      check(value == 1, $sformatf("an empty add-back of lane 0 slot 0 left DONE at 0x%08h", value));
+      check(job_completion - completion < 0.01 && completion - job_completion < 0.01,
+            $sformatf("a JOB write completed %0.2f ns after its setup phase, a STATUS read after %0.2f ns",
+                      job_completion, completion));
+
+      // Steps of 1.3 ns meet every core clock phase six times or more, and starting 0.37 ns
+      // after the setup phase keeps every step clear of the APB clock's edges. The reset lengths
+      // cycle with the steps rather than forming the full cross product, which took six times as
+      // long. Any steps_per_cycle steps in a row, one core cycle of the sweep, meet all twelve.
+      // The last step stays 0.5 ns before the completion edge, because clear_of_clock_edge can
+      // move a fall that much later.
+      step = 1.3;
+      first = 0.37;
+      steps = int'($ceil((completion - 0.5 - first) / step));
+      steps_per_cycle = int'($floor(period_ns / step));
+      lengths_per_step = (12 + steps_per_cycle - 1) / steps_per_cycle;
+      count = 0;
+      for (int k = 0; k < steps; k++) begin
+        offset = first + k * step;
+        for (int n = 0; n < lengths_per_step; n++) begin
+          cycles = 1 + (k * lengths_per_step + n) % 12;
+          cut_job(offset, cycles, count % LANES, (count / LANES) % desc_entries, base, completion);
+          cut_status(offset, cycles, 1 + count % 3, completion);
+          count++;
+        end
+      end
+      $display("cuts: %0d accesses, completed %0.2f ns after the setup phase when uncut, %0d cut in the window and %0d of those OKAY, %0d served after a short reset, %0d started in reset, %0d slverr writes with effect, slverr at most %0.2f ns after the rise of rst_n",
+               cuts, completion, cuts_in_window, cuts_okay_in_window, cuts_served_after, cuts_in_reset, cuts_write_effect, cuts_latest_slverr);
+      $display("cuts: CONTROL writes behind them, %0d started in reset, %0d near the rise (%0d served), %0d after it",
+               next_in_reset, next_near_rise, next_near_rise_served, next_after_rise);
+    endtask
+
     // Saturation
 
     // Two lanes meet on one sample in either order: accept the second order where it differs
@@ -3703,6 +3999,7 @@ package sic_bench_pkg;
           "credits": test_credits();
           "clip": test_clip();
           "sticky": test_sticky();
+          "cuts": test_cuts();
           default: fail($sformatf("unknown test %s", names[n]));
         endcase
 
