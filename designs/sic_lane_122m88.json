@@ -52,6 +52,7 @@
    "rtl/sic_top.sv",
    "rtl/sic_xbar_arbiter.sv",
    "rtl/sram_2p_512x32.sv",
+   "rtl/sync_bit_clear.sv",
    "rtl/sync_bit.sv",
    "tb/sic_ref_pkg.sv",
    "tb/sic_top_if.sv",

@@ -44,10 +44,14 @@ module sic_apb_slave (
   logic       core_alive;
   logic       start;
 
-  // Acknowledge from the core domain
-  sync_bit u_ack_sync (
+  // Acknowledge from the core domain. The core reset port clears its first
+  // stage, so that an acknowledge which a reset cuts short after we caught
+  // it does not complete the access unless it is already in the second
+  // stage.
+  sync_bit_clear u_ack_sync (
     .clk(apb_clk),
     .rst_n(apb_rst_n),
+    .clear_n(core_rst_n_port),
     .data_in(ack),
     .data_out(ack_sync)
   );
