@@ -50,9 +50,10 @@ cycles before ``rst_n`` rises may either be served normally or complete with
 completes with ``apb_slverr`` and read data 0, and a write may or may not
 have taken effect. It completes at most 13 ``apb_clk`` cycles after
 ``rst_n`` rises and, while ``rst_n`` stays low, at most 11 cycles after it
-falls or 9 after the access starts, whichever is later. The same
-synchronizer leaves one window: a core reset that asserts less than three
-``apb_clk`` cycles before the edge at which the access completes (two before
+falls or 9 after the access starts, whichever is later. The reset also
+clears the first stage of the APB side's acknowledge synchronizer at once,
+which leaves one window: a core reset that asserts less than two ``apb_clk``
+cycles before the edge at which the access completes (one before
 ``apb_ready`` rises and the one in which it is high) can leave the access
 with the response that the core gave before the reset. A read then returns
 the value that the register held, and a write has taken effect but may have

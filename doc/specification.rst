@@ -307,8 +307,11 @@ second copy. The core reset is synchronized into the APB domain, so that an
 access during it completes with ``apb_slverr``. A request that is still up
 when the core leaves reset may already have been served, so the register
 block leaves it unanswered and its response registers change only for a
-served request. The APB slave takes an acknowledge only while it sees the
-core out of reset, and ends an access that saw the core in reset itself,
+served request. The core reset port clears the first stage of the APB
+slave's acknowledge synchronizer, so an acknowledge that a reset cuts short
+completes the access only if it has already reached the second stage. The
+APB slave takes an acknowledge only while it sees the core out of reset,
+and ends an access that saw the core in reset itself,
 once the core has been back for 8 ``apb_clk`` cycles, longer than a served
 request takes to be answered (5 core and 3 ``apb_clk`` cycles).
 

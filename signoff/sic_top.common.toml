@@ -76,7 +76,7 @@ to_ns = "${power_run}_end_ns"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req", "u_regs.apb_ack"]
-reason = "the APB request and its acknowledge cross as a four-phase handshake, each through a two-flop synchronizer"
+reason = "the APB request and its acknowledge cross as a four-phase handshake, each through a two-flop synchronizer; the core reset port, one of the design's resets, also clears the first stage of the acknowledge's synchronizer"
 
 [[crossing]]
 scheme = "qualified"
