@@ -2086,7 +2086,7 @@ package sic_bench_pkg;
     // Sorts the response of a cut access by the rules of the interface. An access counts as
     // started when the APB side raises its request, 1.5 APB cycles after the master drives the
     // setup phase on a falling edge. An access that a core reset interrupts ends with slverr,
-    // except where rst_n fell less than three APB cycles before the edge at which the master
+    // except where rst_n fell less than two APB cycles before the edge at which the master
     // took apb_ready, or where the access started at most two APB cycles before rst_n rose.
     // One that started in reset ends with slverr and no effect.
     //
@@ -2097,7 +2097,7 @@ package sic_bench_pkg;
       realtime start;
       start = result.started + 1.5 * apb_period_ns;
       cuts++;
-      if (fall - result.started > completion - 3.0 * apb_period_ns - period_ns)
+      if (fall - result.started > completion - 2.0 * apb_period_ns - period_ns)
         cuts_in_window++;
       check(!result.aborted, $sformatf("%s cut by a core reset was aborted", what));
 
@@ -2117,7 +2117,7 @@ package sic_bench_pkg;
         return CUT_SLVERR;
       end
 
-      if (fall + period_ns > result.ended - 3.0 * apb_period_ns && fall < result.ended) begin
+      if (fall + period_ns > result.ended - 2.0 * apb_period_ns && fall < result.ended) begin
         cuts_okay_in_window++;
         return CUT_IN_WINDOW;
       end
