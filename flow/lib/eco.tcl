@@ -57,7 +57,7 @@ proc eco_stage {constrain checks edits limits {rounds 3} {closing ""}} {
         remove_fillers
         global_route -start_incremental
         uplevel #0 [list {*}$edits $round]
-        repair_timing -setup -skip_pin_swap -setup_margin 0.15
+        repair_setup -skip_pin_swap -setup_margin 0.15
         uplevel #0 $limits
         repair_timing -hold -hold_margin 0.05
         detailed_placement

@@ -163,3 +163,27 @@ proc stage_figures {name {timed 1} {clocked 0}} {
     }
     close $figures
 }
+
+# Setup repair with the port buffers held
+# The repair's unbuffer move takes the buffer off a port whose path is short
+# of slack (the top's scan_in[0] lost its buffer at global route), and every
+# port must keep one. The buffers are held for the setup repair alone, so the
+# limit and hold repairs still size them.
+proc repair_setup {args} {
+    set held {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell ne "" && ![$inst isDoNotTouch] && [get_property $cell is_buffer]} {
+                lappend held $inst
+            }
+        }
+    }
+    puts "repair_setup: [llength $held] port buffers held"
+    foreach inst $held { $inst setDoNotTouch 1 }
+    repair_timing -setup {*}$args
+    foreach inst $held { $inst setDoNotTouch 0 }
+}

@@ -29,9 +29,9 @@ estimate_parasitics -placement
 # stores' inputs. The inputs need most of the delay cells, because their
 # budget lets the top's register be clocked 0.55 ns before the lane's mean.
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
-repair_timing -setup -skip_pin_swap
+repair_setup -skip_pin_swap
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -48,7 +48,7 @@ global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_setup -skip_pin_swap
 repair_design
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -228,9 +228,9 @@ estimate_parasitics -placement
 # cells: a macro input holds for 0.85 ns after the clock at the slow corner,
 # and the macros sample ahead of the registers that feed them.
 repair_design -case_ports
-repair_timing -setup -skip_pin_swap
+repair_setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
-repair_timing -setup -skip_pin_swap
+repair_setup -skip_pin_swap
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -52,7 +52,7 @@ buffer_ports -inputs -outputs
 repair_design -case_ports
 
 # Setup repair
-repair_timing -setup
+repair_setup
 region_members_only
 detailed_placement
 
@@ -60,7 +60,7 @@ detailed_placement
 # which lengthens a few of the long paths again, so they are repaired once
 # more on the legal placement.
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 region_members_only
 detailed_placement
 

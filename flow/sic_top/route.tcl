@@ -44,7 +44,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     repair_limits
     hold_lane_budgets
-    repair_timing -setup -skip_pin_swap -setup_margin 0.2
+    repair_setup -skip_pin_swap -setup_margin 0.2
     repair_drivers
     repair_timing -hold -hold_margin 0.1
     detailed_placement
