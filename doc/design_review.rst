@@ -491,6 +491,28 @@ was reasoned about and not simulated, and a reset narrower than a flop's
 minimum pulse width, two resets within one access and APB clocks above
 50 MHz were not studied. Rows A1 to A3 are its faults.
 
+The clear of the acknowledge synchronizer's first stage by the core reset
+port came after that read and was read on its own against the same
+documents and RTL, with a zero-delay simulation of the APB slave, both
+synchronizers, both reset synchronizers and the register block (a sweep of
+the reset's moment in 0.02 ns steps at eight clock phases, and 80,000
+random trials of six accesses at 8.68/20, 8.138/20 and 8.68/40 ns with the
+delay from the ``rst_n`` pin to each side drawn from 0 to one core period,
+core resets of 0.1 ns to 40 APB cycles and an APB reset in a fifth of the
+trials). The latest reset at the synchronizers that left an access with
+the core's earlier response was 39.99 ns before the completion edge at an
+APB period of 20 ns and 79.99 ns at 40 ns, exactly two cycles, against
+three before the change. Two broken copies of the RTL (a pending request
+served after the reset, and response registers cleared by the reset)
+failed the random run. The first stage may be released by the clear while
+the acknowledge is high, when a short reset reaches the APB side before the
+core side; that is an ordinary synchronizer input and the second stage
+settles it. The gate that combines the two resets cannot pulse the first
+stage's reset with a clock edge inside the pulse, and in test mode both of
+its inputs come from pins through the synchronizers' bypass. Gate delays
+and metastability were reasoned about and not simulated. Rows A4 to A6 are
+its faults.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -533,4 +555,30 @@ minimum pulse width, two resets within one access and APB clocks above
      - The interface says that the times count from the reset at the
        synchronizers, up to one core period after the pin.
      - interface
+   * - A4
+     - The bench test ``cuts`` still allowed three ``apb_clk`` cycles, so it
+       passed the crossing without the clear as well, and the change had no
+       test that could fail.
+     - medium
+     - The test allows two cycles. It fails on the RTL of release 1.5 and
+       on the RTL with the first mend but without the clear (34 to 36 of
+       400 cut accesses ended without ``apb_slverr``, at both grades) and
+       passes with the clear.
+     - bench run ``backpressure,cuts``
+   * - A5
+     - The window is two cycles at the synchronizers in a zero-delay model.
+       In silicon the first stage's delay from its clear and the second
+       stage's setup time widen it, by about 0.6 to 0.9 ns at the slow
+       corner (estimated from the cell library, not timed).
+     - low
+     - The interface states the addition.
+     - interface
+   * - A6
+     - The clear asserts at any moment, so the second stage alone
+       synchronizes the fall of the first stage's output, and the crossing
+       entry of the reset ports still said that both resets release through
+       their own synchronizer, which the first stage no longer does.
+     - low
+     - The crossing reasons in the top's sign-off configuration say both.
+     - sign-off crossings check (reasons only)
 

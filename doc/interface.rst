@@ -59,7 +59,9 @@ with the response that the core gave before the reset. A read then returns
 the value that the register held, and a write has taken effect but may have
 been cleared by the reset. The access after it is not disturbed. These times
 count from the reset at the synchronizers, which is up to one core period
-after the ``rst_n`` pin.
+after the ``rst_n`` pin. The window also holds the first stage's delay from
+its clear and the second stage's setup time, estimated at 0.6 to 0.9 ns at
+the slow corner from the cell library and not timed.
 
 Reset of the APB domain alone leaves the core domain running. ``apb_ready``
 is low while ``apb_rst_n`` is asserted and for the two ``apb_clk`` cycles of

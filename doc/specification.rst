@@ -299,9 +299,10 @@ domain alone does is given in *Watzmann-SIC interface*, section "Clocks and
 resets". The readies are forced low by the synchronized reset itself.
 
 The APB slave is the only logic on ``apb_clk``. Each access crosses to the
-core domain by one request and acknowledge handshake through ``sync_bit``
-wrappers, so every register lives in the core domain. The held address and
-data have no reset, and a new request is raised only after the previous
+core domain by one request and acknowledge handshake, the request through
+a ``sync_bit`` wrapper and the acknowledge through ``sync_bit_clear``, so
+every register lives in the core domain. The held address and data have no
+reset, and a new request is raised only after the previous
 acknowledge has fallen, so an ``apb_rst_n`` in mid-access cannot issue a
 second copy. The core reset is synchronized into the APB domain, so that an
 access during it completes with ``apb_slverr``. A request that is still up
