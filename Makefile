@@ -579,8 +579,8 @@ test-flat-budgets: $(LANE_PREVIOUS_SDC)
 	! python3 scripts/lane_budgets.py --mode shift --sdc $(FLAT_SHIFT_DIR)/lane_shift_11ns.sdc --late $(FLAT_SHIFT_DIR)/slow.budgets.tsv \
 		--early $(FLAT_SHIFT_DIR)/fast.budgets.tsv --constant rst_n --out $(FLAT_SHIFT_DIR)/lane_budgets_11ns.rst 2> $(FLAT_SHIFT_DIR)/lane_budgets_11ns.log
 	grep "2 budget lines missed" $(FLAT_SHIFT_DIR)/lane_budgets_11ns.log
-	grep -E '^``scan_in\[\*\]`` +in +11\.00 .* miss$$' $(FLAT_SHIFT_DIR)/lane_budgets_11ns.rst
-	grep -E '^``scan_out\[\*\]`` +out +11\.00 .* miss$$' $(FLAT_SHIFT_DIR)/lane_budgets_11ns.rst
+	grep -E '^``scan_in\[\*\]`` +in +11\.00 .* -[0-9.]+ +miss( |$$)' $(FLAT_SHIFT_DIR)/lane_budgets_11ns.rst
+	grep -E '^``scan_out\[\*\]`` +out +11\.00 .* -[0-9.]+ +miss( |$$)' $(FLAT_SHIFT_DIR)/lane_budgets_11ns.rst
 
 # What the antenna checker sees at the lanes' pins in the routed top, which
 # reads the lane abstract with its antenna values
