@@ -64,7 +64,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through their own synchronizer"
+reason = "both resets assert asynchronously and release through their own synchronizer; the core reset port also clears the first stage of the acknowledge's synchronizer on apb_clk directly, whose release needs no timing because the second stage takes that stage's output as it takes any synchronizer input"
 
 # Power over the run's measured interval, as the bench reports it
 [power]
@@ -76,7 +76,7 @@ to_ns = "${power_run}_end_ns"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req", "u_regs.apb_ack"]
-reason = "the APB request and its acknowledge cross as a four-phase handshake, each through a two-flop synchronizer; the core reset port, one of the design's resets, also clears the first stage of the acknowledge's synchronizer"
+reason = "the APB request and its acknowledge cross as a four-phase handshake, each through a two-flop synchronizer; the core reset port, one of the design's resets, also clears the first stage of the acknowledge's synchronizer at any moment, so the second stage alone synchronizes that fall and has one apb_clk cycle to settle before the slave's state takes it"
 
 [[crossing]]
 scheme = "qualified"
