@@ -628,8 +628,10 @@ script             checks
 =================  =====================================================================
 scan shift         a simulation that shifts through every chain
 four-state reset   no control output is unknown after reset
-flat timing        both levels with extracted parasitics, slow and fast corners
-skew, insertion    clock skew and insertion over the registers of both levels
+flat timing        both levels with extracted parasitics at slow, typical and fast, and
+                   in shift at slow and fast, failing on setup or hold below zero
+skew, insertion    clock skew and insertion over the registers of both levels, failing
+                   over 0.8 ns and 5.1 ns
 utilization        the floorplan targets (utilization, keep-outs, pin sides, macro
                    orientation, chains, routing layers), in CI
 idle ratio         idle against workload standard-cell power
@@ -637,7 +639,8 @@ latency            cycles from E0 to the bank write without contention
 sticky clip        release 1.3: ``STICKY.clip`` on the register block alone, its
                    latency and a set against a clear in exact core cycles
 off-chain flops    every clocked flop on no scan chain is listed with its reason
-lane budgets       the lane port budgets in all four placed contexts
+lane budgets       the lane port budgets in all four placed contexts, functional at both
+                   grades and in shift
 =================  =====================================================================
 
 CI runs the sign-off command's lock, design and bench checks, the flow
