@@ -65,7 +65,7 @@ lane_inputs 2.6 0.15 rst_n
 # Each chain starts and ends at a scan port of the top, so a scan line gives
 # the top's share of the path beyond that port's budget: half the period in
 # the functional mode and 10 ns in shift. The shares are those of the 5.6 and
-# 7.0 ns set at 122.88 MHz (flat timing finds 1.151 and 2.711 ns), and flat
-# timing at both clocks and in shift holds them to the placed contexts.
+# 7.0 ns set at 122.88 MHz, and flat timing at both clocks and in shift holds
+# them to the placed contexts (the lane budget tables give the margins).
 lane_scan_inputs 1.531 -0.30 {scan_in[*]}
 lane_scan_outputs 2.931 0.0 {scan_out[*]}
