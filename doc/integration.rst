@@ -16,20 +16,20 @@ are specified in *Watzmann-SIC interface*, and the design behind them in
 *Watzmann-SIC specification*.
 
 ``make handoff`` collects the views into ``build/handoff`` from the
-signed-off build as it stands. Release 1.5 lays both levels out again at
-8.138 ns inside the chip interface of release 1.3 (*Watzmann-SIC release
-1.5 grade plan*). The figures below come from its release run: the
-sign-off runs lane-signoff-12 and top-signoff-12 at 115.2 MHz and
-lane122-signoff-4 and top122-signoff-2 at 122.88 MHz, all four on the same
-two layouts, the flat runs flat-12 (122.88 MHz, three corners) and
-flat115-2 (115.2 MHz, slow), and the power and IR drop runs at the fast
-corner lane-peak-5, top-peak-5, lane122-peak-2 and top122-peak-2. The top
-keeps release 1.3's outline, pins and TopMetal2 straps with their vias
-(sign-off's frozen check against the released interface), so a chip that
-holds an earlier top takes the new one in the same place. What changes for the chip is inside: timing views,
-netlist, parasitics, the abstract's antenna values, decap, power and the
-clock table. Figures marked *(est.)* are
-estimates.
+signed-off build as it stands. Both levels are laid out at 8.138 ns
+inside the chip interface of release 1.3 (*Watzmann-SIC release 1.5 grade
+plan*). The figures below come from the sign-off runs lane-signoff-13 and
+top-signoff-13 at 115.2 MHz and lane122-signoff-5 and top122-signoff-3 at
+122.88 MHz, all four on the same two layouts, and from the flat runs
+flat-13 (122.88 MHz, three corners), flat115-3 (115.2 MHz, slow) and
+flat-shift-1 (scan shift, slow and fast), and from the power and IR drop
+runs at the fast corner lane-peak-6, top-peak-6, lane122-peak-3 and
+top122-peak-3. The top keeps release 1.3's outline, pins and TopMetal2
+straps with their vias (sign-off's frozen check against the released
+interface), so a chip that holds an earlier top takes the new one in the
+same place. What changes for the chip is inside: timing views, netlist,
+parasitics, the abstract's antenna values, decap, power and the clock
+table. Figures marked *(est.)* are estimates.
 
 Outline and pins
 ----------------
@@ -41,13 +41,13 @@ block                 die (um)                core (um)               placed
 ``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
 ====================  ======================  ======================  ==============================
 
-Both sizes are from top-signoff-12 and lane-signoff-12. Inside the top, lanes
+Both sizes are from top-signoff-13 and lane-signoff-13. Inside the top, lanes
 0 and 1 stand in R0 on the north edge of the core, with their lower left
 corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
 mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
 
 Every signal pin of the top lies on the die edge. The counts and places
-below are those of the top-signoff-12 layout, the same as release 1.3's.
+below are those of the top-signoff-13 layout, the same as release 1.3's.
 
 =====  ======================================  ====  ==================  ==================================
 edge   ports                                   pins  layers              place along the edge (um)
@@ -113,7 +113,8 @@ reset two cycles of its own clock after the rise, so that clock must run.
 The two resets are independent, and what a reset of one domain alone does
 at the ports is stated in *Watzmann-SIC interface*, section "Clocks and
 resets". In short, no port accepts a transfer while the logic behind it is
-in reset, an APB access during a core reset completes with ``apb_slverr``,
+in reset, an APB access during a core reset completes with ``apb_slverr``
+unless the reset comes within two ``apb_clk`` cycles of the access's end,
 and the first transfer after release is accepted normally. Inside the block
 each reset port reaches its synchronizer and the test-mode bypass within one
 core period (``set_max_delay`` from the ports). The assertion from the
@@ -189,45 +190,45 @@ wire, which the chip's driver must drive. Each lane gets
 its gated branch at its clock pin and has its own tree inside. The chip's
 tree should deliver ``clk`` to the pin so that the chip's registers at the
 block's ports are clocked at the block's mean arrival below. Any difference
-between the two comes out of the port budgets. The top of release 1.5 has
-a new clock tree, so its mean differs from release 1.4's (2.46, 1.53 and
-1.00 ns at slow, typical and fast), and a chip built for an earlier top must
-balance ``clk`` to the table below. The table holds for both grades, since
-the layout is the same.
+between the two comes out of the port budgets. The top has a new clock
+tree, so its mean differs from release 1.5's (2.54, 1.59 and 1.04 ns at
+slow, typical and fast) and release 1.4's (2.46, 1.53 and 1.00 ns), and a
+chip built for an earlier top must balance ``clk`` to the table below. The
+table holds for both grades, since the layout is the same.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - both levels, every register (flat-12)
-     - skew, both levels (flat-12)
-     - top's registers, mean (top122-signoff-2)
-     - inside a lane from its pin, mean (lane122-signoff-4)
-     - ``apb_clk``, mean (top122-signoff-2)
+     - both levels, every register (flat-13)
+     - skew, both levels (flat-13)
+     - top's registers, mean (top122-signoff-3)
+     - inside a lane from its pin, mean (lane122-signoff-5)
+     - ``apb_clk``, mean (top122-signoff-3)
    * - slow
-     - 2.57 to 2.86
-     - 0.29
-     - 2.54
-     - 0.98
-     - 1.01
+     - 2.51 to 2.85
+     - 0.33
+     - 2.47
+     - 0.97
+     - 0.99
    * - typical
-     - 1.59 to 1.82
+     - 1.56 to 1.78
      - 0.22
-     - 1.59
-     - 0.62
+     - 1.52
      - 0.61
+     - 0.60
    * - fast
-     - 1.04 to 1.22
-     - 0.18
-     - 1.04
+     - 1.00 to 1.16
+     - 0.16
+     - 0.98
      - 0.41
-     - 0.38
+     - 0.37
 
 All figures are in ns from the clock pin driven by ``sg13g2_buf_2``. The
 flat figures are the latest arrival with the 5% late derate, over the
-18,739 core clock registers of both levels. Each lane's registers have
+18,738 core clock registers of both levels. Each lane's registers have
 their mean, midway between early and late arrival as in the constraints,
-at 2.49 to 2.60 ns (slow), 1.56 to 1.61 ns (typical) and 1.02 to 1.05 ns
+at 2.43 to 2.55 ns (slow), 1.50 to 1.60 ns (typical) and 0.97 to 1.05 ns
 (fast). The 136 spare flops of the top and the 72 of each lane are on no
 clock tree and are not counted. The sign-off means lie midway between
 early and late arrival and count only the top's own registers, because the
@@ -254,38 +255,38 @@ inside a lane and 2% in the top. Each level was fed at ideal sources on its
 own supply pins (the top on its TopMetal2 straps, a lane on its TopMetal1
 straps) and run on the sustained workload at the typical corner and at the
 fast corner (1.32 V, -40 C), where the supply current is highest, at the
-core clock of each grade. VDD is the worse rail at both levels, both
-corners and both clocks, and the table gives its drop.
+core clock of each grade. VDD is the worse rail in every run of the
+table, and the table gives its drop.
 
 =====  =======  ==========  =================  ==========  =============  ============
 level  corner   clock       run                power (mW)  IR drop (%)    IR drop (mV)
 =====  =======  ==========  =================  ==========  =============  ============
-lane   typical  115.2 MHz   lane-signoff-12    20.9        0.050          0.60
-lane   typical  122.88 MHz  lane122-signoff-4  22.3        0.054          0.64
-lane   fast     115.2 MHz   lane-peak-5        25.5        0.051          0.67
-lane   fast     122.88 MHz  lane122-peak-2     27.2        0.054          0.72
-top    typical  115.2 MHz   top-signoff-12     151.2       0.107          1.28
-top    typical  122.88 MHz  top122-signoff-2   160.9       0.114          1.36
-top    fast     115.2 MHz   top-peak-5         185.3       0.102          1.34
-top    fast     122.88 MHz  top122-peak-2      197.2       0.108          1.43
+lane   typical  115.2 MHz   lane-signoff-13    20.9        0.043          0.52
+lane   typical  122.88 MHz  lane122-signoff-5  22.3        0.046          0.55
+lane   fast     115.2 MHz   lane-peak-6        25.5        0.044          0.58
+lane   fast     122.88 MHz  lane122-peak-3     27.2        0.047          0.62
+top    typical  115.2 MHz   top-signoff-13     150.8       0.088          1.06
+top    typical  122.88 MHz  top122-signoff-3   160.5       0.094          1.12
+top    fast     115.2 MHz   top-peak-6         184.8       0.085          1.12
+top    fast     122.88 MHz  top122-peak-3      196.6       0.090          1.19
 =====  =======  ==========  =================  ==========  =============  ============
 
 The top's power holds its own cells, the eight banks and the four lanes,
 each lane counted with its own run at the same corner and clock. Power
 scales with the clock, 6.4% more at 122.88 MHz than at 115.2 MHz. Across
-both levels the drop at 122.88 MHz is thus 0.17% (2.00 mV of 1.20 V) at
-typical and 0.16% (2.15 mV of 1.32 V) at fast, and at 115.2 MHz 0.16%
-(1.88 mV) and 0.15% (2.01 mV); the drop in the chip's grid up to the straps
-adds to it. In the top the fast corner gives the smaller share, because the
-supply rises by more than the drop does. Release 1.4's top dropped 0.15%
-at typical at 115.2 MHz; the new top's repair buffers draw less.
+both levels the drop at 122.88 MHz is thus 0.14% (1.68 mV of 1.20 V) at
+typical and 0.14% (1.81 mV of 1.32 V) at fast, and at 115.2 MHz 0.13%
+(1.58 mV) and 0.13% (1.70 mV). The drop in the chip's grid up to the
+straps adds to it. In the top the fast corner gives the smaller share,
+because the supply rises by more than the drop does. Release 1.4's top
+dropped 0.15% at typical at 115.2 MHz.
 
 The decap cells described below hold 0.83 nF between VDD and VSS in each
 lane and 3.35 nF in the top at the typical corner, 6.66 nF for the block
-(6.34 nF at slow, 6.93 nF at fast, ``make fill-report`` on the
-lane-signoff-12 and top-signoff-12 layouts; release 1.4 had 0.81 nF in
-each lane and 3.31 nF in the top). They do not enter the static figures
-above, but the chip's dynamic analysis can count on them.
+(6.34 nF at slow, 6.92 nF at fast, ``make fill-report`` on the
+lane-signoff-13 and top-signoff-13 layouts; release 1.4 had 0.81 nF in
+each lane and 3.31 nF in the top). Decap does not enter the static figures
+above, but the chip's dynamic analysis can count on it.
 
 Spare cells, decap and diodes
 -----------------------------
@@ -293,9 +294,11 @@ Spare cells, decap and diodes
 Both levels are laid out so that a later fix can change metal and vias
 alone and keep the base layers of this release. Each level holds clusters
 of spare cells, fills its free row space with decap, and keeps only the
-antenna diodes that it needs. The figures are those of
-``make spare-report`` and ``make fill-report`` on the lane-signoff-12 and
-top-signoff-12 layouts. Release 1.5 uses none of the spares.
+antenna diodes that it needs. The spare clusters are those of each
+level's placement plan (``reports/spares.tsv``), 36 in the lane and 68 in
+the top. The figures of this section are those of ``make spare-report``
+and ``make fill-report`` on the lane-signoff-13 and top-signoff-13
+layouts. No spare cell is in use.
 
 Spare cells
 ~~~~~~~~~~~
@@ -321,18 +324,18 @@ tie low            ``sg13g2_tielo``    4            144           272
 =================  ==================  ===========  ============  ===========
 
 The release 1.3 ECO, a metal-only change of the 1.2 top, used 51 of these
-spares; releases 1.4 and 1.5 place the full set again at both levels, and
-all of them are free.
+spares. Since release 1.4 both levels place the full set again, and all
+of them are free.
 
 =========================================  ============  ===========
 figure                                     ``sic_lane``  ``sic_top``
 =========================================  ============  ===========
 clusters                                   36            68
-logic cells                                19,546        41,816
-spares, share of the logic cells           2.39%         2.11%
-spares with their ties                     3.13%         2.76%
-register to its nearest cluster, largest   132.8 um      135.0 um
-register to its nearest cluster, mean      61.5 um       61.1 um
+logic cells                                19,552        42,267
+spares, share of the logic cells           2.39%         2.09%
+spares with their ties                     3.13%         2.73%
+register to its nearest cluster, largest   125.2 um      128.4 um
+register to its nearest cluster, mean      61.5 um       61.2 um
 =========================================  ============  ===========
 
 Logic cells are the placed standard cells other than spares, fill, decap
@@ -365,14 +368,14 @@ the gaps too narrow for a decap cell.
 ==========================  ============  ============
 figure                      ``sic_lane``  ``sic_top``
 ==========================  ============  ============
-``sg13g2_decap_8``          21,269        91,253
-``sg13g2_decap_4``          4,064         6,442
-plain fill cells            9,577         16,138
-decap area (um2)            299,628       1,205,740
-share of the filler area    92.1%         96.6%
-capacitance, slow (nF)      0.788         3.191
-capacitance, typical (nF)   0.827         3.353
-capacitance, fast (nF)      0.860         3.485
+``sg13g2_decap_8``          21,299        91,273
+``sg13g2_decap_4``          3,964         6,291
+plain fill cells            9,885         16,360
+decap area (um2)            299,283       1,204,898
+share of the filler area    91.9%         96.5%
+capacitance, slow (nF)      0.787         3.189
+capacitance, typical (nF)   0.827         3.351
+capacitance, fast (nF)      0.859         3.483
 ==========================  ============  ============
 
 The capacitance is the cell count times the capacitance of each cell
@@ -387,55 +390,57 @@ Diodes
 
 The lane has one antenna diode (``sg13g2_antennanp``) at each of its 184
 input pins (``port_diode_*``), which covers whatever wire a top brings to
-the pin. Its own antenna repair added 6 more diodes, where a metal bridge
-did not cure a net (release 1.4's lane needed none). The top puts no diode
+the pin. The lane's own antenna repair added no diode (release 1.5's lane
+needed 6, where a metal bridge did not cure a net). The top puts no diode
 at the lane pins. Its antenna check after detailed routing reads the lane
 abstract's values, and its repair adds a bridge or a diode only where a
-net breaks a rule. That left 41 diodes in the top (29 in release 1.4, 14
-in release 1.3), from the routing stage and the ECO rounds, none of them
-on a net to a lane pin. A metal fix changes wire lengths, so it must pass
-the same antenna check. It can cure a failing net with a metal bridge only,
-because a new diode changes the base layers.
+net breaks a rule. That left 22 diodes in the top (41 in release 1.5, 29
+in release 1.4, 14 in release 1.3), none of them on a net to a lane pin.
+A metal fix changes wire lengths, so it must pass the same antenna check.
+It can cure a failing net with a metal bridge only, because a new diode
+changes the base layers.
 
 Scan
 ----
 
 Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
 own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
-lengths are those that the stitching reported for the top-signoff-12 and
-lane-signoff-12 layouts. ``make scan-top``, which shifts through all twelve
-on the routed netlists, passed with all 18,834 scan flops shifted through,
+lengths are those that the stitching reported for the top-signoff-13 and
+lane-signoff-13 layouts. ``make scan-top``, which shifts through all twelve
+on the routed netlists, passed with all 18,837 scan flops shifted through,
 and the off-chain check found no clocked flop of the top off the chains.
 The release 1.3 top had 1,576, 1,577, 1,576 and 1,576 flops in chains 0 to
-3 and its nine clip flops on no chain, so a chain-length flush tells a 1.3
-part from a later one, whose ``ID`` reads the same. A 1.4 part and a 1.5
-part have the same chain lengths and the same ``ID``, so neither a flush
-nor a register read tells them apart; the chip's own part marking must.
-Each release needs its own pattern set, because the chain order follows
-each layout's placement, and the patterns of 1.5 serve both of its grades.
+3 and its nine clip flops on no chain, and the release 1.4 and 1.5 tops had
+1,578, 1,579, 1,578 and 1,579. All of them read the same ``ID`` as this
+top, so a chain-length flush tells this top, a 1.3 part and a 1.4 or 1.5
+part apart. A 1.4 part and a 1.5 part have the same chain lengths and the
+same ``ID``, so neither a flush nor a register read tells them apart; the
+chip's own part marking must. Each layout needs its own pattern set,
+because the chain order follows its placement, and one pattern set serves
+both grades.
 
 ======================  ====================================  =====
 chain                   scan_in and scan_out bit              flops
 ======================  ====================================  =====
-0, 2                    0, 2 (top)                            1,578
-1, 3                    1, 3 (top)                            1,579
+0, 2, 3                 0, 2, 3 (top)                         1,579
+1                       1 (top)                               1,580
 4, 6, 8, 10             4+2l, lane l's chain 0                1,565
 5, 7, 9, 11             5+2l, lane l's chain 1                1,565
 ======================  ====================================  =====
 
-That is 6,314 flops in the top and 3,130 in each lane. Shift runs at
+That is 6,317 flops in the top and 3,130 in each lane. Shift runs at
 25 MHz, with ``clk`` and ``apb_clk`` driven from one 40 ns tester clock,
 ``scan_en`` and ``scan_mode`` high and both resets held high. The top's
 shift constraints take both clocks in phase at the pins, and the chains and
-the APB crossing hold across the two clocks with 0.703 ns from the core to
-the APB clock and 0.291 ns back at the fast corner (the release 1.5 layout
-with the layout flow's extraction). In shift mode ``apb_clk`` must
-therefore reach its pin between 0.19 ns before and 0.60 ns after ``clk``,
+the APB crossing hold across the two clocks with 0.692 ns from the core to
+the APB clock and 0.259 ns back at the fast corner (the top-signoff-13
+layout with the layout flow's extraction). In shift mode ``apb_clk`` must
+therefore reach its pin between 0.16 ns before and 0.59 ns after ``clk``,
 keeping 0.1 ns in hand. A chip that balances each clock to its own mean
-register arrival below delays ``apb_clk`` by about 0.66 ns at the fast
+register arrival below delays ``apb_clk`` by about 0.60 ns at the fast
 corner, which is outside that window, so the shift clocks must be balanced
 to each other at the pins instead. The longest
-chain loads in 1,579 cycles, 63 us. ``scan_mode`` opens every clock gate and
+chain loads in 1,580 cycles, 63 us. ``scan_mode`` opens every clock gate and
 passes both resets from their ports. Every chain ends on a core clock flop
 with a reset, never on a synchronizer's first stage or an APB clock flop,
 so every ``scan_out`` is known after a functional reset and its path stays
@@ -459,18 +464,18 @@ typical corner, mW                       115.2 MHz             122.88 MHz
 ---------------------------------------  --------------------  --------------------
 part of the block                        workload    idle      workload    idle
 =======================================  ==========  ========  ==========  ========
-standard cells, top                      49.6        10.7      52.6        11.4
+standard cells, top                      49.2        10.5      52.2        11.1
 standard cells, each lane                20.9        0.02      22.3        0.02
-standard cells, block                    133.1       10.8      141.7       11.5
-residual banks (SRAM)                    18.1        0.02      19.2        0.02
-block in all                             151.2       10.8      160.9       11.5
+standard cells, block                    132.7       10.6      141.3       11.2
+residual banks (SRAM)                    18.1        0.01      19.2        0.02
+block in all                             150.8       10.6      160.5       11.2
 =======================================  ==========  ========  ==========  ========
 
 The figures are in mW, from the sign-off power check on the sustained
-workload and on the idle bench run of the top-signoff-12 and
-lane-signoff-12 layouts at each grade's clock (``make power-runs``). Idle
-standard-cell power is 8.14% of full load at 115.2 MHz (10.8 of
-133.1 mW) and 8.13% at 122.88 MHz (11.5 of 141.7 mW, ``make
+workload and on the idle bench run of the top-signoff-13 and
+lane-signoff-13 layouts at each grade's clock (``make power-runs``). Idle
+standard-cell power is 7.95% of full load at 115.2 MHz (10.6 of
+132.7 mW) and 7.94% at 122.88 MHz (11.2 of 141.3 mW, ``make
 idle-ratio``), against the limit of 15%. The bank figures are the top's
 macro power less the four lanes, which the top's run counts at their own
 run's workload power each. Activity comes from a simulation without cell
@@ -492,14 +497,14 @@ and the commit.
      - made by
    * - ``sic_top``
      - ``sic_top.gds`` with the lanes merged, ``sic_top.def``, ``sic_top.v``
-     - ``make gds-top``, signed off in top-signoff-12 and top122-signoff-2
+     - ``make gds-top``, signed off in top-signoff-13 and top122-signoff-3
    * - ``sic_top``
      - ``sic_top.lef`` with antenna values and their table
        ``sic_top_antenna.tsv``, ``sic_top_*.lib`` at three corners
      - ``make views-top``, ``scripts/antenna_lef.py``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
-     - top-signoff-12
+     - top-signoff-13
    * - ``sic_top``
      - ``sic_top_func_GRADE_CORNER.sdc`` and ``sic_top_func_GRADE_pretree.sdc``
        for both grades, ``sic_top_shift_CORNER.sdc`` and
@@ -507,28 +512,29 @@ and the commit.
      - ``make handoff-sdc``
    * - ``sic_lane``
      - ``sic_lane.gds``, ``sic_lane.def``, ``sic_lane.v``
-     - ``make gds-lane``, signed off in lane-signoff-12 and lane122-signoff-4
+     - ``make gds-lane``, signed off in lane-signoff-13 and lane122-signoff-5
    * - ``sic_lane``
      - ``sic_lane.lef`` with antenna values and their table
        ``sic_lane_antenna.tsv``, ``sic_lane_*.lib`` at three corners
      - ``make views-lane``, ``scripts/antenna_lef.py``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
-     - lane-signoff-12
+     - lane-signoff-13
    * - ``sic_lane``
      - ``sic_lane_func_GRADE_CORNER.sdc``, ``sic_lane_func_GRADE_pretree.sdc``,
        ``sic_lane_shift_CORNER.sdc``, ``sic_lane_shift_pretree.sdc``,
-       ``sic_lane_budgets.rst``
+       ``sic_lane_budgets.rst``, ``sic_lane_shift_budgets.rst``
      - ``make handoff-sdc``, and ``scripts/lane_budgets.py``
    * - ``figures``
      - ``handoff_sdc_check.txt``, the comparison of every hand-off SDC
        with the project's
      - ``make handoff-sdc-check``
    * - ``figures``
-     - ``flat_*.figures``, ``flat_*_budgets.tsv`` at 122.88 MHz, and
-       ``flat_115m2_slow.figures``
-     - ``make flat-timing`` (flat-12), ``make flat-timing-115m2``
-       (flat115-2)
+     - ``flat_CORNER.figures`` and ``flat_CORNER_budgets.tsv`` at
+       122.88 MHz, ``flat_115m2_slow.figures``, and
+       ``flat_shift_slow.figures`` and ``flat_shift_fast.figures``
+     - ``make flat-timing`` (flat-13), ``make flat-timing-115m2``
+       (flat115-3), ``make flat-timing-shift`` (flat-shift-1)
    * - ``figures``
      - ``power_runs.txt``, ``idle_ratio_115m2.txt``,
        ``idle_ratio_122m88.txt``
@@ -549,17 +555,18 @@ and hold at all three corners, and the targets hold at the slow corner for
 setup and at the slow and fast corners for hold.
 
 The timing views and parasitics are the same for both grades; the grade
-is in the constraints. The top's sign-off timing (setup +0.921 ns at
-115.2 MHz in top-signoff-12, +0.456 ns at 122.88 MHz in top122-signoff-2,
-hold +0.101 ns in both) times each lane by its Liberty abstract, so it is
+is in the constraints. The top's sign-off timing (setup +0.811 ns at
+115.2 MHz in top-signoff-13, +0.269 ns at 122.88 MHz in top122-signoff-3,
+hold +0.100 ns in both) times each lane by its Liberty abstract, so it is
 an estimate *(est.)*, and the same holds for any chip timing through the
 views. Flat timing times both levels from their netlists and parasitics
-and gives setup +0.318 ns (slow) and hold +0.071 ns (fast) at 122.88 MHz
-(flat-12), and setup +0.826 ns at slow at 115.2 MHz (flat115-2). No figure
+and gives setup +0.145 ns (slow) and hold +0.052 ns (fast) at 122.88 MHz
+(flat-13), setup +0.687 ns at slow at 115.2 MHz (flat115-3), and in scan
+shift hold +0.052 ns at fast (flat-shift-1). No figure
 here rests on a typical-only SRAM model, because both SRAM macros have
 slow, typical and fast views in the PDK. Power and IR drop are signed off
-at the typical corner and at the fast corner (lane-peak-5, top-peak-5,
-lane122-peak-2, top122-peak-2), where the supply current peaks, but not at
+at the typical corner and at the fast corner (lane-peak-6, top-peak-6,
+lane122-peak-3, top122-peak-3), where the supply current peaks, but not at
 slow.
 
 Reusing the lane
@@ -567,7 +574,7 @@ Reusing the lane
 
 The lane partition can be placed in another top from its abstract, its
 timing views and its constraint set, without a new layout, as long as the
-new top meets the lane's port budgets. The abstract of lane-signoff-12 is
+new top meets the lane's port budgets. The abstract of lane-signoff-13 is
 1,281.6 x 646.38 um, closes Metal1 to TopMetal1 over the whole outline and
 has all 234 signal pins on its south edge (196 on Metal2, 38 on Metal4;
 release 1.4's lane had 181 and 53).
@@ -579,9 +586,9 @@ The new top must do what ``sic_top`` does around it:
 
 * drive ``clk`` with a gated core clock whose branch is balanced so that the
   top's registers at the lane's ports are clocked at the lane's mean register
-  arrival, which lies 0.98, 0.62 and 0.41 ns inside the lane's clock pin at
-  slow, typical and fast (lane122-signoff-4; release 1.4's lane: 0.92, 0.58
-  and 0.39 ns);
+  arrival, which lies 0.97, 0.61 and 0.41 ns inside the lane's clock pin at
+  slow, typical and fast (lane122-signoff-5; release 1.5's lane: 0.98, 0.62
+  and 0.41 ns);
 * drive ``rst_n`` from its own synchronized core reset, as the lane has no
   synchronizer;
 * meet every lane port's budget in every placed context, late at the slow
@@ -596,32 +603,44 @@ The new top must do what ``sic_top`` does around it:
   whose pins carry the antenna values of the lane's nets behind them
   (``sic_lane_antenna.tsv`` lists them), and repair only the nets that the
   check finds. ``sic_top`` does so and places no diode at the lane pins.
-  Its repair left 41 diodes in the whole top, none of them on a net to a
-  lane pin, and its check sees all 736 lane input pins (184 in each lane)
-  at 16.4% of their limit or less (``make lane-pin-antennas`` on the
-  top-signoff-12 layout). Each lane input also has the lane's own diode at
+  Its repair left 22 diodes in the whole top, none of them on a net to a
+  lane pin, and its check saw all 736 lane input pins (184 in each lane) at
+  15.8% of their limit or less (``make lane-pin-antennas`` on the
+  top-signoff-13 layout). Each lane input also has the lane's own diode at
   the pin;
 * route the scan ports to its own chain ends, two chains of 1,565 flops.
 
-The lane's constraint set holds the revised budgets. The generated table
-*Lane port budgets*, which stands beside the constraints and in the
-hand-off, gives for every budget line its first and revised value, how far
-it moved and the worst context and margin in the last flat run. The
-budgets are in ns and are the same at both grades; the table comes from
-flat timing at 122.88 MHz. In flat-12 the least late margin is 0.159 ns,
-on ``job_window`` into ``u_lane2``, and the least early margin 0.157 ns,
-on ``upd_index`` out of ``u_lane1``. At 115.2 MHz one line misses: the
-lane's chains end at the top's scan ports, whose functional budget is half
-the period, so the top's share of the ``scan_out`` path grows with the
-period, and in flat115-2 it needs 7.051 ns after the pin of lane 2
-against the lane's 7.0 ns budget (``make lane-budgets-115m2``). The lane
-itself meets that budget by +0.861 ns at 115.2 MHz, and flat timing of the
-scan feeds has +0.991 ns, so the block times; a new top must not take the
-lane's scan budgets as fixed in ns, but as 7.0 and 5.6 ns at 8.138 ns plus
-half of any longer period's growth. A new top
-should be checked the same way: flat timing of both levels at every corner
-(``scripts/flat_timing.tcl`` through ``make flat-timing``), then
-``make lane-budgets`` to renew the table. A budget that any context misses
-shows in the table as a miss, and ``make flat-timing`` then fails. Such a
-budget can only be revised together with a new lane sign-off run against
-the changed constraints.
+The lane's constraint set holds the revised budgets. ``make lane-budgets``
+writes two generated tables from the last flat runs, which stand beside the
+constraints and in the hand-off: *Lane port budgets*
+(``constraints/sic_lane_budgets.rst``), the functional budgets against flat
+timing at 122.88 MHz with each line's first and revised value and how far
+it moved, and *Lane port budgets in scan shift*
+(``constraints/sic_lane_shift_budgets.rst``), against flat timing in shift
+(``make flat-timing-shift``). Both give the worst context and margin of
+every budget line. The budgets are in ns and are the same at both grades,
+apart from the scan lines. The lane's chains start and end at the top's
+scan ports, so a scan line gives the top's share of the path beyond the
+top's own scan port budget, 1.531 ns in and 2.931 ns out, and each mode
+adds that budget. In functional mode it is half the period, which gives
+5.6 and 7.0 ns at 8.138 ns and 5.871 and 7.271 ns at 8.68 ns, and in shift
+it is 10.0 ns. A new top must take the scan budgets in this form, not as
+fixed figures in ns. ``make lane-budgets-115m2`` gives the functional
+table at 115.2 MHz, with the late figures of that clock.
+
+Every budget line holds in all four contexts in all three tables. In
+flat-13 the least late margin is 0.175 ns, on ``job_buf`` into
+``u_lane2``, and the least early margin 0.107 ns, on ``upd_i`` out of
+``u_lane1``. The table at 115.2 MHz (flat115-3) has the same two. In shift
+(flat-shift-1) the least late margin is 0.263 ns, on ``scan_in`` into
+``u_lane2``, and the least early margin again 0.107 ns on ``upd_i``.
+
+A new top should be checked the same way: flat timing of both levels
+(``scripts/flat_timing.tcl`` through ``make flat-timing`` at every corner,
+``make flat-timing-115m2`` and ``make flat-timing-shift``), then ``make
+lane-budgets`` to renew the tables. Each flat run fails on setup or hold
+below zero, insertion delay over 5.1 ns or skew over 0.8 ns at any corner
+that it times, and its budget table fails on a budget that any context
+misses, which shows in the table as a miss. Such a budget can only be
+revised together with a new lane sign-off run against the changed
+constraints.
