@@ -820,7 +820,7 @@ handoff: $(LANE_PREVIOUS_SDC) views-top handoff-sdc-check test-handoff-sdc-check
 	@$(call written,sic_lane/sic_lane_budgets.rst,scripts/lane_budgets.py from the lane constraints and the last flat run (make flat-timing))
 	$(call same_table,$(LANE_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_budgets.rst)
 	$(call shift_budget_table,$(HANDOFF_DIR)/sic_lane/sic_lane_shift_budgets.rst)
-	@$(call written,sic_lane/sic_lane_shift_budgets.rst,scripts/lane_budgets.py from the lane's shift constraints and flat timing in shift (make flat-timing-shift))
+	@$(call written,sic_lane/sic_lane_shift_budgets.rst,scripts/lane_budgets.py from the lane shift constraints and flat timing in shift (make flat-timing-shift))
 	$(call same_table,$(LANE_SHIFT_BUDGETS),$(HANDOFF_DIR)/sic_lane/sic_lane_shift_budgets.rst)
 # Top with the lanes merged
 	@$(call deliver,$(DELIVERED_TOP_DIR)/final.gds,sic_top/sic_top.gds,top layout with the lanes merged (make gds-top))
