@@ -242,7 +242,9 @@ module sic_regs
         control_unload <= 1'b0;
       end
       if (writing && hit_control) begin
-        control_load <= access_wdata[0];
+        // A write in the cycle of load_done counts as made during the load
+        // and changes nothing, so the load engine sees load_enable fall
+        control_load <= access_wdata[0] && !load_done;
         control_read_open <= access_wdata[2];
         if (!unload_running) begin
           control_unload <= access_wdata[1];
