@@ -79,7 +79,7 @@
    "+test=windows",
    "+test=order,params",
    "+test=tail,sticky",
-   "+test=rate",
+   "+test=rate,loadend",
    "+test=gate,credits",
    "+test=resets,inflight",
    "+test=saturate,clip",

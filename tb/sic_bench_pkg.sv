@@ -3955,6 +3955,185 @@ package sic_bench_pkg;
       end
     endtask
 
+    // CONTROL writes of load 1 across the end of a load
+
+    localparam int LOADEND_TAKE_LIMIT = 100;
+    localparam int LOADEND_QUIET_CYCLES = 40;
+
+    int loadend_writes = 0;
+    int loadend_during = 0;
+    int loadend_after = 0;
+    int loadend_stuck = 0;
+    real loadend_closest_during = 1.0e9;
+    real loadend_closest_after = -1.0e9;
+
+    task offer_two_beats();
+      seg_in_queue.push_back({1'b0, rng.word32(), rng.word32()});
+      seg_in_queue.push_back({1'b1, rng.word32(), rng.word32()});
+    endtask
+
+    // Waits at most limit core cycles for the beat with seg_in_last
+    task wait_load_done(input int limit, output bit done);
+      longint deadline;
+      deadline = cycle + limit;
+      stage = "waiting for the last beat of a load";
+      wait (load_done || cycle >= deadline);
+      done = load_done;
+    endtask
+
+    // A load engine that takes no beat gets load 0 and then load 1, which must take the two
+    // beats still offered. Beyond that only a core reset would help, so the sweep stops.
+    task loadend_recover(input string where, output bit broken);
+      bit done;
+      write_control(0, 0, 0);
+      write_control(1, 0, 0);
+      wait_load_done(LOADEND_TAKE_LIMIT, done);
+      broken = !done;
+      if (broken)
+        fail($sformatf("%s: the offered beats were still not taken after CONTROL was written 0 and then 1", where));
+    endtask
+
+    // A load of three beats and a last one, offered delay ns after the request of a CONTROL
+    // write of load 1 rises on the APB side. The write ends up either inside the load, which it
+    // leaves alone, or after it, where it enables a new load from beat 0. Either way two beats
+    // follow, which must land in samples 0 to 3.
+    task loadend_point(input real delay, output bit broken);
+      apb_result_t result;
+      logic [31:0] control;
+      logic [31:0] status;
+      realtime start;
+      realtime request;
+      realtime last_taken;
+      real lead;
+      string where;
+      bit done;
+      int ready_cycles;
+      int reads_before;
+
+      broken = 0;
+      load_done = 0;
+      write_control(1, 0, 0);
+      for (int beat = 0; beat < 3; beat++)
+        seg_in_queue.push_back({1'b0, rng.word32(), rng.word32()});
+      stage = "loading the first beats";
+      wait (load_beat == 3);
+
+      // Queued just after a falling edge, the write takes the next one as its setup phase
+      @(negedge vif.apb_clk);
+      start = $realtime;
+      fork
+        begin
+          #(4.0 * apb_period_ns + 0.1);
+          apb_access_timed(1, REG_CONTROL, 32'h1, result);
+        end
+        begin
+          #(6.5 * apb_period_ns + delay);
+          seg_in_queue.push_back({1'b1, rng.word32(), rng.word32()});
+          stage = "waiting for the last beat of a load";
+          wait (load_done);
+          last_taken = $realtime;
+        end
+      join
+      request = result.started + 1.5 * apb_period_ns;
+      lead = (last_taken - request) / period_ns;
+      loadend_writes++;
+      where = $sformatf("CONTROL write of load 1 with its request at %0.2f ns, last beat taken at %0.2f ns (%0.2f core cycles later)",
+                        request, last_taken, lead);
+      check(!result.slverr && !result.aborted, $sformatf("%s: slverr %0d, aborted %0d", where, result.slverr, result.aborted));
+
+      read_register(REG_CONTROL, control);
+      read_status(status);
+      check(control[31:1] == 0, $sformatf("%s: CONTROL reads 0x%08h", where, control));
+      check(status[STATUS_LOAD] == control[0],
+            $sformatf("%s: CONTROL reads 0x%08h and STATUS 0x%08h", where, control, status));
+
+      load_done = 0;
+      offer_two_beats();
+      if (control[0]) begin
+        loadend_after++;
+        if (lead > loadend_closest_after)
+          loadend_closest_after = lead;
+        check(result.ended >= last_taken,
+              $sformatf("%s: the write completed at %0.2f ns, before the last beat, yet enabled a new load",
+                        where, result.ended));
+        wait_load_done(LOADEND_TAKE_LIMIT, done);
+        if (!done) begin
+          loadend_stuck++;
+          fail($sformatf("%s: CONTROL.load and STATUS bit 16 read 1, yet no beat was taken in %0d core cycles",
+                         where, LOADEND_TAKE_LIMIT));
+          loadend_recover(where, broken);
+          if (broken)
+            return;
+        end
+      end else begin
+        loadend_during++;
+        if (lead < loadend_closest_during)
+          loadend_closest_during = lead;
+        check(request <= last_taken,
+              $sformatf("%s: the request rose after the last beat, yet CONTROL.load reads 0", where));
+        ready_cycles = 0;
+        for (int k = 0; k < LOADEND_QUIET_CYCLES; k++) begin
+          @(posedge vif.clk);
+          ready_cycles += int'(vif.seg_in_ready === 1'b1);
+        end
+        check(ready_cycles == 0 && !load_done && !load_active,
+              $sformatf("%s: CONTROL.load reads 0, yet seg_in_ready was high in %0d of %0d cycles and %0d beats were taken",
+                        where, ready_cycles, LOADEND_QUIET_CYCLES, load_done ? 2 : load_beat));
+        write_control(1, 0, 0);
+        wait_load_done(LOADEND_TAKE_LIMIT, done);
+        if (!done) begin
+          fail($sformatf("%s: a fresh load 1 did not take a beat in %0d core cycles", where, LOADEND_TAKE_LIMIT));
+          loadend_recover(where, broken);
+          if (broken)
+            return;
+        end
+      end
+
+      // The load of two beats clears load and leaves them in samples 0 to 3
+      read_register(REG_CONTROL, control);
+      read_status(status);
+      check(control == 0 && !status[STATUS_LOAD],
+            $sformatf("%s: after the load that followed, CONTROL reads 0x%08h and STATUS 0x%08h", where, control, status));
+      reads_before = reads_checked;
+      open_read_pass();
+      read_beats(0, 2);
+      close_read_pass();
+      check(reads_checked == reads_before + 2,
+            $sformatf("%s: %0d of the 2 residual beats after the load were compared", where, reads_checked - reads_before));
+    endtask
+
+    // The last beat sweeps in steps of an eighth of a core period from 8 core cycles before the
+    // write's request to 12 after it. The register block decodes the write 3 to 4 cycles after
+    // the request, so the sweep runs from writes well after the end of the load to writes well
+    // inside it.
+    task test_loadend();
+      real delay;
+      real last;
+      real step;
+      bit broken;
+      logic [31:0] value;
+
+      step = period_ns / 8.0;
+      delay = -8.0 * period_ns;
+      last = 12.0 * period_ns;
+      broken = 0;
+      while (delay <= last && !broken) begin
+        loadend_point(delay, broken);
+        delay += step;
+      end
+      $display("loadend: %0d CONTROL writes at %0.3f ns, %0d inside the load (last beat at least %0.2f cycles after the request), %0d after it (last beat at most %0.2f cycles after the request), %0d of those with the load engine stuck",
+               loadend_writes, period_ns, loadend_during, loadend_closest_during, loadend_after, loadend_closest_after,
+               loadend_stuck);
+      check(loadend_during > 0 && loadend_after > 0,
+            $sformatf("the sweep gave %0d writes inside the load and %0d after it, so it missed the end of the load",
+                      loadend_during, loadend_after));
+
+      // Every short load has set seg_error
+      apb_write_checked(REG_STICKY, 32'h2);
+      read_register(REG_STICKY, value);
+      check(!value[STICKY_SEG_ERROR], "STICKY.seg_error did not clear after the short loads");
+    endtask
+
     task run();
       string names[$];
       logic [31:0] value;
@@ -4000,6 +4179,7 @@ package sic_bench_pkg;
           "clip": test_clip();
           "sticky": test_sticky();
           "cuts": test_cuts();
+          "loadend": test_loadend();
           default: fail($sformatf("unknown test %s", names[n]));
         endcase
 
