@@ -321,6 +321,11 @@ residual read or unload during a load              each sample read returns its 
                                                    engines take the stream beat register in turn, so a
                                                    read can wait behind load beats
 unload against jobs                                the unload starts only when every job has finished
+``CONTROL`` write of load 1 against a load's end   changes nothing when the core decodes it by the cycle
+                                                   after the beat with ``seg_in_last`` is taken, so
+                                                   ``CONTROL.load`` clears. A later write enables a new
+                                                   load from beat 0. Software that wants the next load
+                                                   writes load 1 once ``CONTROL.load`` reads 0
 stream beat against lanes for one bank             lanes win; a beat that has waited 8 cycles wins its two
                                                    banks in the next cycle
 descriptor or LLR header for a busy slot           held, as under Slot state

@@ -591,13 +591,17 @@ cuts          ``JOB`` writes and ``STATUS`` reads cut by core resets of 1 to 12
               the master takes ``apb_ready``, each followed back to back by a
               ``CONTROL`` write that is read back, and the time by which a cut
               access ends (run ``backpressure,cuts``)
+loadend       a ``CONTROL`` write of load 1 swept in eighths of a core period
+              across the last beat of short loads. ``CONTROL.load`` may read 1
+              only if further beats are then taken from beat 0, and the sweep
+              must show writes on both sides of the end (run ``rate,loadend``)
 ============  ======================================================================
 
 Release 1.3's bench checks every ``STICKY`` read against the model, which
 records for each job whether an update clipped. Bit 3 may read either way
 only while a clipping update may be in flight, as the interface allows.
 
-Sign-off takes twelve runs, so ``bounds``, ``params`` and ``credits`` run
+Sign-off takes twelve runs, so ``bounds``, ``params``, ``credits`` and ``loadend`` run
 after another test in the same simulation, as the run names show.
 
 The sustained workload keeps every lane's queue full on a loaded window,
