@@ -63,3 +63,30 @@ proc top_edits {round} {
 
 # The slow nets of the last round's routes are sized once more at the end.
 eco_stage hold_lane_budgets top_failures top_edits repair_drivers 3 size_slow_drivers
+
+# Tie of spare cluster c43
+# Sign-off's extraction reads the routed wire of spare_c43_lo0 in two
+# pieces, with the input of spare_c43_buf0 cut off from the tie, although
+# the router's checks and LVS find the net whole and the flow's own
+# extraction joins it. The tie stood four rows south of its loads, so it
+# moves into the free gap nearest them and the net is routed again.
+set tie [$block findInst spare_c43_tie0]
+set xs {}
+set ys {}
+foreach pin [[$block findNet spare_c43_lo0] getITerms] {
+    if {[$pin getInst] eq $tie} continue
+    set box [[$pin getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [$box yMin]
+}
+remove_fillers
+global_route -start_incremental
+set gaps [spare_gaps]
+spare_put $tie gaps [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+puts "eco: spare_c43_tie0 moved to [$tie getLocation]"
+detailed_placement
+global_route -end_incremental
+route_details eco
+stage_figures eco 1 1
+stage_save eco
