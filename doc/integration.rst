@@ -18,13 +18,13 @@ are specified in *Watzmann-SIC interface*, and the design behind them in
 ``make handoff`` collects the views into ``build/handoff`` from the
 signed-off build as it stands. Both levels are laid out at 8.138 ns
 inside the chip interface of release 1.3 (*Watzmann-SIC release 1.5 grade
-plan*). The figures below come from the sign-off runs lane-signoff-13 and
-top-signoff-13 at 115.2 MHz and lane122-signoff-5 and top122-signoff-3 at
+plan*). The figures below come from the sign-off runs lane-signoff-14 and
+top-signoff-14 at 115.2 MHz and lane122-signoff-6 and top122-signoff-4 at
 122.88 MHz, all four on the same two layouts, and from the flat runs
-flat-13 (122.88 MHz, three corners), flat115-3 (115.2 MHz, slow) and
-flat-shift-1 (scan shift, slow and fast), and from the power and IR drop
-runs at the fast corner lane-peak-6, top-peak-6, lane122-peak-3 and
-top122-peak-3. The top keeps release 1.3's outline, pins and TopMetal2
+flat-14 (122.88 MHz, three corners), flat115-4 (115.2 MHz, slow) and
+flat-shift-2 (scan shift, slow and fast), and from the power and IR drop
+runs at the fast corner lane-peak-7, top-peak-7, lane122-peak-4 and
+top122-peak-4. The top keeps release 1.3's outline, pins and TopMetal2
 straps with their vias (sign-off's frozen check against the released
 interface), so a chip that holds an earlier top takes the new one in the
 same place. What changes for the chip is inside: timing views, netlist,
@@ -41,13 +41,13 @@ block                 die (um)                core (um)               placed
 ``sic_lane``          1,281.6 x 646.38        1,276.8 x 638.82        in ``sic_top``, four times
 ====================  ======================  ======================  ==============================
 
-Both sizes are from top-signoff-13 and lane-signoff-13. Inside the top, lanes
+Both sizes are from top-signoff-14 and lane-signoff-14. Inside the top, lanes
 0 and 1 stand in R0 on the north edge of the core, with their lower left
 corners at (234.24, 1,606.5) and (1,555.2, 1,606.5) um, and lanes 2 and 3
 mirrored (MX) on its south edge at (234.24, 7.56) and (1,555.2, 7.56) um.
 
 Every signal pin of the top lies on the die edge. The counts and places
-below are those of the top-signoff-13 layout, the same as release 1.3's.
+below are those of the top-signoff-14 layout, the same as release 1.3's.
 
 =====  ======================================  ====  ==================  ==================================
 edge   ports                                   pins  layers              place along the edge (um)
@@ -192,7 +192,8 @@ tree should deliver ``clk`` to the pin so that the chip's registers at the
 block's ports are clocked at the block's mean arrival below. Any difference
 between the two comes out of the port budgets. The top has a new clock
 tree, so its mean differs from release 1.5's (2.54, 1.59 and 1.04 ns at
-slow, typical and fast) and release 1.4's (2.46, 1.53 and 1.00 ns), and a
+slow, typical and fast), release 1.4's (2.46, 1.53 and 1.00 ns) and that
+of the layout of f935487 (2.47, 1.52 and 0.98 ns), and a
 chip built for an earlier top must balance ``clk`` to the table below. The
 table holds for both grades, since the layout is the same.
 
@@ -200,36 +201,36 @@ table holds for both grades, since the layout is the same.
    :header-rows: 1
 
    * - corner
-     - both levels, every register (flat-13)
-     - skew, both levels (flat-13)
-     - top's registers, mean (top122-signoff-3)
-     - inside a lane from its pin, mean (lane122-signoff-5)
-     - ``apb_clk``, mean (top122-signoff-3)
+     - both levels, every register (flat-14)
+     - skew, both levels (flat-14)
+     - top's registers, mean (top122-signoff-4)
+     - inside a lane from its pin, mean (lane122-signoff-6)
+     - ``apb_clk``, mean (top122-signoff-4)
    * - slow
-     - 2.51 to 2.85
-     - 0.33
-     - 2.47
+     - 2.55 to 2.80
+     - 0.25
+     - 2.51
      - 0.97
-     - 0.99
+     - 1.07
    * - typical
-     - 1.56 to 1.78
-     - 0.22
-     - 1.52
+     - 1.59 to 1.78
+     - 0.20
+     - 1.58
      - 0.61
-     - 0.60
+     - 0.65
    * - fast
-     - 1.00 to 1.16
+     - 1.05 to 1.21
      - 0.16
-     - 0.98
+     - 1.04
      - 0.41
-     - 0.37
+     - 0.40
 
 All figures are in ns from the clock pin driven by ``sg13g2_buf_2``. The
 flat figures are the latest arrival with the 5% late derate, over the
 18,738 core clock registers of both levels. Each lane's registers have
 their mean, midway between early and late arrival as in the constraints,
-at 2.43 to 2.55 ns (slow), 1.50 to 1.60 ns (typical) and 0.97 to 1.05 ns
-(fast). The 136 spare flops of the top and the 72 of each lane are on no
+at 2.48 to 2.56 ns (slow), 1.54 to 1.62 ns (typical) and 1.01 to 1.07 ns
+(fast). The 142 spare flops of the top and the 72 of each lane are on no
 clock tree and are not counted. The sign-off means lie midway between
 early and late arrival and count only the top's own registers, because the
 top's run times each lane by its abstract. The limits across both levels
@@ -261,30 +262,30 @@ table, and the table gives its drop.
 =====  =======  ==========  =================  ==========  =============  ============
 level  corner   clock       run                power (mW)  IR drop (%)    IR drop (mV)
 =====  =======  ==========  =================  ==========  =============  ============
-lane   typical  115.2 MHz   lane-signoff-13    20.9        0.043          0.52
-lane   typical  122.88 MHz  lane122-signoff-5  22.3        0.046          0.55
-lane   fast     115.2 MHz   lane-peak-6        25.5        0.044          0.58
-lane   fast     122.88 MHz  lane122-peak-3     27.2        0.047          0.62
-top    typical  115.2 MHz   top-signoff-13     150.8       0.088          1.06
-top    typical  122.88 MHz  top122-signoff-3   160.5       0.094          1.12
-top    fast     115.2 MHz   top-peak-6         184.8       0.085          1.12
-top    fast     122.88 MHz  top122-peak-3      196.6       0.090          1.19
+lane   typical  115.2 MHz   lane-signoff-14    20.9        0.043          0.52
+lane   typical  122.88 MHz  lane122-signoff-6  22.3        0.046          0.55
+lane   fast     115.2 MHz   lane-peak-7        25.5        0.044          0.58
+lane   fast     122.88 MHz  lane122-peak-4     27.2        0.047          0.62
+top    typical  115.2 MHz   top-signoff-14     151.0       0.094          1.13
+top    typical  122.88 MHz  top122-signoff-4   160.8       0.100          1.20
+top    fast     115.2 MHz   top-peak-7         185.2       0.092          1.22
+top    fast     122.88 MHz  top122-peak-4      197.1       0.098          1.30
 =====  =======  ==========  =================  ==========  =============  ============
 
 The top's power holds its own cells, the eight banks and the four lanes,
 each lane counted with its own run at the same corner and clock. Power
-scales with the clock, 6.4% more at 122.88 MHz than at 115.2 MHz. Across
-both levels the drop at 122.88 MHz is thus 0.14% (1.68 mV of 1.20 V) at
-typical and 0.14% (1.81 mV of 1.32 V) at fast, and at 115.2 MHz 0.13%
-(1.58 mV) and 0.13% (1.70 mV). The drop in the chip's grid up to the
+scales with the clock, 6.5% more at 122.88 MHz than at 115.2 MHz. Across
+both levels the drop at 122.88 MHz is thus 0.15% (1.75 mV of 1.20 V) at
+typical and 0.15% (1.92 mV of 1.32 V) at fast, and at 115.2 MHz 0.14%
+(1.65 mV) and 0.14% (1.80 mV). The drop in the chip's grid up to the
 straps adds to it. In the top the fast corner gives the smaller share,
 because the supply rises by more than the drop does. Release 1.4's top
 dropped 0.15% at typical at 115.2 MHz.
 
 The decap cells described below hold 0.83 nF between VDD and VSS in each
-lane and 3.35 nF in the top at the typical corner, 6.66 nF for the block
-(6.34 nF at slow, 6.92 nF at fast, ``make fill-report`` on the
-lane-signoff-13 and top-signoff-13 layouts; release 1.4 had 0.81 nF in
+lane and 3.31 nF in the top at the typical corner, 6.62 nF for the block
+(6.30 nF at slow, 6.88 nF at fast, ``make fill-report`` on the
+lane-signoff-14 and top-signoff-14 layouts; release 1.4 had 0.81 nF in
 each lane and 3.31 nF in the top). Decap does not enter the static figures
 above, but the chip's dynamic analysis can count on it.
 
@@ -295,9 +296,9 @@ Both levels are laid out so that a later fix can change metal and vias
 alone and keep the base layers of this release. Each level holds clusters
 of spare cells, fills its free row space with decap, and keeps only the
 antenna diodes that it needs. The spare clusters are those of each
-level's placement plan (``reports/spares.tsv``), 36 in the lane and 68 in
+level's placement plan (``reports/spares.tsv``), 36 in the lane and 71 in
 the top. The figures of this section are those of ``make spare-report``
-and ``make fill-report`` on the lane-signoff-13 and top-signoff-13
+and ``make fill-report`` on the lane-signoff-14 and top-signoff-14
 layouts. No spare cell is in use.
 
 Spare cells
@@ -306,21 +307,23 @@ Spare cells
 A cluster holds 13 spare cells and the four ``sg13g2_tielo`` cells that
 hold their inputs low, each driving at most seven inputs. The cluster
 centres follow the registers of the placed design, and each cluster sits as
-close to its centre as the rows allow.
+close to its centre as the rows allow. In the top the ECO stage moved one
+tie, ``spare_c43_tie0``, from four rows south of its loads to two rows
+north of them after routing.
 
 =================  ==================  ===========  ============  ===========
 kind               cell                per cluster  ``sic_lane``  ``sic_top``
 =================  ==================  ===========  ============  ===========
-inverter           ``sg13g2_inv_2``    2            72            136
-buffer             ``sg13g2_buf_2``    1            36            68
-NAND               ``sg13g2_nand2_1``  2            72            136
-NOR                ``sg13g2_nor2_1``   2            72            136
-AND-OR-invert      ``sg13g2_a21oi_1``  1            36            68
-OR-AND-invert      ``sg13g2_o21ai_1``  1            36            68
-multiplexer        ``sg13g2_mux2_1``   1            36            68
-XNOR               ``sg13g2_xnor2_1``  1            36            68
-flop with reset    ``sg13g2_dfrbp_1``  2            72            136
-tie low            ``sg13g2_tielo``    4            144           272
+inverter           ``sg13g2_inv_2``    2            72            142
+buffer             ``sg13g2_buf_2``    1            36            71
+NAND               ``sg13g2_nand2_1``  2            72            142
+NOR                ``sg13g2_nor2_1``   2            72            142
+AND-OR-invert      ``sg13g2_a21oi_1``  1            36            71
+OR-AND-invert      ``sg13g2_o21ai_1``  1            36            71
+multiplexer        ``sg13g2_mux2_1``   1            36            71
+XNOR               ``sg13g2_xnor2_1``  1            36            71
+flop with reset    ``sg13g2_dfrbp_1``  2            72            142
+tie low            ``sg13g2_tielo``    4            144           284
 =================  ==================  ===========  ============  ===========
 
 The release 1.3 ECO, a metal-only change of the 1.2 top, used 51 of these
@@ -330,12 +333,12 @@ of them are free.
 =========================================  ============  ===========
 figure                                     ``sic_lane``  ``sic_top``
 =========================================  ============  ===========
-clusters                                   36            68
-logic cells                                19,552        42,267
-spares, share of the logic cells           2.39%         2.09%
-spares with their ties                     3.13%         2.73%
-register to its nearest cluster, largest   125.2 um      128.4 um
-register to its nearest cluster, mean      61.5 um       61.2 um
+clusters                                   36            71
+logic cells                                19,552        43,437
+spares, share of the logic cells           2.39%         2.12%
+spares with their ties                     3.13%         2.78%
+register to its nearest cluster, largest   125.2 um      128.0 um
+register to its nearest cluster, mean      61.5 um       60.5 um
 =========================================  ============  ===========
 
 Logic cells are the placed standard cells other than spares, fill, decap
@@ -368,14 +371,14 @@ the gaps too narrow for a decap cell.
 ==========================  ============  ============
 figure                      ``sic_lane``  ``sic_top``
 ==========================  ============  ============
-``sg13g2_decap_8``          21,299        91,273
-``sg13g2_decap_4``          3,964         6,291
-plain fill cells            9,885         16,360
-decap area (um2)            299,283       1,204,898
+``sg13g2_decap_8``          21,299        90,112
+``sg13g2_decap_4``          3,964         6,455
+plain fill cells            9,885         16,607
+decap area (um2)            299,283       1,191,342
 share of the filler area    91.9%         96.5%
-capacitance, slow (nF)      0.787         3.189
-capacitance, typical (nF)   0.827         3.351
-capacitance, fast (nF)      0.859         3.483
+capacitance, slow (nF)      0.787         3.153
+capacitance, typical (nF)   0.827         3.312
+capacitance, fast (nF)      0.859         3.443
 ==========================  ============  ============
 
 The capacitance is the cell count times the capacitance of each cell
@@ -394,7 +397,7 @@ the pin. The lane's own antenna repair added no diode (release 1.5's lane
 needed 6, where a metal bridge did not cure a net). The top puts no diode
 at the lane pins. Its antenna check after detailed routing reads the lane
 abstract's values, and its repair adds a bridge or a diode only where a
-net breaks a rule. That left 22 diodes in the top (41 in release 1.5, 29
+net breaks a rule. That left 21 diodes in the top (41 in release 1.5, 29
 in release 1.4, 14 in release 1.3), none of them on a net to a lane pin.
 A metal fix changes wire lengths, so it must pass the same antenna check.
 It can cure a failing net with a metal bridge only, because a new diode
@@ -405,8 +408,8 @@ Scan
 
 Scan uses mux-D flops in twelve chains, all at the top's ports. The top's
 own chains are 0 to 3, and lane ``l`` holds chains 4+2l and 5+2l. The
-lengths are those that the stitching reported for the top-signoff-13 and
-lane-signoff-13 layouts. ``make scan-top``, which shifts through all twelve
+lengths are those that the stitching reported for the top-signoff-14 and
+lane-signoff-14 layouts. ``make scan-top``, which shifts through all twelve
 on the routed netlists, passed with all 18,837 scan flops shifted through,
 and the off-chain check found no clocked flop of the top off the chains.
 The release 1.3 top had 1,576, 1,577, 1,576 and 1,576 flops in chains 0 to
@@ -432,12 +435,12 @@ That is 6,317 flops in the top and 3,130 in each lane. Shift runs at
 25 MHz, with ``clk`` and ``apb_clk`` driven from one 40 ns tester clock,
 ``scan_en`` and ``scan_mode`` high and both resets held high. The top's
 shift constraints take both clocks in phase at the pins, and the chains and
-the APB crossing hold across the two clocks with 0.692 ns from the core to
-the APB clock and 0.259 ns back at the fast corner (the top-signoff-13
+the APB crossing hold across the two clocks with 0.700 ns from the core to
+the APB clock and 0.401 ns back at the fast corner (the top-signoff-14
 layout with the layout flow's extraction). In shift mode ``apb_clk`` must
-therefore reach its pin between 0.16 ns before and 0.59 ns after ``clk``,
+therefore reach its pin between 0.30 ns before and 0.60 ns after ``clk``,
 keeping 0.1 ns in hand. A chip that balances each clock to its own mean
-register arrival below delays ``apb_clk`` by about 0.60 ns at the fast
+register arrival below delays ``apb_clk`` by about 0.64 ns at the fast
 corner, which is outside that window, so the shift clocks must be balanced
 to each other at the pins instead. The longest
 chain loads in 1,580 cycles, 63 us. ``scan_mode`` opens every clock gate and
@@ -464,18 +467,18 @@ typical corner, mW                       115.2 MHz             122.88 MHz
 ---------------------------------------  --------------------  --------------------
 part of the block                        workload    idle      workload    idle
 =======================================  ==========  ========  ==========  ========
-standard cells, top                      49.2        10.5      52.2        11.1
+standard cells, top                      49.4        10.8      52.5        11.5
 standard cells, each lane                20.9        0.02      22.3        0.02
-standard cells, block                    132.7       10.6      141.3       11.2
-residual banks (SRAM)                    18.1        0.01      19.2        0.02
-block in all                             150.8       10.6      160.5       11.2
+standard cells, block                    133.0       10.9      141.5       11.6
+residual banks (SRAM)                    18.1        0.02      19.2        0.02
+block in all                             151.0       10.9      160.8       11.6
 =======================================  ==========  ========  ==========  ========
 
 The figures are in mW, from the sign-off power check on the sustained
-workload and on the idle bench run of the top-signoff-13 and
-lane-signoff-13 layouts at each grade's clock (``make power-runs``). Idle
-standard-cell power is 7.95% of full load at 115.2 MHz (10.6 of
-132.7 mW) and 7.94% at 122.88 MHz (11.2 of 141.3 mW, ``make
+workload and on the idle bench run of the top-signoff-14 and
+lane-signoff-14 layouts at each grade's clock (``make power-runs``). Idle
+standard-cell power is 8.21% of full load at 115.2 MHz (10.9 of
+133.0 mW) and 8.21% at 122.88 MHz (11.6 of 141.5 mW, ``make
 idle-ratio``), against the limit of 15%. The bank figures are the top's
 macro power less the four lanes, which the top's run counts at their own
 run's workload power each. Activity comes from a simulation without cell
@@ -497,14 +500,14 @@ and the commit.
      - made by
    * - ``sic_top``
      - ``sic_top.gds`` with the lanes merged, ``sic_top.def``, ``sic_top.v``
-     - ``make gds-top``, signed off in top-signoff-13 and top122-signoff-3
+     - ``make gds-top``, signed off in top-signoff-14 and top122-signoff-4
    * - ``sic_top``
      - ``sic_top.lef`` with antenna values and their table
        ``sic_top_antenna.tsv``, ``sic_top_*.lib`` at three corners
      - ``make views-top``, ``scripts/antenna_lef.py``
    * - ``sic_top``
      - ``sic_top_*.spef`` at three corners
-     - top-signoff-13
+     - top-signoff-14
    * - ``sic_top``
      - ``sic_top_func_GRADE_CORNER.sdc`` and ``sic_top_func_GRADE_pretree.sdc``
        for both grades, ``sic_top_shift_CORNER.sdc`` and
@@ -512,14 +515,14 @@ and the commit.
      - ``make handoff-sdc``
    * - ``sic_lane``
      - ``sic_lane.gds``, ``sic_lane.def``, ``sic_lane.v``
-     - ``make gds-lane``, signed off in lane-signoff-13 and lane122-signoff-5
+     - ``make gds-lane``, signed off in lane-signoff-14 and lane122-signoff-6
    * - ``sic_lane``
      - ``sic_lane.lef`` with antenna values and their table
        ``sic_lane_antenna.tsv``, ``sic_lane_*.lib`` at three corners
      - ``make views-lane``, ``scripts/antenna_lef.py``
    * - ``sic_lane``
      - ``sic_lane_*.spef`` at three corners
-     - lane-signoff-13
+     - lane-signoff-14
    * - ``sic_lane``
      - ``sic_lane_func_GRADE_CORNER.sdc``, ``sic_lane_func_GRADE_pretree.sdc``,
        ``sic_lane_shift_CORNER.sdc``, ``sic_lane_shift_pretree.sdc``,
@@ -533,8 +536,8 @@ and the commit.
      - ``flat_CORNER.figures`` and ``flat_CORNER_budgets.tsv`` at
        122.88 MHz, ``flat_115m2_slow.figures``, and
        ``flat_shift_slow.figures`` and ``flat_shift_fast.figures``
-     - ``make flat-timing`` (flat-13), ``make flat-timing-115m2``
-       (flat115-3), ``make flat-timing-shift`` (flat-shift-1)
+     - ``make flat-timing`` (flat-14), ``make flat-timing-115m2``
+       (flat115-4), ``make flat-timing-shift`` (flat-shift-2)
    * - ``figures``
      - ``power_runs.txt``, ``idle_ratio_115m2.txt``,
        ``idle_ratio_122m88.txt``
@@ -555,18 +558,18 @@ and hold at all three corners, and the targets hold at the slow corner for
 setup and at the slow and fast corners for hold.
 
 The timing views and parasitics are the same for both grades; the grade
-is in the constraints. The top's sign-off timing (setup +0.811 ns at
-115.2 MHz in top-signoff-13, +0.269 ns at 122.88 MHz in top122-signoff-3,
-hold +0.100 ns in both) times each lane by its Liberty abstract, so it is
+is in the constraints. The top's sign-off timing (setup +0.830 ns at
+115.2 MHz in top-signoff-14, +0.288 ns at 122.88 MHz in top122-signoff-4,
+hold +0.102 ns in both) times each lane by its Liberty abstract, so it is
 an estimate *(est.)*, and the same holds for any chip timing through the
 views. Flat timing times both levels from their netlists and parasitics
-and gives setup +0.145 ns (slow) and hold +0.052 ns (fast) at 122.88 MHz
-(flat-13), setup +0.687 ns at slow at 115.2 MHz (flat115-3), and in scan
-shift hold +0.052 ns at fast (flat-shift-1). No figure
+and gives setup +0.199 ns (slow) and hold +0.052 ns (fast) at 122.88 MHz
+(flat-14), setup +0.741 ns at slow at 115.2 MHz (flat115-4), and in scan
+shift hold +0.052 ns at fast (flat-shift-2). No figure
 here rests on a typical-only SRAM model, because both SRAM macros have
 slow, typical and fast views in the PDK. Power and IR drop are signed off
-at the typical corner and at the fast corner (lane-peak-6, top-peak-6,
-lane122-peak-3, top122-peak-3), where the supply current peaks, but not at
+at the typical corner and at the fast corner (lane-peak-7, top-peak-7,
+lane122-peak-4, top122-peak-4), where the supply current peaks, but not at
 slow.
 
 Reusing the lane
@@ -574,7 +577,7 @@ Reusing the lane
 
 The lane partition can be placed in another top from its abstract, its
 timing views and its constraint set, without a new layout, as long as the
-new top meets the lane's port budgets. The abstract of lane-signoff-13 is
+new top meets the lane's port budgets. The abstract of lane-signoff-14 is
 1,281.6 x 646.38 um, closes Metal1 to TopMetal1 over the whole outline and
 has all 234 signal pins on its south edge (196 on Metal2, 38 on Metal4;
 release 1.4's lane had 181 and 53).
@@ -587,7 +590,7 @@ The new top must do what ``sic_top`` does around it:
 * drive ``clk`` with a gated core clock whose branch is balanced so that the
   top's registers at the lane's ports are clocked at the lane's mean register
   arrival, which lies 0.97, 0.61 and 0.41 ns inside the lane's clock pin at
-  slow, typical and fast (lane122-signoff-5; release 1.5's lane: 0.98, 0.62
+  slow, typical and fast (lane122-signoff-6; release 1.5's lane: 0.98, 0.62
   and 0.41 ns);
 * drive ``rst_n`` from its own synchronized core reset, as the lane has no
   synchronizer;
@@ -603,10 +606,10 @@ The new top must do what ``sic_top`` does around it:
   whose pins carry the antenna values of the lane's nets behind them
   (``sic_lane_antenna.tsv`` lists them), and repair only the nets that the
   check finds. ``sic_top`` does so and places no diode at the lane pins.
-  Its repair left 22 diodes in the whole top, none of them on a net to a
+  Its repair left 21 diodes in the whole top, none of them on a net to a
   lane pin, and its check saw all 736 lane input pins (184 in each lane) at
-  15.8% of their limit or less (``make lane-pin-antennas`` on the
-  top-signoff-13 layout). Each lane input also has the lane's own diode at
+  11.5% of their limit or less (``make lane-pin-antennas`` on the
+  top-signoff-14 layout). Each lane input also has the lane's own diode at
   the pin;
 * route the scan ports to its own chain ends, two chains of 1,565 flops.
 
@@ -629,11 +632,11 @@ fixed figures in ns. ``make lane-budgets-115m2`` gives the functional
 table at 115.2 MHz, with the late figures of that clock.
 
 Every budget line holds in all four contexts in all three tables. In
-flat-13 the least late margin is 0.175 ns, on ``job_buf`` into
-``u_lane2``, and the least early margin 0.107 ns, on ``upd_i`` out of
-``u_lane1``. The table at 115.2 MHz (flat115-3) has the same two. In shift
-(flat-shift-1) the least late margin is 0.263 ns, on ``scan_in`` into
-``u_lane2``, and the least early margin again 0.107 ns on ``upd_i``.
+flat-14 the least late margin is 0.009 ns, on ``upd_q`` out of
+``u_lane0``, and the least early margin 0.174 ns, on ``upd_index`` out of
+``u_lane0``. The table at 115.2 MHz (flat115-4) has the same two. In shift
+(flat-shift-2) the least late margin is 0.374 ns, on ``scan_in`` into
+``u_lane2``, and the least early margin again 0.174 ns on ``upd_index``.
 
 A new top should be checked the same way: flat timing of both levels
 (``scripts/flat_timing.tcl`` through ``make flat-timing`` at every corner,

@@ -65,19 +65,19 @@ sic_top,bench_unload_cycles,2341
 sic_top,bench_updates_per_cycle,3.8527
 sic_top,bench_workload_end_ns,257403
 sic_top,bench_workload_start_ns,27607.7
-sic_top,cell_area_um2,757164
+sic_top,cell_area_um2,770204
 sic_top,core_area_um2,6.87607e+06
 sic_top,die_area_um2,6.9419e+06
-sic_top,excepted_endpoints,318
+sic_top,excepted_endpoints,322
 sic_top,exceptions,9
-sic_top,hold_slack_ns,0.100009
+sic_top,hold_slack_ns,0.102398
 sic_top,max_delays_ns,8.68
 sic_top,period_ns,8.68
-sic_top,power_mw,150.804
-sic_top,setup_slack_ns,0.810881
-sic_top,synth_cells,27253
+sic_top,power_mw,151.045
+sic_top,setup_slack_ns,0.830036
+sic_top,synth_cells,27275
 sic_top,timed_endpoints,29036
-sic_top,wire_length_um,5.45372e+06
+sic_top,wire_length_um,5.39078e+06
 sic_top_122m88,bench_cycles,26488
 sic_top_122m88,bench_forced_read_rate,0.5074
 sic_top_122m88,bench_four_lane_rate,3.9594
@@ -92,19 +92,19 @@ sic_top_122m88,bench_unload_cycles,2341
 sic_top_122m88,bench_updates_per_cycle,3.8507
 sic_top_122m88,bench_workload_end_ns,241883
 sic_top_122m88,bench_workload_start_ns,26323.4
-sic_top_122m88,cell_area_um2,757164
+sic_top_122m88,cell_area_um2,770204
 sic_top_122m88,core_area_um2,6.87607e+06
 sic_top_122m88,die_area_um2,6.9419e+06
-sic_top_122m88,excepted_endpoints,318
+sic_top_122m88,excepted_endpoints,322
 sic_top_122m88,exceptions,9
-sic_top_122m88,hold_slack_ns,0.100009
+sic_top_122m88,hold_slack_ns,0.102398
 sic_top_122m88,max_delays_ns,8.138
 sic_top_122m88,period_ns,8.138
-sic_top_122m88,power_mw,160.496
-sic_top_122m88,setup_slack_ns,0.268881
-sic_top_122m88,synth_cells,27253
+sic_top_122m88,power_mw,160.762
+sic_top_122m88,setup_slack_ns,0.288036
+sic_top_122m88,synth_cells,27275
 sic_top_122m88,timed_endpoints,29036
-sic_top_122m88,wire_length_um,5.45372e+06
+sic_top_122m88,wire_length_um,5.39078e+06
 sic_top_eco,bench_cycles,26474
 sic_top_eco,bench_forced_read_rate,0.5074
 sic_top_eco,bench_four_lane_rate,3.9597
